@@ -1,0 +1,438 @@
+Pembroke-SGL interface
+======================
+
+Pembroke-SGL takes a write command and its keyed SGL descriptors, reads the host data and metadata over AXI4, and sends the extended-LBA stream to the flash channel with the protection information checked or inserted. This note gives what can be seen at the ports and registers. Every port but the APB port and scan is on ``core_clk``. The APB port is on ``pclk``, which is asynchronous to ``core_clk``.
+
+Ports
+-----
+
+All valid/ready ports follow the usual rule: a transfer happens in a cycle where valid and ready are both high, valid never waits for ready, and the data holds while valid is high and ready is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 1.1 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, asynchronous, active low
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 200 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, asynchronous, active low
+   * - ``cmd_valid``, ``cmd_ready``
+     - in, out
+     - 1, 1
+     - command context handshake
+   * - ``cmd_data``
+     - in
+     - 128
+     - command context (table below)
+   * - ``desc_valid``, ``desc_ready``
+     - in, out
+     - 1, 1
+     - descriptor handshake
+   * - ``desc_data``
+     - in
+     - 128
+     - keyed SGL data block descriptor
+   * - ``desc_meta``
+     - in
+     - 1
+     - 1: the descriptor belongs to the metadata list
+   * - ``desc_last``
+     - in
+     - 1
+     - last descriptor of its list for the command
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - 1, 1
+     - AXI4 read address handshake
+   * - ``axi_arid``
+     - out
+     - 5
+     - tag: 0 to NUM_TAGS-1 for data, 30 and 31 for metadata
+   * - ``axi_araddr``
+     - out
+     - 64
+     - host byte address
+   * - ``axi_arlen``
+     - out
+     - 8
+     - beats minus one
+   * - ``axi_arsize``
+     - out
+     - 3
+     - 5 (32 bytes) for data reads, 3 (8 bytes) for metadata reads
+   * - ``axi_arburst``
+     - out
+     - 2
+     - 1 (INCR)
+   * - ``axi_arlock``, ``axi_arcache``, ``axi_arprot``, ``axi_arqos``
+     - out
+     - 1, 4, 3, 4
+     - 0, 4'b0010, 3'b000, 0
+   * - ``axi_aruser``
+     - out
+     - 32
+     - the descriptor's key
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - 1, 1
+     - AXI4 read data handshake
+   * - ``axi_rid``
+     - in
+     - 5
+     - tag of the read
+   * - ``axi_rdata``
+     - in
+     - 256
+     - read data, byte lanes by address
+   * - ``axi_rresp``
+     - in
+     - 2
+     - 0 or 1: good; 2 or 3: error
+   * - ``axi_rlast``
+     - in
+     - 1
+     - last beat of the read
+   * - ``media_valid``, ``media_ready``
+     - out, in
+     - 1, 1
+     - media beat handshake
+   * - ``media_data``
+     - out
+     - 256
+     - 32 bytes, byte k on bits 8k+7 to 8k
+   * - ``media_be``
+     - out
+     - 32
+     - byte enables
+   * - ``media_last``
+     - out
+     - 1
+     - last beat of an extended LBA
+   * - ``media_end``
+     - out
+     - 1
+     - last beat sent for the command
+   * - ``media_abort``
+     - out
+     - 1
+     - the extended LBA that this beat closes has failed
+   * - ``cpl_valid``, ``cpl_ready``
+     - out, in
+     - 1, 1
+     - completion handshake
+   * - ``cpl_data``
+     - out
+     - 64
+     - completion (table below)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address
+   * - ``apb_pwdata``, ``apb_pstrb``
+     - in
+     - 32, 4
+     - write data and byte strobes
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1, 1
+     - APB response
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17, 17
+     - chains 0 to 15 on ``core_clk``, chain 16 on ``pclk``
+
+Command context
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - command identifier
+   * - 63:16
+     - starting LBA
+   * - 79:64
+     - number of blocks, zero-based
+   * - 81:80
+     - LBA format index (register LBAF0 to LBAF3)
+   * - 83:82
+     - PI action: 0 pass, 1 check, 2 insert, 3 reserved (acts as pass)
+   * - 99:84
+     - expected or inserted application tag
+   * - 115:100
+     - application tag mask (1: the bit is checked)
+   * - 127:116
+     - reserved, ignored
+
+The format is looked up in the LBAF register when the command is accepted. A format with PI type 0, or with less metadata than its PI size, has no PI, and every action then acts as pass.
+
+Descriptors
+-----------
+
+Each descriptor is the NVMe keyed SGL data block descriptor: address in bytes 0 to 7 (bits 63:0), length in bytes 8 to 10 (bits 87:64), key in bytes 11 to 14 (bits 119:88), and the identifier in byte 15, which is not checked. A descriptor of length 0 is consumed and read from nowhere. Addresses and lengths of both lists may have any byte alignment.
+
+Every command has a data list. It has a metadata list unless the format's metadata size is 0, or the PI action is insert and the metadata size equals the PI size; then the engine builds the whole metadata and the host sends no metadata descriptors. A list may be longer than the command needs. Descriptors beyond the command's length are consumed up to ``desc_last`` and ignored.
+
+The descriptors of a command follow its context on the port, both lists merged in walk order: each descriptor is placed by the block in which its first byte falls (data bytes for the data list, metadata bytes for the metadata list), in ascending block order, and a metadata descriptor goes before a data descriptor that starts in the same block. Within each list the order is the list's own. Descriptors beyond the command's length go after all others of the command, in either order. With this order both 128-entry queues drain whatever the list lengths. ``desc_ready`` is high when both queues have room.
+
+The command and descriptor ports are independent, so a command's descriptors may arrive before its context is accepted, and a context may be accepted before the previous command's descriptors have all arrived. A descriptor of length 0 takes the place of the block where its list's previous descriptor ended (block 0 for the list's first).
+
+LBA formats
+-----------
+
+An extended LBA is the block's data (512 or 4,096 bytes) followed by its metadata (0, 8, 16, 24 or 32 bytes). The PI is 8 bytes (16-bit guard) or 16 bytes (64-bit guard), in the first or the last bytes of the metadata. All PI fields are big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PI size
+     - guard
+     - application tag
+     - reference tag
+   * - 8 bytes
+     - bytes 0 to 1, CRC-16 T10-DIF
+     - bytes 2 to 3
+     - bytes 4 to 7, 32 bits
+   * - 16 bytes
+     - bytes 0 to 7, CRC-64 NVMe
+     - bytes 8 to 9
+     - bytes 10 to 15, 48 bits (storage tag size 0)
+
+- CRC-16 T10-DIF: polynomial 0x8BB7, initial value 0, not reflected, no final XOR. The check value over the ASCII string ``123456789`` is 0xD0DB.
+- CRC-64 NVMe: polynomial 0xAD93D23594C93659, initial value all ones, reflected in and out, final XOR all ones. The check value is 0xAE8B14860A799888.
+- The guard covers the block's data and, when the PI sits in the last bytes of the metadata, the metadata bytes ahead of the PI. With the PI in the first bytes, it covers the data alone.
+- The reference tag of block b of a command is the low 32 or 48 bits of the starting LBA plus b (type 1).
+
+PI actions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - action
+     - metadata sent
+     - checks
+   * - pass
+     - the host's, unchanged
+     - none
+   * - check
+     - the host's, unchanged
+     - guard, then application tag under the mask, then reference tag; the first that fails names the status
+   * - insert
+     - the host's with the PI replaced, or the PI alone when the host sends no metadata
+     - none; the block writes the guard it computed, the command's application tag and the reference tag
+
+No application or reference tag value disables the checks.
+
+Host reads
+----------
+
+Data reads take 32-byte beats (``axi_arsize`` = 5) and metadata reads 8-byte beats (``axi_arsize`` = 3). A read never crosses a 256-byte host address boundary or a descriptor's end, and carries at most 256 bytes. It may cross a block end. The first beat's address is the read's byte address and may be unaligned, as AXI4 allows for INCR bursts. A narrow metadata beat carries its 8 bytes on the byte lanes of its own address. A data read for block b is issued only after the metadata reads that cover block b's metadata have been issued, when the command has a metadata list. Metadata reads run ahead of data reads as far as the 128-word metadata ring allows.
+
+Reads of both kinds are issued in walk order. Completions may return in any order between IDs, and beats of different IDs may interleave. ``axi_rready`` is high whenever the block is out of reset, since every read has its staging space reserved at issue.
+
+Host read latency is counted from the cycle of the AR handshake to the cycle of the read's last R beat. At 220 cycles of latency, 4,096 + 8 byte blocks with 8-byte PI leave at one block per 130 cycles in steady state, with data descriptors that lie on 256-byte boundaries or are 32-byte aligned and at least 16 KiB long, and the media port always ready. A 4 KiB descriptor off a 256-byte boundary takes 17 reads, which 28 tags carry at 135 cycles a block. The last R beat of the oldest outstanding read reaches the media port in at most 10 cycles when nothing else contends.
+
+An RRESP error on a beat marks that beat and the rest of its read failed. The command stops at the block that holds the first byte of the first failed beat (see Stops).
+
+Media stream
+------------
+
+Extended LBAs leave in command order and, within a command, in block order. Each starts on a beat. Data byte i of a block travels in byte lane i mod 32.
+
+- A data line (32 bytes of one block) leaves as one beat with all byte enables high, or as several beats whose byte enables are disjoint, ascending and together cover the line. The block splits a line where a read ends inside it, since the rest of the line may belong to a read that has not returned. The receiver merges such beats by their byte enables.
+- The metadata leaves as one beat after the block's data, in byte lanes 0 up, with byte enables only on the metadata bytes. It carries ``media_last``.
+- With no metadata, ``media_last`` is on the beat that completes the block's last data line.
+- ``media_end`` is high with ``media_last`` on the last block of the command, or on the closing beat of a stopped command.
+- ``media_data`` is zero in lanes whose byte enable is low.
+
+Stops
+-----
+
+A stop ends a command early. Blocks before the failing block leave whole and good. No block after it leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - failing block
+     - closing beat
+     - status (SCT, SC)
+   * - guard mismatch (check)
+     - the block checked
+     - its metadata beat, with ``media_last``, ``media_abort`` and ``media_end``
+     - 2, 0x82
+   * - application tag mismatch (check)
+     - as above
+     - as above
+     - 2, 0x83
+   * - reference tag mismatch (check)
+     - as above
+     - as above
+     - 2, 0x84
+   * - RRESP error on a data read
+     - the block that holds the failed beat's first byte
+     - an empty beat (``media_be`` zero) with ``media_last``, ``media_abort`` and ``media_end``
+     - 0, 0x04
+   * - RRESP error on a metadata read
+     - the first block whose metadata holds a byte of the failed beat
+     - as above, in place of that block's metadata beat
+     - 0, 0x04
+   * - data list ends short of the command
+     - the block that the list leaves unfinished, or the next block when it ends on a block boundary
+     - as above
+     - 0, 0x0F
+   * - metadata list ends short of the command
+     - the first block whose metadata the list does not cover
+     - as above
+     - 0, 0x10
+
+Data beats of the failing block that lie before the failure may leave ahead of the closing beat, and how many do depends on timing. The receiver discards a block whose last beat carries ``media_abort``. When a data read and a metadata read both fail, the failure met first in stream order names the status. Reads already issued for the command still complete on AXI and are discarded. The remaining descriptors of both lists are consumed up to ``desc_last``.
+
+Completion
+----------
+
+One completion per command, in command order, after the command's last media beat has been accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - command identifier
+   * - 23:16
+     - status code (SC)
+   * - 26:24
+     - status code type (SCT)
+   * - 31:27
+     - zero
+   * - 47:32
+     - blocks sent whole and good
+   * - 63:48
+     - zero
+
+A stopped command also pushes an entry into the error log.
+
+Registers
+---------
+
+Addresses are byte addresses on APB. Registers are 32 bits; unlisted bits read 0 and ignore writes. Writes honour ``apb_pstrb``. An unmapped address completes with ``apb_pslverr`` high, reads 0 and changes nothing. Every register but BRIDGE_STATUS sits in the core domain and is reached through the register access handshake, which adds wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x50530001
+     - block identifier and version
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ENABLE: 1 lets ``cmd_ready`` rise
+   * - 0x008
+     - STATUS
+     - W1C
+     - 0
+     - bit 0 LOG_OVERFLOW: a stopped command found the error log full
+   * - 0x00C
+     - BRIDGE_STATUS
+     - bit 0 W1C, bit 1 RO
+     - 0 (pclk domain)
+     - bit 0 CORE_RESET_SEEN: the core has been reset since the bit was cleared; bit 1 CORE_IN_RESET: core registers are unreachable now
+   * - 0x010 to 0x01C
+     - LBAF0 to LBAF3
+     - RW
+     - 0
+     - bit 0 DATA_4K (1: 4,096 bytes, 0: 512); bits 3:1 MD_WORDS (metadata size in 8-byte words, 0 to 4; 5 to 7 act as 0); bits 5:4 PI_TYPE (0 none, 1 8-byte, 2 16-byte, 3 acts as none); bit 6 PI_FIRST (1: PI in the first bytes of metadata)
+   * - 0x020
+     - ERRLOG_HEAD0
+     - RO
+     - 0
+     - bits 15:0 command identifier, 23:16 SC, 26:24 SCT, bit 31 VALID (the log is not empty); all 0 when empty
+   * - 0x024
+     - ERRLOG_HEAD1
+     - RO
+     - 0
+     - bits 15:0 index of the failing block within the command
+   * - 0x028
+     - ERRLOG_POP
+     - WO
+     - \-
+     - a write with bit 0 set removes the head entry; reads 0
+   * - 0x02C
+     - ERRLOG_COUNT
+     - RO
+     - 0
+     - bits 3:0 entries held, 0 to 8
+
+The error log holds 8 entries. A stopped command that finds it full sets LOG_OVERFLOW and its entry is lost. Reading the head does not remove it, so a pclk reset between the read and the pop loses nothing. A pop of an empty log does nothing.
+
+Resets and the register access handshake
+----------------------------------------
+
+Each reset pin has a synchronizer that asserts at once and releases on the second edge of its clock. While a reset is asserted, every valid and ready output of its domain is low, so no port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what survives
+   * - ``core_rst_n``
+     - every queue, read, record and beat in flight, CTRL, STATUS, LBAF0 to LBAF3, the error log; ``cmd_ready`` stays low until ENABLE is written 1
+     - the pclk side, which sets CORE_RESET_SEEN and ends a pending core access with ``apb_pslverr``
+   * - ``presetn``
+     - the APB bridge and BRIDGE_STATUS (CORE_RESET_SEEN reads 0)
+     - all core state; traffic on the other ports goes on
+
+The AXI, command, descriptor, media and completion interfaces share ``core_rst_n``, so no transfer survives a core reset on either side.
+
+Register accesses cross to the core by a four-phase request and acknowledge. Each side also has a reset flag, raised by its own reset, that the other side must acknowledge before the handshake is used again:
+
+- After a core reset, every APB access to a core register completes at once with ``apb_pslverr`` high and ``apb_prdata`` zero, until the pclk side has seen the core's flag, ended any pending access with ``apb_pslverr`` and acknowledged, and the core has seen the acknowledgement. BRIDGE_STATUS.CORE_IN_RESET is high over that time. An access that ends with PSLVERR this way may have been done before the reset; its effect is then undone by the reset.
+- After a pclk reset, the first access to a core register waits (``apb_pready`` low) until the core has acknowledged the pclk side's flag, and is then done normally. An access cut short by the pclk reset is done at most once.
+- An access in the first cycle after either reset ends is therefore either refused with PSLVERR (core reset) or delayed (pclk reset), and is never replayed.
+
+An APB access to BRIDGE_STATUS always completes without wait states.
+
+Scan
+----
+
+``scan_en`` is 0 in functional mode. In shift mode both clocks run at 100 MHz, ``scan_en`` is 1 and each chain shifts from ``scan_in[i]`` to ``scan_out[i]``. The chains hold every flop but the reset synchronizers' and the synchronizers' first stages; chain 16 holds the pclk flops. A scan flop inverts, so a chain's output is its input after the chain length, inverted where the chain holds an odd number of inversions; the layout's chain list gives each length.

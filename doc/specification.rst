@@ -1,0 +1,466 @@
+Pembroke-SGL specification
+==========================
+
+Pembroke-SGL is the write-path walker of the NVMe controller's end-to-end protection. For each write command it takes a command context and the command's keyed SGL descriptors, reads the host data and metadata over AXI4, puts the out-of-order completions back in order, checks or inserts the protection information (PI), and sends the extended-LBA stream to the flash channel. The read direction is handled by a separate block, and the controller carries one of each.
+
+The design is one flat block, ``pembroke_sgl``, in ASAP7 at 1.1 GHz, with about 50,000 cells and 12 SRAM macros. The base design tapes out first. A metal-only respin with two late changes follows on the base's placed cells, and both revisions ship.
+
+What is seen at the ports and registers is specified in the interface note, and the signals between units in the units note. Port budgets and the hand-off views are in the integration notes. Figures below that the testbench or the layout will measure are marked as targets. Figures that rest on the macros' typical-only timing views are estimates.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - shift
+     - pin
+     - logic
+   * - ``core_clk``
+     - 1.1 GHz, 909 ps
+     - 100 MHz
+     - south edge at the southwest corner, where the controller's clock spine ends
+     - every unit but ``apb_bridge``
+   * - ``pclk``
+     - 200 MHz, 5 ns, asynchronous to ``core_clk``
+     - 100 MHz
+     - south edge
+     - ``apb_bridge``
+
+There are two modes. In ``func`` the clock gates work and ``scan_en`` is 0. In ``shift`` the tester drives both clocks at 100 MHz and holds ``scan_en`` at 1. Timing must close in both modes at the SS corner (0.63 V, 100 C) and at the fast corner.
+
+Resets are handled as follows:
+
+- ``core_rst_n`` and ``presetn`` are asynchronous and active low. Each passes through a two-flop reset synchronizer made of the kit's asynchronous set/reset flop, which asserts at once and releases on the second clock edge. These flops are not in the scan chains.
+- The other flops have a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset.
+- The synchronizer's output also gates the valid and ready outputs of its domain. They fall with the pin, and no port accepts a transfer while the logic behind it is in reset.
+- A clock gate's enable is forced on while its domain is in reset, to let the synchronous reset reach flops behind a closed gate.
+
+What each reset alone clears and keeps is listed in the interface note, section Resets and the register access handshake. A core reset clears all core state, including the configuration, and the block's neighbours on the AXI, command, descriptor, completion and media interfaces share ``core_rst_n``, so no transfer survives it. ``cmd_ready`` then stays low until firmware writes ENABLE again. A pclk reset clears only the APB bridge, and traffic on the other ports goes on.
+
+Register accesses cross from ``pclk`` to ``core_clk`` by a four-phase level handshake (request up, acknowledge up, request down, acknowledge down). The reset value of both levels is the idle phase. Resetting either side therefore cannot produce an edge that looks like a new access or a good response. Each side also has a reset flag that its own reset raises and that stays up until the other side has acknowledged it, and the handshake is not used before that. An access pending at a core reset therefore ends with PSLVERR, and the first access after a pclk reset waits for the acknowledgement. Each crossing signal passes a two-flop synchronizer, and the payload is sampled only after the request has been synchronized.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - macros
+   * - ``cmd_intake``
+     - command FIFO of four, format lookup at acceptance
+     -
+   * - ``desc_queue``
+     - data and metadata descriptor queues, 128 each, two descriptors a word
+     - 2 x 64x256 single-port
+   * - ``walker``
+     - walks both lists a block at a time and picks the next read
+     -
+   * - ``read_issue``, ``tag_table``
+     - tags, staging and metadata space, reseq records, AR channel
+     -
+   * - ``read_return``, ``rotator``
+     - RID lookup, byte masks, RRESP errors, two-stage 256-bit byte rotator
+     -
+   * - ``staging``
+     - 8 KiB ring of 256 lines of 32 bytes, four 64-bit lanes, even and odd lines in separate macros
+     - 8 x 128x64 two-port
+   * - ``meta_staging``
+     - 1 KiB ring of 128 words of 8 bytes, even and odd words in separate macros
+     - 2 x 64x64 two-port
+   * - ``reseq``
+     - ring of 64 read and stop records in issue order, drains lines in order
+     -
+   * - ``pi_engine``
+     - CRC-16 and CRC-64 over 256 bits a cycle, tag checks, PI insert, metadata interleave
+     -
+   * - ``cpl_gen``
+     - one completion per command, error log entries
+     -
+   * - ``regs``, ``apb_bridge``
+     - registers and error log in the core domain, APB protocol in the pclk domain
+     -
+
+A command context enters ``cmd_intake`` and its LBA format is looked up in the LBAF registers as it is accepted. The walker and the engine each read the entry, and it is freed when both have taken it.
+
+The walker takes one command at a time and walks the data list and the metadata list in lockstep. From the remaining bytes of both current descriptors and of the block, it decides in one cycle which list advances and what the next read is. Data reads carry at most 256 bytes and never cross a 256-byte host boundary or a descriptor's end. They may cross a block end, because the staging ring is contiguous and the rotation is set for each read. Metadata reads follow the same boundary rules with 8-byte beats (``axi_arsize`` = 3), cover many blocks each, and run ahead of the data as far as the metadata ring allows. When the command has a metadata list, a data read for block b is issued only after the metadata reads covering block b.
+
+``read_issue`` gives each read a tag (data IDs 0 to NUM_TAGS-1, metadata IDs 30 and 31), reserves its staging or metadata bytes and, for a data read, pushes a record into ``reseq``. A completion therefore always has a place. The rotation of a data read is (staging offset - host address) mod 32. A beat can fall across two lines, and since these are an even and an odd line in separate macros, both are written in the same cycle with their byte masks. A metadata beat lands in at most one even and one odd metadata word and is likewise written in one cycle. A tag is freed once the read's last beat has passed the lookup, and a finished read that waits for an older one holds no tag.
+
+``reseq`` keeps the records in issue order. Because beats of one ID arrive in order, each record only counts the bytes written so far, and the oldest record's lines drain as soon as they are written. Only its last line waits for the last beat. When the oldest line holds the end of the oldest read and the rest of the line belongs to a read that has not returned, the written bytes leave as a partial beat and the rest follows later. The CRC works on whole lines, and partial beats change only the framing on the media port.
+
+``pi_engine`` counts each block's data bytes, runs the guard over whole lines and sends the lines as media beats. After the block's last data byte it reads the block's metadata from ``meta_staging``, checks or inserts the PI and sends the metadata beat. ``cpl_gen`` then turns each command's result into a completion. Signal-level detail of every unit is in the units note.
+
+Descriptor order
+~~~~~~~~~~~~~~~~
+
+Both lists of a command share one port and follow the command's context. The sender orders them by the block in which each descriptor's first byte falls, counting data bytes for the data list and metadata bytes for the metadata list. Within one block a metadata descriptor goes before a data descriptor, each list keeps its own order, and descriptors beyond the command's length come last. The exact rule is in the interface note, section Descriptors.
+
+This order keeps both 128-entry queues draining whatever the list lengths. When a descriptor waits at the port because a queue is full, every queued descriptor starts in the same block as the waiting one or earlier. All data and metadata of the earlier blocks has then been queued. In a full queue only the last descriptor can reach past that block, and the walker can finish the others, which makes room. Sending one list whole before the other fills a queue with descriptors that the walker cannot use yet, and the port hangs.
+
+Errors and stops
+~~~~~~~~~~~~~~~~
+
+A guard, application tag or reference tag mismatch stops the command at the failing block. Read errors and short lists stop it at the point in the stream where the failure lies:
+
+- An RRESP error stays with its read. The record notes the failure and the count of bytes written before the failed beat, ``reseq`` drains the good bytes and then passes a stop. The command therefore stops when the stream reaches the failed beat, whichever order the reads return in.
+- A failed metadata beat marks the metadata words that it, or any later beat of the same read, touches. The engine stops at the first block whose metadata holds a marked word. The marks are cleared as the ring space is freed.
+- A data list or metadata list that ends short of the command puts a stop record at the tail of the reseq ring. Stop records serve only this case.
+
+Blocks before the failing block leave whole and good, and no later block leaves. The closing beat carries ``media_last``, ``media_abort`` and ``media_end``. The closing beat, the failing block of each cause and the status codes are in the interface note, section Stops.
+
+Guard coverage
+~~~~~~~~~~~~~~
+
+With the PI in the last bytes of the metadata, the guard covers the block's data and the metadata bytes ahead of the PI, which are 8, 16 or 24 bytes for the formats that have any. The engine adds them with one CRC step that takes a byte count, after the block's last data line. With the PI in the first bytes, the guard covers the data alone. The CRC definitions are in the interface note, section LBA formats.
+
+Staging read and write on one word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partial beat lets ``reseq`` read a line that a later beat may be writing in the same cycle, and the two-port macros do not define the read data in that case. The staging unit compares the requested line with the even and odd lines written in that cycle and holds the read for one cycle when one of them matches. The wrapper's model returns X on a read of a word written in the same cycle, which makes a missed hold visible in the testbench.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+A 4,096-byte block with 8 bytes of metadata needs 128 data beats and one metadata beat on R, 128 staging reads and 129 media beats. At one block every 130 cycles (target, measured by test=workload) R and the media port are busy 129 cycles in 130, and the spare cycle lets the guard reach the metadata beat. That is 4,096 bytes of host data every 130 cycles, or 34.7 GB/s at 1.1 GHz.
+
+The figure holds in steady state with 8-byte PI and no metadata bytes ahead of it, the media port always ready, a host read latency of 220 cycles, and data descriptors as in the next section. Other formats are not held to it. For example, 32 bytes of metadata take four metadata beats on R, and R alone then needs 132 cycles a block.
+
+Read tags
+~~~~~~~~~
+
+We define the host read latency as the cycles from the AR handshake to the read's last R beat, and the testbench's host model uses the same definition. A tag is held one cycle longer than that before the handshake (the AR register) and two cycles after it (the R register and the lookup), 223 cycles at 220 cycles of latency. A data descriptor takes one read for each 256-byte window of host addresses that it touches, and one that starts or ends off a 256-byte boundary can add a read. The data tags needed are the reads per block times 223 divided by 130:
+
+.. list-table::
+   :header-rows: 1
+
+   * - data descriptors
+     - reads per block
+     - tags at 220 cycles
+   * - 4 KiB long, on 256-byte boundaries
+     - 16
+     - 27.4
+   * - long, with one added read in about 33 blocks
+     - 16.03
+     - 27.5
+   * - 4 KiB long, 32-byte aligned, off 256-byte boundaries
+     - 17
+     - 29.2
+
+The ID space has 32 IDs and the metadata reads take two, so at most 30 data tags fit. NUM_TAGS below 28 misses the first two rows. NUM_TAGS is set at first synthesis within 28 to 30, to come nearest the planned 50,000 cells.
+
+At 28 tags the block keeps the rate up to 28 x 130 / 223 = 16.32 reads a block, for example with descriptors of 16 KiB or more at any 32-byte alignment (16.25 reads). The last row then takes 17 x 223 / 28 = 135 cycles a block, or holds 130 cycles only up to 211 cycles of latency. Only NUM_TAGS = 30 covers it. The throughput target therefore applies to data descriptors on 256-byte boundaries or of at least 16 KiB, and to 32-byte aligned 4 KiB descriptors only when NUM_TAGS is 30.
+
+Metadata reads have two separate tags. Back-to-back one-block commands need one metadata read a block, which is 223 / 130 = 1.7 tags. Two tags allow one metadata read every 112 cycles, which limits back-to-back one-block commands of 512-byte blocks to one command every 112 cycles. That case is not a target.
+
+Staging space
+~~~~~~~~~~~~~
+
+Staging bytes are reserved when a read is issued and freed when its record retires, that is, once all its lines have drained and its last beat has come. Reads under tags hold at most NUM_TAGS x 256 bytes, 7,168 bytes at 28 tags. Reads whose tag is free but whose last lines have not drained add the 10 cycles of the head-of-line path at 31.5 bytes a cycle (4,096 / 130), or 315 bytes. About 7.3 KiB (7,483 bytes) of the 8 KiB ring is then in use, which leaves 22 lines. At 30 tags the figure is 7,995 bytes and 6 lines are left. When the ring is full the walker waits for space, which lowers the rate but does not stall the stream.
+
+The metadata ring of 1 KiB holds the metadata of 128 blocks at 8 bytes or 32 blocks at 32 bytes, far more than needed. The staging ring holds at most 16 blocks (of 512 bytes), whose metadata takes at most 512 bytes.
+
+The command FIFO of four entries is enough for one-block commands at the target rate. The walker takes a command about 231 cycles (1 + 220 + 10) before the engine reaches it, which at 130 cycles a command is two commands in flight and one waiting.
+
+Head of line
+~~~~~~~~~~~~
+
+The last R beat of the oldest outstanding read must reach the media port within 10 cycles when nothing else contends (target, measured by test=latency). Its path has nine stages:
+
+1. R port register
+2. tag lookup
+3. rotator stage 1
+4. rotator stage 2
+5. lane write register, the macro write
+6. line-written pointer and read address
+7. macro read and lane select
+8. engine register
+9. media register
+
+One cycle is spare, and the staging hold on a read and write of one word can take it. The budget holds only because the record's earlier lines have already drained and a partly written last line may leave as a partial beat.
+
+Walker decision
+~~~~~~~~~~~~~~~
+
+The walker's decision compares the remaining bytes of both current descriptors and of the block, the 256-byte boundary and the next address, with 64-bit adders, in one cycle. It is the longest control path. Of the 909 ps cycle, 882 ps remain after the 27 ps setup uncertainty for clock-to-output, logic and setup, and the 5% derate takes its share of that. SLVT cells may be used on this path.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+   * - ``pi_engine`` (CRC-64 tree about 7,000)
+     - 12,000
+   * - tags and read issue at NUM_TAGS = 28
+     - 8,000
+   * - rotator and return path
+     - 6,000
+   * - the rest
+     - 24,000
+   * - total
+     - 50,000
+
+If the first synthesis is still far from this count within NUM_TAGS 28 to 30, the planned size is corrected. Nothing is padded or cut to reach it.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, SS corner
+     - ps
+   * - input buffer
+     - 25
+   * - trunk and H-tree with repeaters
+     - 80
+   * - three levels of leaf buffers
+     - 120
+   * - local wire
+     - 50
+   * - clock gate
+     - 45
+   * - total, estimated
+     - 320
+
+The target is 350 ps of insertion delay, to match the flash channel that receives our output, and 80 ps of skew, at every corner and with the macros' clock pins included (both measured in the clock tree run). The estimate leaves 30 ps. To keep it, clock gates sit only at the last level and the trunk uses SLVT buffers.
+
+Memories
+--------
+
+Each macro sits behind a wrapper with a behavioural model written by us, because the kit's models are stubs or have other ports. The wrappers expand byte write enables to the macros' bit masks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - macro
+     - count
+     - size (um)
+     - area (um2)
+     - use
+   * - ``sram_2p_128x64``
+     - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.6
+     - 8 x 280.9 = 2,247.2
+     - staging, lane k of even or odd lines
+   * - ``sram_2p_64x64``
+     - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.0
+     - 2 x 234.1 = 468.2
+     - metadata ring, even or odd words
+   * - ``sram_1p_64x256``
+     - ``fakeram7_64x256``
+     - 2
+     - 33.25 x 46.8
+     - 2 x 1,556.1 = 3,112.2
+     - descriptor queue, one per list
+   * - total
+     -
+     - 12
+     -
+     - 5,827.5
+     -
+
+All macro signal pins are on the left edge on M4, and the power pins are M4 stripes across each macro. The kit gives the macros a typical timing view only (0.7 V, 25 C). Paths to or from a macro are therefore timed with a 10% derate, and each figure that rests on these paths (the staging write and read in the head-of-line path, the macro clock pins in the skew) is an estimate.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - from
+   * - standard cells after scan
+     - 7,200 um2
+     - about 50,000 cells at 0.144 um2 on average
+   * - macros
+     - 5,830 um2
+     - table above
+   * - core area at 53% starting utilization
+     - 24,580 um2
+     - 13,030 / 0.53
+   * - outline at 1.6:1, long side east-west
+     - 198 x 124 um
+     - 24,552 um2, 53.1%, ratio 1.60
+   * - area outside the macros
+     - 18,720 um2
+     - cells at 38% there, before halos and channels
+
+The outline is set again from the measured cell area at the first placement and is locked at RTL freeze. Positions below are in um from the core's southwest corner.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros go in facing pairs. Since the pins are on the left edge, the left macro of a pair is mirrored (MY) and the right one stays R0, and both pin edges face a shared channel. A channel must be at least 18 um wide, because the kit keeps rows 2 um away from a macro and a row shorter than 14 um gets no tap cells. The same rule holds for every other gap. Between two macro groups a gap is either at most 4 um (no rows) or at least 18 um, and a strip of rows between a macro and the core edge is at least 16 um. Two pairs abut back to back, where the edges carry no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macros, west to east
+     - size (um)
+     - lower left (um)
+   * - descriptor queues
+     - 2 x 64x256: MY, channel, R0
+     - 33.25 + 18 + 33.25 = 84.5 x 46.8
+     - (18.0, 77.2), on the north edge
+   * - staging lanes 0 and 1
+     - 4 x 128x64: MY, channel, R0, MY, channel, R0
+     - 2 x (8.36 + 18 + 8.36) = 69.4 x 33.6
+     - (128.6, 90.4), on the north and east edges
+   * - staging lanes 2 and 3
+     - as lanes 0 and 1
+     - 69.4 x 33.6
+     - (128.6, 0.0), on the south and east edges
+   * - metadata ring
+     - 2 x 64x64: MY, channel, R0
+     - 8.36 + 18 + 8.36 = 34.7 x 28.0
+     - (93.9, 48.0), west of the engine
+
+The gaps that result are 26 um between the descriptor pair and the north staging row, 1.2 um between the descriptor pair and the metadata pair, and 56.8 um between the two staging rows. The strip west of the descriptor pair is 16 um of rows.
+
+Units
+~~~~~
+
+The placement follows the data flow from the west edge to the east edge:
+
+- The west band (x 0 to 15) holds the port registers for the command, descriptors and AR in its north half and R in its south half. About 650 scan flops of 0.36 um2 take 240 um2, 13% of the band.
+- The descriptor queues sit in the northwest with ``desc_queue`` in their channel, and the walker, ``read_issue`` and ``tag_table`` south of them.
+- ``read_return`` runs from the southwest toward the centre, and the rotator lies along the middle height, so its output reaches both staging rows in one stage. The rotator and the 64-bit CRC trees are bound by wire, because most bits cross every lane.
+- The staging lanes fill the east end along the north and south edges. Their channels (four of 14 x 33.6 um of rows) take the lane write and read logic.
+- ``reseq``, ``pi_engine`` and the media and completion registers sit between the staging rows against the east edge, in 69.4 x 52.8 um of rows. About 2,300 um2 of cells there gives 63% locally, above the average, and the rows west of the metadata pair take what does not fit.
+- ``regs`` and ``apb_bridge`` sit in the south middle, near the APB pins.
+
+Pins
+~~~~
+
+Pins on the west and east edges use M4 and M6, and pins on the south edge M5 and M7. At a pitch of two tracks that gives 10.4 slots a um on M4 or M5 and 7.8 on M6 or M7, 18.2 slots a um together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interfaces
+     - pins
+     - length (um)
+     - share of slots
+   * - west, north half
+     - command, descriptors, AR
+     - 390
+     - 62
+     - 35%
+   * - west, south half
+     - R
+     - 266
+     - 62
+     - 24%
+   * - east
+     - media, completion
+     - 359
+     - 124
+     - 16%
+   * - south
+     - APB, clocks and resets, scan (west of APB)
+     - 124
+     - 198
+     - 3%
+
+``core_clk`` and ``core_rst_n`` sit at the west end of the south edge. Power pins are on M9 (section Power).
+
+Cells and layers
+~~~~~~~~~~~~~~~~
+
+We use LVT cells throughout and SLVT only on paths that need it, with a target of at most 25% of the cells in SLVT. Signals are routed on M1 to M7, and M8 and M9 carry power.
+
+Clock tree
+----------
+
+``core_clk`` enters at the southwest corner, while the staging macros and the engine are at the east end. The insertion and skew targets therefore have to be met over a long trunk. We route the trunk ourselves from the pin to the core's centre at (99, 62), on M6 for east-west runs and M7 for north-south runs, with double width (64 nm) and double spacing (64 nm). A trunk wire with its spacing blocks three tracks. From the centre an H-tree reaches four quadrant taps at (49.5, 31), (148.5, 31), (49.5, 93) and (148.5, 93), each 80.5 um away. The longest wire from the pin to a tap is therefore 161 + 80.5 = 241.5 um. Below each tap the tree builder drives the registers and the macros' clock pins, bounded by the skew target so that it does not trade skew for slack.
+
+``pclk`` gets its own small tree in the south, around ``apb_bridge``.
+
+Power
+-----
+
+Cell rails are on M1 and M2, and the grid has straps on M8 (east-west) and M9 (north-south). The block's supply pins are the M9 straps. Via stacks reach down to the M2 rails and to the macros' M4 stripes. The strap pitch is chosen in the grid script to meet the drop target.
+
+The static IR drop target is 3% of the supply on each rail (21 mV at the typical 0.7 V), counting each macro at its specified power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - power each
+     - total
+   * - ``fakeregfile_128x64``
+     - 3 mW
+     - 24 mW
+   * - ``fakeregfile_64x64``
+     - 1.5 mW
+     - 3 mW
+   * - ``fakeram7_64x256``
+     - 4 mW
+     - 8 mW
+   * - all macros
+     -
+     - 35 mW, 50 mA at 0.7 V
+
+The logic's power comes from the activity of test=workload. The drop is a target, measured by the sign-off power run. The share of the limit in a hierarchy is given in the integration notes.
+
+Test
+----
+
+Flops are swapped to scan flops after the floorplan. The kit's stock don't-use list bars the scan flops (SDF*) and clock gates (ICG*), so the flow sets its own list. After global placement the flops are stitched by location into 16 chains on ``core_clk`` and one on ``pclk``. The reset synchronizers and the first stage of each synchronizer stay out of the chains, and no chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree of its own and drives the test enable of each clock gate, which lets gated flops shift. ASAP7 scan flops have only an inverted output. What a chain returns, and the ports, are in the interface note, section Scan.
+
+Spare cells
+-----------
+
+Spares are placed after global placement, with their inputs tied:
+
+- at least 2% of instances, which is 1,000 at 50,000 cells
+- in every 25 um square of logic area, at least one spare flop and eight spare gates
+- the gates are NAND2, NOR2, AOI22, AO22 (used as the multiplexer, since the kit has none), INV, TIEHI and TIELO
+- spare flops hang on ``core_clk`` leaves (``pclk`` leaves in the APB area) and are in the scan chains
+
+The logic area of about 18,720 um2 holds 30 squares of 25 um, and one flop and eight gates per square would give 270 spares. The 2% rule is the larger. It needs about 111 groups of one flop and eight gates, which is one group in each 12.5 um square (a quarter of the 25 um square), about 100 um2 in all.
+
+Late changes
+------------
+
+Two changes wait on firmware qualification at the customer. The base tapes out without them, and the respin adds both:
+
+1. On a guard or tag mismatch the base stops the command at the failing block. The respin instead keeps writing the command's remaining blocks with the guard's low bit inverted, so that later reads of them fail the guard check. This touches the guard compare, the PI insert select and the command stop in ``pi_engine``, the tightest logic at the east end.
+2. The respin adds a sticky status bit, readable over APB, that is set when the metadata list ends short of the command's metadata length.
+
+Each change must use 30 gates or fewer, all from spare cells. The respin adds, removes and moves no instance, the clock tree stays frozen, and the front-end layers of both GDS files must XOR clean. The respin is done when it closes on the base's placed cells alone, and it is proved equivalent to the patched RTL. The base's RTL and scripts stay as they are, and make still rebuilds the base. The respin is a script on the base's database, with its RTL change as a patch.
+
+The base provides for both changes as follows:
+
+- The guard compare, the PI insert select and the command stop are plain logic in ``pi_engine``, with spares around them.
+- The paths through them close in the base with extra setup margin for one INV and one AO22 from the spares and their wires. From the kit's SS Liberty at 5.8 fF of load, the INV takes about 38 ps and the AO22 about 56 ps. Two 25 um detours to the spares add about 4 ps of wire delay and about 15 ps on the drivers that now carry them. With the 5% derate that is 119 ps, and we reserve 120 ps as extra setup uncertainty on those endpoints. This is an estimate. Before the base is frozen, a trial of both changes is routed and timed on the base to confirm it (planned).
+- ``meta_short`` exists as a signal in the walker. It has no load in the base, and the base keeps its net through synthesis to give the respin a source.
+- STATUS has free bits, and its read path to ``apb_prdata`` is kept live on every bit. The sticky bit then needs no new crossing. The inputs of that path are kept through synthesis rather than tied to constants, which synthesis would remove.
+- The spare flop for the sticky bit sits on an ungated ``core_clk`` leaf.
+
+Error log
+---------
+
+A stopped command pushes an entry (command identifier, status and the failing block's index) into an eight-entry log in the core domain. Firmware reads the head and then pops it by writing ERRLOG_POP. Because the pop is a write and not a side effect of the read, a pclk reset between the read and the pop loses no entry. A stopped command that finds the log full sets LOG_OVERFLOW and its entry is lost. The registers are in the interface note, section Registers.
