@@ -8,9 +8,9 @@ Pointers
 
 The staging ring (8 KiB) and the metadata ring (1 KiB) are addressed by byte pointers with one wrap bit above the ring's offset. A ring is empty when two pointers are equal and full when they differ only in the wrap bit.
 
-- ``stg_tail`` (walker): staging bytes reserved so far. A data read takes ``rd_offset = stg_tail`` and advances it by its length.
+- ``stg_tail`` (walker): staging bytes reserved so far, including the request on ``rd_*``. A data read takes ``rd_offset`` from ``stg_tail`` and advances it by its length.
 - ``stg_head`` (reseq): staging bytes drained or discarded so far. Bytes from ``stg_head`` up to ``stg_head + 8192`` may be reserved.
-- ``meta_tail`` (walker): metadata ring bytes reserved so far.
+- ``meta_tail`` (walker): metadata ring bytes reserved so far, including the request on ``rd_*``.
 - ``meta_head`` (pi_engine): metadata ring bytes the engine has consumed.
 - ``meta_freed`` (meta_staging): follows ``meta_head`` one word a cycle while it clears the words' error bits. Reservations are held to ``meta_freed + 1024``.
 - ``meta_written`` (meta_staging): metadata ring bytes written, in order.
@@ -20,78 +20,226 @@ Each command starts its staging bytes on a 32-byte line: at the end of a command
 cmd_intake
 ----------
 
-Holds four commands. A command is accepted when ``cmd_valid``, ENABLE and a free entry meet, and its format is looked up then. Each entry is read twice: by the walker (``walk_cmd_*``) and by the engine (``eng_cmd_*``). ``*_take`` with ``*_valid`` moves that reader to the next entry; the entry is freed when both have taken it. ``meta_list`` is 1 when the host sends a metadata list (interface note, Descriptors). ``action`` is pass when the format has no PI.
+Holds four commands. A command is accepted when ``cmd_valid``, ENABLE and a free entry meet, and its format is looked up in ``lbaf`` in that cycle, so a later LBAF write does not change an accepted command. ``cmd_ready`` comes from a register: it follows ENABLE and the fill level one cycle later, and it is low while ``rst_n`` is low.
+
+Each entry is read twice, by the walker (``walk_cmd_*``) and by the engine (``eng_cmd_*``), each with its own pointer. ``*_take`` with ``*_valid`` moves that reader to the next entry, and a take without valid does nothing. The entry is freed when both readers have taken it. An entry is valid to the readers from the cycle after it is accepted.
+
+The format fields are stored as they act, not as they were written:
+
+- ``md_words`` is 0 when MD_WORDS is 5 to 7.
+- The format has PI when PI_TYPE is 1 or 2 and ``8 * md_words`` is at least the PI size (8 or 16 bytes). Without PI, ``pi_type`` is ``PI_NONE`` and ``action`` is pass.
+- ``action`` is pass for the reserved action 3.
+- ``meta_list`` is 1 when ``md_words`` is not 0, unless ``action`` is insert and the metadata size equals the PI size (interface note, Descriptors).
+- ``data_4k`` and ``pi_first`` are the LBAF bits as written.
 
 desc_queue
 ----------
 
-Two queues of 128 descriptors, in two single-port 64x256 macros, two descriptors a word. ``data_desc``/``meta_desc`` is the head of each list, valid when ``*_valid``; ``*_take`` removes it. A new head may take a few cycles to appear after a take. ``desc_ready`` is high when both queues have room for one more descriptor, and low in reset.
+Two queues of 128 descriptors, one per list, each in a single-port 64x256 macro that holds two descriptors a word (121 bits each, the identifier byte is dropped). A descriptor taken at the port goes into a port register and moves into its list in the next cycle, so the port can take one descriptor every cycle.
+
+- ``desc_ready`` comes from a register. It is high in a cycle when both lists held fewer than 128 descriptors after the transfers of the cycle before, the port register included, and it is low while ``rst_n`` is low.
+- Each list has four head registers. ``data_desc`` and ``meta_desc`` are the first of them, valid when ``*_valid``, and ``*_take`` removes it. A take moves the next head up in the same edge, so the head is replaced at once while two or more are held.
+- The first descriptor of a macro word waits in a pair register until its partner arrives, because the macro has no write mask. Macro inputs are registered, so the descriptors of a word reach the heads three cycles after its read is started. A read is started only when the heads have room for both descriptors, and a write takes the macro before a read.
+- While the macro holds no words of a list, that list bypasses it, and a descriptor waiting in the pair register moves to the heads as soon as there is room. A descriptor accepted into an empty list is therefore valid at the head two cycles after its port transfer.
 
 walker
 ------
 
-Takes one command at a time and walks both lists. It presents one request at a time on ``rd_*``, held until ``rd_ready``:
+Takes one command at a time (``cmd_take``), works out its byte counts in the next two cycles, and walks both lists. It takes a descriptor from a queue only when its current one of that list is used up, and never past the descriptor with ``last``. A descriptor of length 0 is taken and skipped.
 
-- a metadata read (``rd_meta``): host ``rd_addr``, ``rd_len`` bytes, at ring offset ``rd_offset``;
-- a data read: host ``rd_addr``, ``rd_len`` bytes, at staging offset ``rd_offset``;
-- a stop record (``rd_stop``, ``rd_reason``): no read; always the command's last record.
+Each request takes two cycles: in the decision cycle the walker picks the request and its length, and in the update cycle it moves its counts, addresses and ring tails. The request is then shown on ``rd_*`` and held until ``rd_ready``. The next decision can be made in the cycle of the handshake, so a request is shown at most every other cycle.
 
-A read is at most 256 bytes, and ends at a 256-byte host boundary, a descriptor's end, the command's end, or (for data) the end of the last block whose metadata reads have been issued. ``rd_cmd_last`` marks the command's last record (its last data read, or its stop record), and ``rd_meta_tail`` then gives ``meta_tail`` after the command. When either list ends short the walker stops issuing reads for the command, puts out the stop record, and consumes both lists up to ``last``. Descriptors beyond the command's length are consumed and ignored. ``meta_short`` is high for a cycle when the metadata list ends short.
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - fields
+   * - stop record (``rd_stop``)
+     - ``rd_reason``, ``rd_len`` 0, ``rd_offset`` = ``stg_tail``, always with ``rd_cmd_last``
+   * - metadata read (``rd_meta``)
+     - host ``rd_addr``, ``rd_len`` bytes, ``rd_key``, metadata ring offset ``rd_offset``
+   * - data read
+     - host ``rd_addr``, ``rd_len`` bytes, ``rd_key``, staging offset ``rd_offset``
+
+A stop record goes first, then a metadata read, then a data read. A metadata read is picked only when ``meta_room`` is high, so a request on ``rd_*`` never waits for a metadata tag or metadata ring space while a data read could go.
+
+A read is at most 256 bytes. A metadata read ends at a 256-byte host boundary, its descriptor's end or the end of the command's metadata. A data read ends at a 256-byte host boundary, its descriptor's end, the command's end, or the end of the last block whose metadata reads have all been issued (when the command has a metadata list). It does not end at any other block end. The count of covered blocks follows the metadata reads by one block every other cycle, and a data read that this count would cut short waits until the count has caught up.
+
+``rd_cmd_last`` marks the command's last record: its last data read or its stop record. ``rd_meta_tail`` then gives ``meta_tail`` after the command. With no metadata list (``meta_list`` 0) the command reserves no metadata ring bytes.
+
+The ring tails move in the update cycle, before the request is shown, so ``stg_tail`` and ``meta_tail`` already count the request on ``rd_*``. After the command's last record the walker rounds ``stg_tail`` up to the next 32-byte line. Metadata reads run ahead of the data reads by up to the 1 KiB ring, less the 256 bytes that ``meta_room`` keeps free.
+
+Stops:
+
+- Data list short: the data list's last descriptor is used up and command data is left. The stop record follows the last data read of the list.
+- Metadata list short: the metadata list's last descriptor is used up and command metadata is left. The walker first issues the data reads of every block whose metadata was read, and puts out the stop record only when the current data descriptor still has bytes. A data list that ends at that same block end therefore gives the data stop, because the block's data comes before its metadata in the media stream.
+- After a stop record the walker issues no read for the command and takes both lists up to ``last``. Descriptors beyond the command's length are taken and dropped as well.
+
+``meta_short`` is a registered pulse of one cycle, at most once a command, when the metadata list's last descriptor is used up and command metadata is left. Descriptors dropped after a stop still count against the command's metadata, so the pulse also marks a metadata list that ends short behind a data stop.
 
 read_issue and tag_table
 ------------------------
 
-``rd_ready`` is high when the request's resources are free: for a data read a data tag, a reseq record and its staging bytes; for a metadata read the next metadata tag and its ring bytes; for a stop record a reseq record. Data reads and stop records are pushed into reseq (``rec_push``) in the cycle they are accepted; ``rec_tail`` is the index they get. Metadata reads use ID 30 and 31 in turn, starting with 30 after reset, and an ID is reused only after its read has completed. The AR channel is a registered output.
+``rd_ready`` is a combinational answer to the request on ``rd_*``:
 
-The tag table answers ``tag_lookup_id`` combinationally with ``tag_lookup``. ``tag_free`` returns a tag once its last beat has passed the lookup.
+- stop record: a free reseq record;
+- metadata read: the AR register empty, the next metadata tag free, and ``meta_tail - meta_freed`` at most 1,024;
+- data read: the AR register empty, a free data tag, a free reseq record, and ``stg_tail - stg_head`` at most 8,192.
+
+``stg_head`` and ``meta_freed`` are sampled one cycle before they are used, which only delays a request, since both move forward. ``rec_free`` may lag a push by up to two cycles, because records pushed in the last two cycles are counted as taken. ``meta_room`` tells the walker that a metadata read would be accepted at once: the next metadata tag is free, at least 256 ring bytes are left, and no metadata read is on ``rd_*``.
+
+Data tags come from a bit vector of free tags, lowest ID first, picked a cycle ahead. A tag returned on ``tag_free`` can be issued again two cycles later. Metadata reads use ID 30 and 31 in turn, starting with 30 after reset, and an ID is reused only after ``tag_free`` has returned it.
+
+The AR channel is a registered output, loaded in the cycle of the handshake on ``rd_*``. ``axi_arlen`` is ``ceil(((addr mod 32) + len) / 32) - 1`` with ``axi_arsize`` 5 for data, and ``ceil(((addr mod 8) + len) / 8) - 1`` with ``axi_arsize`` 3 for metadata. ``axi_arvalid`` is gated by ``rst_n``.
+
+In the cycle after the handshake, read_issue pushes data reads and stop records into reseq (``rec_push`` and ``rec_push_data`` are registered) and writes the read's tag table entry. ``rec_tail`` in that cycle is the index that the record gets and that the entry keeps. The R beats of the read cannot reach the lookup before then, since the AR register is valid in that cycle at the earliest.
+
+The tag table has one entry per ID in use (0 to NUM_TAGS-1, 30 and 31), each behind its own clock gate. It answers ``tag_lookup_id`` combinationally with ``tag_lookup``. The ``rec`` field is 0 for metadata reads and entries of unused IDs read 0. ``tag_free`` returns a tag once its last beat has passed the lookup.
 
 read_return, rotator
 --------------------
 
-The return path is the R port register, tag lookup, rotator stage 1, rotator stage 2 and the staging write register. A beat's bytes go to ring offset ``start + (host address - first host address)``; the rotation is ``(start - addr_low) mod 32`` for data and moves an 8-byte metadata beat from its AXI byte lanes to its ring position. ``stg_wr_data`` holds the beat with each byte in the lane of its position within its line; ``stg_wr_even_*`` and ``stg_wr_odd_*`` write the even and the odd line that the beat touches, with byte enables.
+The return path has five stages: the R port register, the tag lookup, rotator stage 1 (steps of one byte), rotator stage 2 (steps of four bytes) and the lane write register, whose outputs drive the staging and metadata macros directly. A beat accepted on R in cycle t is looked up in cycle t+1, when ``tag_free`` is high for a last beat, and its staging write and ``rec_update`` are presented in cycle t+4. ``axi_rready`` is the synchronized reset itself.
 
-``rec_update`` is valid in the cycle in which a data beat's staging write is presented. ``written`` counts the read's bytes in staging. From the first beat with an RRESP error on, ``error`` is 1 and ``written`` stays at the count before that beat; ``last`` marks the read's last beat. Beats from the first failed beat on are not written.
+A beat's bytes go to ring offset ``start + (host address - first host address)``. The rotation is ``(start - addr_low) mod 32`` for both kinds of read, so byte lane j of R moves to lane (j + rotation) mod 32. For data that is the byte's lane within its staging line. For metadata it is the byte's place within a group of four ring words, and the lane write register takes the even and the odd word out of that group. ``stg_wr_data`` holds the beat with each byte in the lane of its position within its line. ``stg_wr_even_*`` and ``stg_wr_odd_*`` write the even and the odd line that the beat touches, with byte enables, and each valid is low when the beat has no byte in that line.
 
-Metadata beats write ``meta_wr_*`` with byte enables; ``meta_wr_error`` marks the words that a failed beat (or any later beat of that read) touches. ``meta_done`` marks the last beat of a metadata read, with its ID and the ring pointer after its last byte.
+read_return keeps a beat count and a failed bit for each tag, both cleared by the last beat, so a tag may be issued again in the cycle after ``tag_free``. Beats are placed from the tag entry and the count, and the end of a read is taken from ``axi_rlast``. A host that breaks the AXI4 rules (a wrong ``axi_rlast`` or an ID with no read) is not detected.
+
+``rec_update`` is valid for every data beat, in the cycle in which its staging write is presented or, for a failed beat, would be. ``written`` counts the read's bytes in staging after the beat and ``last`` marks the beat with ``axi_rlast``. From the first beat with an RRESP error (2 or 3) on, ``error`` is 1, no beat of the read is written and ``written`` stays at the count before the failed beat, whatever RRESP the later beats carry.
+
+Metadata beats write ``meta_wr_*`` with byte enables, on one even and one odd word at most. ``meta_wr_error`` is high for a failed beat and every later beat of that read; its byte enables still mark the words that it touches, and meta_staging writes nothing for it. ``meta_done`` marks the last beat of a metadata read, with its ID (``meta_done_tag``, 0 for ID 30) and the ring offset after its last byte (``meta_done_end``, without a wrap bit).
 
 staging
 -------
 
-Eight 128x64 two-port macros: lane k (bytes 8k to 8k+7 of a line) of even lines in one macro and of odd lines in another. A write presented in a cycle is in the macro at the end of that cycle. A read request ``rd_line`` is accepted when ``rd_ready``; ``rd_data`` (byte k of the line in lane k) is valid in the next cycle. ``rd_ready`` is low when the requested line is being written in the same cycle, so no macro reads and writes one word at once.
+Eight 128x64 two-port macros: lane k (bytes 8k to 8k+7 of a line) of even lines in one macro and of odd lines in another, so line 2n is word n of the even macros and line 2n+1 is word n of the odd ones. A macro is written only when its byte enables are not all zero, and a write presented in a cycle is in the macro at the end of that cycle. A read request ``rd_line`` is accepted when ``rd_ready`` is high, and ``rd_data`` (byte k of the line in lane k) is valid in the next cycle only. ``rd_ready`` is low in reset and while the requested line is being written, whatever the byte enables, so no macro reads and writes one word at once. A line written in cycle t can be read from cycle t+1 on.
 
 meta_staging
 ------------
 
-Two 64x64 two-port macros, even and odd words. ``rd_word`` reads that word and the next one; ``rd_lo`` and ``rd_hi`` are valid in the next cycle. ``written`` advances to ``done_end`` of each metadata read in issue order (ID 30, 31, 30 and so on), so a read that completes early waits for the one before it. ``word_error`` holds one bit a word, set by a failed write and cleared as ``freed`` passes the word.
+Two 64x64 two-port macros hold the even and the odd words. A write with ``wr_error`` writes nothing. ``rd_word`` reads that word and the next one, and ``rd_lo`` and ``rd_hi`` are valid in the next cycle. Reads have no ready, so a word that a metadata beat writes in the same cycle comes back undefined (X in the macro model). The engine must not use such a word.
+
+Both this hazard and the word-wide error bits need every command's metadata to start on a word boundary of the ring. Each word then holds the metadata of one block alone, which lies below ``written`` and is written by no read in flight when the engine fetches it, and an error bit names exactly the blocks that the failed beats touch. The walker must therefore round ``meta_tail`` up to a word after a command's last record, as it rounds ``stg_tail`` up to a line.
+
+``written`` moves in issue order of the metadata reads (ID 30, 31, 30 and so on, 30 first after reset). Each ``done`` keeps its read's end for that ID until its turn comes, and the end becomes ``written`` in the cycle after, so ``written`` moves two cycles after a read's last write at the earliest. meta_staging takes the ring offset from ``done_end`` and sets the wrap bit itself, which needs each read to end less than 1,024 bytes past the end of the read before it.
+
+``word_error`` holds one bit a word, set by a write with ``wr_error`` on every word that its byte enables touch. ``freed`` follows ``head`` one word a cycle in whole words and clears each word's bit as it passes the word. It stops at the start of the word that holds ``head``, so a word that is partly consumed stays reserved and its bit cannot be set by a later read while bytes of an earlier one are in it.
 
 reseq
 -----
 
-A ring of 64 records in issue order. Each read record keeps the bytes written so far from ``rec_update``, whether its last beat has come and whether it failed. The oldest record's written bytes drain a line at a time: for each line, reseq reads the line from staging and passes the bytes that it holds of this record as an item ``[item_lo, item_hi)``. It may join bytes of the next record into the same item when they are written too. The record retires when all its bytes have drained and its last beat has come; ``stg_head`` then moves past its bytes.
+The ring holds 64 records in issue order. A read record keeps the bytes written so far from ``rec_update``, whether its last beat has come and whether it failed. The two oldest records are also held in registers, and the update of the current cycle is passed around them, so a beat that completes the oldest line is read from staging in the next cycle. Records are contiguous in staging, so reseq does not use ``rec_push_data.start``.
 
-- A failed record drains its bytes up to ``written``, then passes a stop item (``item_stop``, ``item_error``).
-- A stop record passes a stop item with its reason, ``item_cmd_last`` and ``item_meta_tail``.
-- After a stop item that is not the command's last, reseq retires the command's remaining records as their last beats come, passes none of their bytes, and passes one item with ``item_stop`` and ``item_cmd_last`` at the command's last record.
-- The item with ``item_cmd_last`` carries ``item_meta_tail``.
+The oldest record drains a line at a time. For each line reseq loads a read request register (``stg_rd_line``), reads the line from staging and puts it, with its item fields, into the item register. A second item register takes the read data while the engine holds the first. A read is issued only when both registers will have room for its data, so read data never waits. ``item_data`` is the whole line with byte k in lane k, and bytes outside ``[item_lo, item_hi)`` are not defined.
 
-``item_data`` is the whole line, byte k in lane k; bytes outside ``[item_lo, item_hi)`` are not defined.
+- A line leaves whole once the record's written bytes cover it.
+- When the record's last beat has come and it ends inside a line, its bytes of that line leave as a partial item. If the next record has written the rest of that line, its bytes are joined into the same item. We join only when the next record is a read that is not its command's last.
+- The record retires in the cycle in which its last item is issued, or when its last beat comes if all its bytes have gone. ``stg_head`` then moves past its bytes, and past the rest of the line at the command's last record.
+
+The head of line path takes four cycles. A ``rec_update`` in cycle n loads the read request register at the end of n, staging is read in n+1, the line is in the item register in n+3 and on the media port in n+4. The read request register, the macro read, the item register and the media register are the last four head-of-line stages of the specification (section Budgets), and the item register stands for its engine register. A beat that completes two lines gives the second line one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``item_stop``
+     - ``item_error``
+     - ``item_reason``
+     - ``item_cmd_last``
+   * - bytes of a line
+     - 0
+     - 0
+     - STOP_NONE
+     - 1 on the command's last bytes
+   * - a failed read, after its bytes up to ``written``
+     - 1
+     - 1
+     - STOP_NONE
+     - that record's ``cmd_last``
+   * - a stop record
+     - 1
+     - 0
+     - the record's reason
+     - 1
+   * - the last record of a stopped command
+     - 1
+     - 0
+     - STOP_NONE, or the reason of a stop record
+     - 1
+
+After a failed read that is not its command's last, the command's later records pass no bytes. Each retires when its last beat comes, and the command's last record passes the closing item of the table. Every item with ``item_cmd_last`` carries ``item_meta_tail``.
+
+``last_pushed`` is high while a command's last record has been pushed and its item with ``item_cmd_last`` has not been taken. The engine uses it to know that the walker has finished the command it is discarding.
 
 pi_engine
 ---------
 
-Takes the next command with ``cmd_take`` when its first item arrives. It counts each block's data bytes from the items, computes the guard over whole lines, and sends each item as a media beat with ``media_be`` on ``[item_lo, item_hi)``. After the block's last data byte it waits until ``meta_written`` covers the block's metadata (when the command has a metadata list), reads it, adds the metadata bytes ahead of the PI to the guard, checks or inserts the PI, and sends the metadata beat. It then advances ``meta_head`` by the block's metadata.
+The engine copies the next command from ``cmd`` when it is idle or as its current command ends, and takes it with ``cmd_take`` when the command's first item arrives. Each data item goes straight to the media register as a beat with ``media_be`` on ``[item_lo, item_hi)`` and zeros elsewhere. A skid register behind the media register keeps ``item_ready`` a function of registers, so ``media_ready`` drives only the two beat registers.
 
-On a PI mismatch, a stop item, or a failed metadata word, the engine sends the closing beat (interface note, Stops), ignores the command's items up to the one with ``item_cmd_last``, sets ``meta_head`` to ``item_meta_tail`` once ``meta_written`` has reached it, and passes the result. A command that ends normally passes its result after its last media beat is accepted.
+Items of one line are merged into an assembly register, and the line enters the guard unit once whole. The guard units are ``crc16_t10dif`` and ``crc64_nvme``, each in two stages. Stage 1 has one XOR tree for each 64-bit lane and registers the four partial results. Stage 2 adds them to the state, which has been moved across 32 bytes by its own matrix. The matrices are built by functions at elaboration. Without a prefix step (below), the guard of a block is in the state register one cycle after its last line has left the engine.
+
+The metadata of a block is fetched as soon as ``meta_written`` covers it, usually while its data still streams. The engine reads up to three pairs of words (any byte alignment), aligns the bytes, takes out the host PI fields and works out the application and reference tag checks. For an insert it also writes those two tags into the metadata line. The guard compare, the insert select of the guard bytes and the stop decision take only registers as inputs, to leave room for a later change there. After the metadata beat the engine advances ``meta_head`` by the block's metadata. With no metadata, ``media_last`` goes on the beat that completes the block.
+
+Metadata that does not start on a word boundary shares its last word with the next block's metadata, and a later metadata read may write that word while the engine reads it (meta_staging). Such offsets arise only behind a metadata list that ends short at a length that is not a multiple of 8.
+
+When the PI sits in the last bytes of a larger metadata, the guard also covers the metadata bytes ahead of it. We place those bytes at the end of a line, fold the data state into their first bytes and pass that line through the lane trees from a zero state, which gives the same result as running the CRC on over them. CRC-16 does this in one cycle. CRC-64 takes both stages, since its wide trees cannot also take the final sum in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - format, 4,096-byte blocks
+     - cycles a block
+   * - no metadata
+     - 128
+   * - metadata, pass or no PI
+     - 129
+   * - check or insert, no metadata ahead of the PI
+     - 130
+   * - check or insert, CRC-16, metadata ahead of the PI
+     - 131
+   * - check or insert, CRC-64, metadata ahead of the PI
+     - 132
+
+These hold for long and for one-block commands with the media port always ready.
+
+A stop comes from a PI mismatch, a stop item or a failed metadata word. The engine sends the closing beat (interface note, Stops) and ignores the command's items up to the one with ``item_cmd_last``. Until the walker has finished the command (``last_pushed`` low) the engine frees metadata as it is written, so that a long command whose walk waits for a full metadata ring can end. It then sets ``meta_head`` to the command's tail once ``meta_written`` has reached it, and passes the result.
+
+``item_meta_tail`` has no wrap bit, so the engine finds the tail as follows.
+
+- When the command's last record is a read, the walker has reserved all of the command's metadata, and the tail is the command's metadata start plus its length.
+- After a short list, the distance from the head to ``item_meta_tail`` is taken modulo 1,024. A distance of zero counts as a full ring when metadata of the stopped block must have been reserved, that is when data of the block came or the engine had stopped at it before the walker finished.
+
+The second rule is wrong only for a data list whose zero-length last descriptor comes after the metadata ring has filled exactly. A tail with a wrap bit would remove the guess.
+
+The result is passed once the command's last beat has been accepted on the media port (and, after a stop, once ``meta_head`` is set). The engine holds one result, so a beat that ends a command waits while the previous result is still held.
 
 cpl_gen
 -------
 
-Turns each result into a completion on ``cpl_*`` and, for a status other than success, pushes the result into the error log (``log_push``; the entry's ``blocks`` is the failing block's index).
+Each result becomes one completion in the completion register. ``result_ready`` is high while that register is empty, so ``cpl_ready`` reaches nothing but the register's own valid. A result with a status other than success is also pushed into the error log one cycle later (``log_push``). Its ``blocks`` is the number of blocks sent whole and good, which is the failing block's index.
 
 regs and apb_bridge
 -------------------
 
-``apb_bridge`` runs the APB protocol and BRIDGE_STATUS on ``pclk`` and passes other accesses to ``regs`` over the four-phase handshake: ``reg_req`` rises with ``reg_write``, ``reg_addr``, ``reg_wdata`` and ``reg_strb`` held steady; ``regs`` does the access once, drives ``reg_rdata`` and ``reg_error`` and raises ``reg_ack``; ``reg_req`` falls, then ``reg_ack``. ``core_flag`` (from regs) rises with a core reset and ``apb_flag`` (from the bridge) with a pclk reset; each is acknowledged by the other side (``core_flag_ack``, ``apb_flag_ack``) and falls only after that. Each signal that crosses is received through a two-flop synchronizer; the payload is sampled only after ``reg_req`` has been synchronized.
+``apb_bridge`` runs the APB protocol and BRIDGE_STATUS on ``pclk`` and passes every other access to ``regs`` over a four-phase handshake. It loads ``reg_write``, ``reg_addr``, ``reg_wdata`` and ``reg_strb`` one ``pclk`` cycle before ``reg_req`` rises and holds them until the next access is launched. ``regs`` does the access in the first cycle in which it sees ``reg_req`` through its synchronizer while no reset flag is up, and drives ``reg_rdata`` and ``reg_error`` and raises ``reg_ack`` at the end of that cycle. The bridge takes the read data and error in the cycle in which it sees ``reg_ack``, drops ``reg_req``, and waits for ``reg_ack`` to fall before it launches another access. ``reg_error`` is 1 for an unmapped address, and ``reg_rdata`` is then 0.
+
+Every signal that crosses leaves a flop and is received through ``sync_2ff``. The payload and ``reg_rdata`` are sampled only in the cycles named above.
+
+An access to BRIDGE_STATUS, and a core access refused while the core reset flag is up, complete in the first access cycle, so ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` depend on ``apb_psel``, ``apb_penable`` and ``apb_paddr`` through gates alone. A core access that is passed on is answered from flops.
+
+Each side also has a reset flag, raised by its own reset and acknowledged by the other side:
+
+- ``core_flag`` is 1 while ``regs`` is in reset and for at least 16 cycles after, and until ``core_flag_ack`` is seen. The 16 cycles (nearly three ``pclk`` cycles) let the bridge see a reset that comes while the acknowledge of the previous exchange is still high. ``regs`` then lowers the flag and takes no access until ``core_flag_ack`` has fallen again. The bridge raises ``core_flag_ack`` only while ``reg_req`` is low, so it first ends a pending access with PSLVERR and drops ``reg_req``. While ``core_flag`` or ``core_flag_ack`` is seen high, every core access is refused at once with PSLVERR. This state is BRIDGE_STATUS.CORE_IN_RESET.
+- ``apb_flag`` is 1 while the bridge is in reset and falls when ``apb_flag_ack`` is seen. ``regs`` raises ``apb_flag_ack`` only while ``reg_ack`` is low and lowers it when ``apb_flag`` falls, and it takes no access while either is high. The bridge launches no access until both are low, so a core access after a pclk reset waits for this exchange.
+- A request that ``regs`` saw before ``apb_flag`` is done once from the payload, which the bridge holds through its reset. The payload and read data flops have no reset, and their clock gates are enabled only by the launch and by the capture of an access, not forced on in reset.
+
+Where two events meet in one cycle, the outcome is:
+
+- an ERRLOG_POP write acts on the log as it was before the cycle, so a push into a full log in the same cycle is kept and does not set LOG_OVERFLOW;
+- a STATUS bit set by hardware in the cycle of a W1C write to it stays set;
+- CORE_RESET_SEEN stays set while ``core_flag`` is seen high, whatever is written to it.
+
+STATUS bits 31:1 are flops that reset to 0, clear on W1C and read back, and that nothing sets. They are reserved for a metal-only change that gives one of them a set term, so synthesis must keep them and their read path. The STATUS flops are on the ungated clock.
 
 Wrappers
 --------

@@ -2,7 +2,7 @@
 package pembroke_pkg;
 
   // SIZES
-  localparam int NUM_TAGS = 28;                  // data read tags, IDs 0 up
+  localparam int NUM_TAGS = 30;                  // data read tags, IDs 0 up
   localparam int META_TAG0 = 30;                 // metadata read tags 30 and 31
   localparam int STG_LINES = 256;                // staging ring, 32-byte lines
   localparam int STG_OFF_W = 13;                 // byte offset in the 8 KiB ring

@@ -433,6 +433,7 @@ module pembroke_sgl
   logic [255:0]          item_data;
   logic                  item_cmd_last;            // last item of the command
   logic [META_OFF_W-1:0] item_meta_tail;
+  logic                  last_pushed;              // a command's last record is queued whose last item has not been taken
 
   reseq u_reseq (
     .clk            (core_clk),
@@ -449,6 +450,7 @@ module pembroke_sgl
     .stg_rd_line    (stg_rd_line),
     .stg_rd_data    (stg_rd_data),
     .stg_head       (stg_head),
+    .last_pushed    (last_pushed),
     .item_valid     (item_valid),
     .item_ready     (item_ready),
     .item_stop      (item_stop),
@@ -483,6 +485,7 @@ module pembroke_sgl
     .item_data       (item_data),
     .item_cmd_last   (item_cmd_last),
     .item_meta_tail  (item_meta_tail),
+    .last_pushed     (last_pushed),
     .meta_rd_valid   (meta_rd_valid),
     .meta_rd_word    (meta_rd_word),
     .meta_rd_lo      (meta_rd_lo),
