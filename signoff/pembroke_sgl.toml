@@ -35,3 +35,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# Scan ports carry no functional data, so in func mode they get the command port's budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+# Shift mode runs every port from the tester at 100 MHz.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

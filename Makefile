@@ -1,0 +1,44 @@
+SHELL = /bin/bash
+THREADS ?= 8
+SIGNOFF_CONFIG = signoff/pembroke_sgl.toml
+SIGNOFF_DIR = build/signoff
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: test function bench mutants early lint signoff lock
+
+# CONTINUOUS INTEGRATION
+# The function checks and the layout side run side by side; each fails the target on its own.
+test:
+	$(MAKE) -j2 function layout-checks
+
+layout-checks:
+	$(MAKE) flow
+	$(MAKE) equiv-synth
+	$(MAKE) early
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_DIR)/function
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench -j 4 --out $(SIGNOFF_DIR)/bench
+
+early: $(FLOW_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def -j 4 --out $(SIGNOFF_DIR)/early
+
+lock:
+	signoff lock
+
+# RTL LINT
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal $(RTL_FILES) rtl/macro_models/*.sv --top-module pembroke_sgl
+
+# SIGN-OFF
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+.PHONY: layout-checks

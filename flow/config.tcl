@@ -1,0 +1,79 @@
+# DESIGN
+set design_top pembroke_sgl
+set func_sdc constraints/pembroke_sgl_func.sdc
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set macro_names {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256}
+
+# LIBRARIES
+# LVT comes first, so it sets the units and gives the flops and clock buffers; SLVT is
+# for the paths that need it.
+proc corner_libs {corner} {
+  global lib_dir macro_names
+  set files {}
+  foreach flavour {LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib.gz]
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+  }
+  foreach macro $macro_names {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
+set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [lmap macro $macro_names { string cat $lef_dir/$macro.lef }]
+
+# CELL USE
+# Weak cells stay out to ease routing, as in the kit's own list. Scan flops and clock gates
+# are allowed, unlike there, because scan is swapped in after the floorplan. DFFHQx4 has no
+# scan twin, and the design has no falling-edge flops or latches.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*}
+set synth_dont_use [concat $dont_use_cells SDF*]
+set slvt_share_limit 0.25
+
+# FLOORPLAN
+set utilization 0.53
+set aspect_ratio 1.6
+set site asap7sc7p5t
+set row_halo 2.0
+set macro_channel 18.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_row_min 14.0
+set signal_layers M2-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# POWER GRID
+set strap_m5_width 0.12
+set strap_m5_pitch 5.4
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+set strap_m7_width 0.544
+set strap_m7_pitch 10.8
+set strap_m8_width 1.6
+set strap_m8_pitch 21.6
+set strap_m9_width 1.6
+set strap_m9_pitch 21.6
+
+# SCAN
+set core_chains 16
+set sync_first_stage {*.stage1$*}
+set chain_band 5.4
+
+# PLACEMENT
+set place_density 0.62
+set spare_share 0.02
+set spare_square 25.0
+
+# TIMING
+set slow_corner slow
+set fast_corner fast

@@ -1,0 +1,94 @@
+ifndef PNR_RUN
+$(error include tools/tools.mk ahead of flow/flow.mk)
+endif
+FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+THREADS ?= 8
+SYNTH_DIR ?= build/synth
+FLOW_DIR ?= build/flow
+EQUIV_DIR ?= build/equiv
+TAGS_DIR ?= build/synth_tags
+
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+NETLIST = $(SYNTH_DIR)/pembroke_sgl.v
+FLOW_COMMON = flow/config.tcl flow/setup.tcl flow/checks.tcl constraints/pembroke_sgl_func.sdc $(PNR_HOOKS) tools/tools.mk
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) NETLIST=$(NETLIST)
+
+.PHONY: synth floorplan grid scan place flow picture check-floorplan equiv-synth equiv-placed synth-tags FORCE
+.DELETE_ON_ERROR:
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes, whatever their dates: its stamp
+# is rewritten only when the hashes of the inputs differ from the last run's.
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,$(SYNTH_DIR)/synth.inputs,$(DESIGN_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/config.tcl constraints/pembroke_sgl_func.sdc))
+$(eval $(call content_stamp,$(FLOW_DIR)/floorplan.inputs,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,$(FLOW_DIR)/grid.inputs,$(FLOW_DIR)/floorplan.def flow/grid.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,$(FLOW_DIR)/scan.inputs,$(FLOW_DIR)/grid.def flow/scan.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,$(FLOW_DIR)/placed.inputs,$(FLOW_DIR)/scan.def flow/place.tcl flow/spares.tcl flow/chains.tcl flow/report.tcl $(FLOW_COMMON)))
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): $(SYNTH_DIR)/synth.inputs
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES="$(DESIGN_FILES)" THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+# Cell counts for the number of read tags, each from a copy of the sources with the package changed.
+synth-tags:
+	@for tags in 28 29 30; do \
+	  dir=$(TAGS_DIR)/$$tags; rm -rf $$dir; mkdir -p $$dir/src; \
+	  for file in $(DESIGN_FILES); do mkdir -p $$dir/src/$$(dirname $$file); cp $$file $$dir/src/$$file; done; \
+	  sed -i -E "s/(localparam int NUM_TAGS = )[0-9]+;/\1$$tags;/" $$dir/src/rtl/pembroke_pkg.sv; \
+	  grep -q "NUM_TAGS = $$tags;" $$dir/src/rtl/pembroke_pkg.sv || exit 1; \
+	  SYNTH_DIR=$$dir SYNTH_FILES="$(addprefix $$dir/src/,$(DESIGN_FILES))" THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    $(SYNTH_RUN) > $$dir/synth.log 2>&1 || (tail -20 $$dir/synth.log; exit 1); \
+	  echo "NUM_TAGS $$tags: $$($(SYNTH_FIGURES) $$dir/results.rpt)"; \
+	done
+
+# EQUIVALENCE
+equiv-synth: $(NETLIST)
+	$(call EQUIV_SYNTH,$(EQUIV_DIR)/synth,$(SYNTH_DIR))
+
+equiv-placed: $(FLOW_DIR)/placed.def
+	$(call EQUIV_LAYOUT,$(EQUIV_DIR)/placed,$(NETLIST),$(FLOW_DIR)/placed.v)
+
+# LAYOUT
+floorplan: $(FLOW_DIR)/floorplan.def
+grid: $(FLOW_DIR)/grid.def
+scan: $(FLOW_DIR)/scan.def
+place: $(FLOW_DIR)/placed.def
+
+$(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.inputs
+	$(FLOW_ENV) $(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
+
+$(FLOW_DIR)/grid.def: $(FLOW_DIR)/grid.inputs
+	$(FLOW_ENV) $(PNR_RUN) flow/grid.tcl > $(FLOW_DIR)/grid.log 2>&1 || (tail -20 $(FLOW_DIR)/grid.log; exit 1)
+
+$(FLOW_DIR)/scan.def: $(FLOW_DIR)/scan.inputs
+	$(FLOW_ENV) $(PNR_RUN) flow/scan.tcl > $(FLOW_DIR)/scan.log 2>&1 || (tail -20 $(FLOW_DIR)/scan.log; exit 1)
+
+$(FLOW_DIR)/placed.def: $(FLOW_DIR)/placed.inputs
+	$(FLOW_ENV) $(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/placed.log 2>&1 || (tail -20 $(FLOW_DIR)/placed.log; exit 1)
+	$(PNR_OVERFLOW) $(FLOW_DIR)/placed.log >> $(FLOW_DIR)/placed.metrics
+
+# CHECKS AND PICTURES
+check-floorplan: $(FLOW_DIR)/placed.def
+	python3 scripts/check_floorplan.py --config flow/config.tcl --floorplan $(FLOW_DIR)/floorplan.def \
+	  --placed $(FLOW_DIR)/placed.def
+
+picture: $(FLOW_DIR)/placed.png
+
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+flow: $(FLOW_DIR)/placed.def check-floorplan
+
+.DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

@@ -1,0 +1,70 @@
+source flow/config.tcl
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+define_corners $slow_corner $fast_corner
+foreach lib $slow_libs {
+  read_liberty -corner $slow_corner $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner $fast_corner $lib
+}
+
+# LEF
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+
+# Every stage reads the constraints the same way after its design is loaded. While the SDC is
+# read, each name or pattern given to a query must match something, so that a constraint on a
+# renamed port or clock stops the flow instead of vanishing with a warning.
+proc strict_query {command args} {
+  if {"-of_objects" ni $args && "-filter" ni $args} {
+    foreach word $args {
+      if {[string match -* $word]} {
+        continue
+      }
+      foreach pattern $word {
+        if {![llength [::flow::$command -quiet $pattern]]} {
+          error "constraints: $command $pattern matches nothing"
+        }
+      }
+    }
+  }
+  ::flow::$command {*}$args
+}
+
+proc read_constraints {} {
+  global func_sdc platform_dir dont_use_cells
+  namespace eval ::flow {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach command $queries {
+    rename ::$command ::flow::$command
+    interp alias {} ::$command {} strict_query $command
+  }
+  set failed [catch {read_sdc $func_sdc} message]
+  foreach command $queries {
+    interp alias {} ::$command {}
+    rename ::flow::$command ::$command
+  }
+  if {$failed} {
+    error $message
+  }
+
+  # The flow times scan shift paths together with the functional ones, so that hold repair
+  # covers the chains; the sign-off modes hold scan_en by case analysis.
+  unset_case_analysis [get_ports scan_en]
+
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+  source $::env(PNR_HOOKS)
+}
+
+# A stage ends by saving its database and a DEF of it.
+proc save_stage {name} {
+  global flow_dir
+  write_db $flow_dir/$name.odb
+  write_def $flow_dir/$name.def
+}
