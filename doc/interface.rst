@@ -258,7 +258,7 @@ Host reads
 
 Data reads take 32-byte beats (``axi_arsize`` = 5) and metadata reads 8-byte beats (``axi_arsize`` = 3). A read never crosses a 256-byte host address boundary or a descriptor's end, and carries at most 256 bytes. It may cross a block end. The first beat's address is the read's byte address and may be unaligned, as AXI4 allows for INCR bursts. A narrow metadata beat carries its 8 bytes on the byte lanes of its own address. A data read for block b is issued only after the metadata reads that cover block b's metadata have been issued, when the command has a metadata list. Metadata reads run ahead of data reads as far as the 128-word metadata ring allows.
 
-Reads of both kinds are issued in walk order. Completions may return in any order between IDs, and beats of different IDs may interleave. ``axi_rready`` is high whenever the block is out of reset, since every read has its staging space reserved at issue.
+Reads of both kinds are issued in walk order, and every read of a command is issued before any read of the next command. Completions may return in any order between IDs, and beats of different IDs may interleave. ``axi_rready`` is high whenever the block is out of reset, since every read has its staging space reserved at issue.
 
 Host read latency is counted from the cycle of the AR handshake to the cycle of the read's last R beat. At 220 cycles of latency, 4,096 + 8 byte blocks with 8-byte PI leave at one block per 130 cycles in steady state, with data descriptors that lie on 256-byte boundaries or are 32-byte aligned and at least 16 KiB long, and the media port always ready. A 4 KiB descriptor off a 256-byte boundary takes 17 reads, which 28 tags carry at 135 cycles a block. The last R beat of the oldest outstanding read reaches the media port in at most 10 cycles when nothing else contends.
 
@@ -316,12 +316,12 @@ A stop ends a command early. Blocks before the failing block leave whole and goo
      - as above
      - 0, 0x10
 
-Data beats of the failing block that lie before the failure may leave ahead of the closing beat, and how many do depends on timing. The receiver discards a block whose last beat carries ``media_abort``. When a data read and a metadata read both fail, the failure met first in stream order names the status. Reads already issued for the command still complete on AXI and are discarded. The remaining descriptors of both lists are consumed up to ``desc_last``.
+Data beats of the failing block that lie before the failure may leave ahead of the closing beat, and how many do depends on timing. The receiver discards a block whose last beat carries ``media_abort``. When a data read and a metadata read both fail, the failure met first in stream order names the status. When both lists end short in the same block, the data list's status (0x0F) is given, since a block's data comes before its metadata in the stream. A stopped command's closing metadata beat after a PI mismatch carries the host's metadata unchanged. Reads already issued for the command still complete on AXI and are discarded. The remaining descriptors of both lists are consumed up to ``desc_last``.
 
 Completion
 ----------
 
-One completion per command, in command order, after the command's last media beat has been accepted.
+One completion per command, in command order, in a cycle after the one in which the command's last media beat is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -336,9 +336,9 @@ One completion per command, in command order, after the command's last media bea
      - status code type (SCT)
    * - 31:27
      - zero
-   * - 47:32
-     - blocks sent whole and good
-   * - 63:48
+   * - 48:32
+     - blocks sent whole and good (0 to 65,536)
+   * - 63:49
      - zero
 
 A stopped command also pushes an entry into the error log.
@@ -346,7 +346,7 @@ A stopped command also pushes an entry into the error log.
 Registers
 ---------
 
-Addresses are byte addresses on APB. Registers are 32 bits; unlisted bits read 0 and ignore writes. Writes honour ``apb_pstrb``. An unmapped address completes with ``apb_pslverr`` high, reads 0 and changes nothing. Every register but BRIDGE_STATUS sits in the core domain and is reached through the register access handshake, which adds wait states.
+Addresses are byte addresses on APB. Registers are 32 bits; unlisted bits read 0 and ignore writes. Writes honour ``apb_pstrb``. An address that is not one of the listed ones, an unaligned one included, completes with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register is ignored and completes without error. Every register but BRIDGE_STATUS sits in the core domain and is reached through the register access handshake, which adds wait states.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +426,7 @@ The AXI, command, descriptor, media and completion interfaces share ``core_rst_n
 
 Register accesses cross to the core by a four-phase request and acknowledge. Each side also has a reset flag, raised by its own reset, that the other side must acknowledge before the handshake is used again:
 
-- After a core reset, every APB access to a core register completes at once with ``apb_pslverr`` high and ``apb_prdata`` zero, until the pclk side has seen the core's flag, ended any pending access with ``apb_pslverr`` and acknowledged, and the core has seen the acknowledgement. BRIDGE_STATUS.CORE_IN_RESET is high over that time. An access that ends with PSLVERR this way may have been done before the reset; its effect is then undone by the reset.
+- After a core reset, every APB access to a core register completes at once with ``apb_pslverr`` high and ``apb_prdata`` zero, until the pclk side has seen the core's flag, ended any pending access with ``apb_pslverr`` and acknowledged, and the core has seen the acknowledgement. BRIDGE_STATUS.CORE_IN_RESET is high over that time; it follows the core's flag through the synchronizer, so it rises up to three pclk cycles after the core reset asserts and reads 0 for those cycles after a reset of both domains. An access that ends with PSLVERR this way may have been done before the reset; its effect is then undone by the reset.
 - After a pclk reset, the first access to a core register waits (``apb_pready`` low) until the core has acknowledged the pclk side's flag, and is then done normally. An access cut short by the pclk reset is done at most once.
 - An access in the first cycle after either reset ends is therefore either refused with PSLVERR (core reset) or delayed (pclk reset), and is never replayed.
 
