@@ -65,7 +65,7 @@ A stop record goes first, then a metadata read, then a data read. A metadata rea
 
 A read is at most 256 bytes. A metadata read ends at a 256-byte host boundary, its descriptor's end or the end of the command's metadata. A data read ends at a 256-byte host boundary, its descriptor's end, the command's end, or the end of the last block whose metadata reads have all been issued (when the command has a metadata list). It does not end at any other block end. The count of covered blocks follows the metadata reads by one block every other cycle, and a data read that this count would cut short waits until the count has caught up.
 
-``rd_cmd_last`` marks the command's last record: its last data read or its stop record. ``rd_meta_tail`` then gives ``meta_tail`` after the command. With no metadata list (``meta_list`` 0) the command reserves no metadata ring bytes.
+``rd_cmd_last`` marks the command's last record: its last data read or its stop record. ``rd_meta_tail`` then gives ``meta_tail`` after the command, with its wrap bit and before the walker rounds it up to a word (meta_staging). With no metadata list (``meta_list`` 0) the command reserves no metadata ring bytes.
 
 The ring tails move in the update cycle, before the request is shown, so ``stg_tail`` and ``meta_tail`` already count the request on ``rd_*``. After the command's last record the walker rounds ``stg_tail`` up to the next 32-byte line. Metadata reads run ahead of the data reads by up to the 1 KiB ring, less the 256 bytes that ``meta_room`` keeps free.
 
@@ -134,7 +134,7 @@ The oldest record drains a line at a time. For each line reseq loads a read requ
 
 - A line leaves whole once the record's written bytes cover it.
 - When the record's last beat has come and it ends inside a line, its bytes of that line leave as a partial item. If the next record has written the rest of that line, its bytes are joined into the same item. We join only when the next record is a read that is not its command's last.
-- The record retires in the cycle in which its last item is issued, or when its last beat comes if all its bytes have gone. ``stg_head`` then moves past its bytes, and past the rest of the line at the command's last record.
+- The record retires in the cycle in which its last item is issued, or when its last beat comes if all its bytes have gone. ``stg_head`` then moves past its bytes, and past the rest of the line at the command's last record. The item's line may still wait in the read request register while the engine stalls, so as long as that line lies just behind the oldest record, ``stg_head`` stays at the line's start and no new read can overwrite it.
 
 The head of line path takes four cycles. A ``rec_update`` in cycle n loads the read request register at the end of n, staging is read in n+1, the line is in the item register in n+3 and on the media port in n+4. The read request register, the macro read, the item register and the media register are the last four head-of-line stages of the specification (section Budgets), and the item register stands for its engine register. A beat that completes two lines gives the second line one cycle later.
 
@@ -167,7 +167,7 @@ The head of line path takes four cycles. A ``rec_update`` in cycle n loads the r
      - STOP_NONE, or the reason of a stop record
      - 1
 
-After a failed read that is not its command's last, the command's later records pass no bytes. Each retires when its last beat comes, and the command's last record passes the closing item of the table. Every item with ``item_cmd_last`` carries ``item_meta_tail``.
+After a failed read that is not its command's last, the command's later records pass no bytes. Each retires when its last beat comes, and the command's last record passes the closing item of the table. Every item with ``item_cmd_last`` carries ``item_meta_tail``, the record's ``rd_meta_tail`` with its wrap bit.
 
 ``last_pushed`` is high while a command's last record has been pushed and its item with ``item_cmd_last`` has not been taken. The engine uses it to know that the walker has finished the command it is discarding.
 
@@ -178,7 +178,7 @@ The engine copies the next command from ``cmd`` when it is idle or as its curren
 
 Items of one line are merged into an assembly register, and the line enters the guard unit once whole. The guard units are ``crc16_t10dif`` and ``crc64_nvme``, each in two stages. Stage 1 has one XOR tree for each 64-bit lane and registers the four partial results. Stage 2 adds them to the state, which has been moved across 32 bytes by its own matrix. The matrices are built by functions at elaboration. Without a prefix step (below), the guard of a block is in the state register one cycle after its last line has left the engine.
 
-The metadata of a block is fetched as soon as ``meta_written`` covers it, usually while its data still streams. The engine reads up to three pairs of words (any byte alignment), aligns the bytes, takes out the host PI fields and works out the application and reference tag checks. For an insert it also writes those two tags into the metadata line. The guard compare, the insert select of the guard bytes and the stop decision take only registers as inputs, to leave room for a later change there. After the metadata beat the engine advances ``meta_head`` by the block's metadata. With no metadata, ``media_last`` goes on the beat that completes the block.
+The metadata of a block is fetched as soon as ``meta_written`` covers it, usually while its data still streams. The engine reads up to three pairs of words (any byte alignment), aligns the bytes, takes out the host PI fields and works out the application and reference tag checks. For an insert it also writes those two tags into the metadata line. The guard compare, the insert select of the guard bytes and the stop decision take only registers as inputs, to leave room for a later change there. For the same reason the block counters and the reference tag step in the cycle after a block ends, and the reference tag of a new command is loaded in the cycle after the command, so that the compare does not reach their wide inputs. After the metadata beat the engine advances ``meta_head`` by the block's metadata. With no metadata, ``media_last`` goes on the beat that completes the block.
 
 Metadata that does not start on a word boundary shares its last word with the next block's metadata, and a later metadata read may write that word while the engine reads it (meta_staging). Such offsets arise only behind a metadata list that ends short at a length that is not a multiple of 8.
 
@@ -202,26 +202,19 @@ When the PI sits in the last bytes of a larger metadata, the guard also covers t
 
 These hold for long and for one-block commands with the media port always ready.
 
-A stop comes from a PI mismatch, a stop item or a failed metadata word. The engine sends the closing beat (interface note, Stops) and ignores the command's items up to the one with ``item_cmd_last``. Until the walker has finished the command (``last_pushed`` low) the engine frees metadata as it is written, so that a long command whose walk waits for a full metadata ring can end. It then sets ``meta_head`` to the command's tail once ``meta_written`` has reached it, and passes the result.
-
-``item_meta_tail`` has no wrap bit, so the engine finds the tail as follows.
-
-- When the command's last record is a read, the walker has reserved all of the command's metadata, and the tail is the command's metadata start plus its length.
-- After a short list, the distance from the head to ``item_meta_tail`` is taken modulo 1,024. A distance of zero counts as a full ring when metadata of the stopped block must have been reserved, that is when data of the block came or the engine had stopped at it before the walker finished.
-
-The second rule is wrong only for a data list whose zero-length last descriptor comes after the metadata ring has filled exactly. A tail with a wrap bit would remove the guess.
+A stop comes from a PI mismatch, a stop item or a failed metadata word. The engine sends the closing beat (interface note, Stops) and ignores the command's items up to the one with ``item_cmd_last``. Until the walker has finished the command (``last_pushed`` low) the engine frees metadata as it is written, so that a long command whose walk waits for a full metadata ring can end. It then waits until ``meta_written`` has reached the command's tail, ``item_meta_tail`` of the item with ``item_cmd_last``, sets ``meta_head`` to that tail rounded up to a word, and passes the result. The tail has its wrap bit, so a ring that the stopped command has filled exactly (tail 1,024 bytes past the head) is told apart from an empty one. After a metadata list that ends short mid-word, the head is then up to 7 bytes past ``meta_written`` until the next metadata read completes, and the engine counts that as no metadata present.
 
 The result is passed once the command's last beat has been accepted on the media port (and, after a stop, once ``meta_head`` is set). The engine holds one result, so a beat that ends a command waits while the previous result is still held.
 
 cpl_gen
 -------
 
-Each result becomes one completion in the completion register. ``result_ready`` is high while that register is empty, so ``cpl_ready`` reaches nothing but the register's own valid. A result with a status other than success is also pushed into the error log one cycle later (``log_push``). Its ``blocks`` is the number of blocks sent whole and good, which is the failing block's index.
+Each result becomes one completion in the completion register. ``result_ready`` is high while that register is empty, so ``cpl_ready`` reaches nothing but the register's own valid. A result with a status other than success is also pushed into the error log one cycle later (``log_push``). ``blocks`` is the number of blocks sent whole and good and has 17 bits, because a command of 65,536 blocks that ends normally reports 65,536. After a stop it is the failing block's index, at most 65,535, so bit 16 of every log entry is 0.
 
 regs and apb_bridge
 -------------------
 
-``apb_bridge`` runs the APB protocol and BRIDGE_STATUS on ``pclk`` and passes every other access to ``regs`` over a four-phase handshake. It loads ``reg_write``, ``reg_addr``, ``reg_wdata`` and ``reg_strb`` one ``pclk`` cycle before ``reg_req`` rises and holds them until the next access is launched. ``regs`` does the access in the first cycle in which it sees ``reg_req`` through its synchronizer while no reset flag is up, and drives ``reg_rdata`` and ``reg_error`` and raises ``reg_ack`` at the end of that cycle. The bridge takes the read data and error in the cycle in which it sees ``reg_ack``, drops ``reg_req``, and waits for ``reg_ack`` to fall before it launches another access. ``reg_error`` is 1 for an unmapped address, and ``reg_rdata`` is then 0.
+``apb_bridge`` runs the APB protocol and BRIDGE_STATUS on ``pclk`` and passes every other access to ``regs`` over a four-phase handshake. It loads ``reg_write``, ``reg_addr``, ``reg_wdata`` and ``reg_strb`` one ``pclk`` cycle before ``reg_req`` rises and holds them until the next access is launched. ``regs`` takes the request in the first cycle in which it sees ``reg_req`` through its synchronizer while no reset flag is up, does the access in the next cycle, and at the end of that cycle drives ``reg_rdata`` and ``reg_error`` and raises ``reg_ack``. The bridge takes the read data and error in the cycle in which it sees ``reg_ack``, drops ``reg_req``, and waits for ``reg_ack`` to fall before it launches another access. ``reg_error`` is 1 for an unmapped address, and ``reg_rdata`` is then 0.
 
 Every signal that crosses leaves a flop and is received through ``sync_2ff``. The payload and ``reg_rdata`` are sampled only in the cycles named above.
 

@@ -45,7 +45,7 @@ module cpl_gen
 
   always_ff @(posedge clk) begin
     if (result_take) begin
-      cpl_data <= {16'h0000, result.blocks, 5'b00000, result.status, result.cid};
+      cpl_data <= {15'h0000, result.blocks, 5'b00000, result.status, result.cid};
       log_entry <= result;
     end
   end

@@ -68,7 +68,7 @@ package pembroke_pkg;
     logic [STG_OFF_W-1:0] start;                 // staging byte offset of the first byte
     logic [8:0] len;                             // bytes, 1 to 256 (0 for a stop record)
     logic cmd_last;                              // last record of the command
-    logic [META_OFF_W-1:0] meta_tail;            // metadata ring tail after the command, with cmd_last
+    logic [META_OFF_W:0] meta_tail;              // metadata ring tail after the command, with wrap bit (cmd_last only)
   } rec_t;
 
   // Tag table entry, written at issue and looked up by read_return.
@@ -91,7 +91,7 @@ package pembroke_pkg;
   typedef struct packed {
     logic [15:0] cid;
     logic [10:0] status;                         // {SCT, SC}
-    logic [15:0] blocks;                         // blocks sent whole and good
+    logic [16:0] blocks;                         // blocks sent whole and good, 0 to 65,536
   } cmd_result_t;
 
 endpackage

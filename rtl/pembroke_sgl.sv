@@ -220,7 +220,7 @@ module pembroke_sgl
   logic [31:0]           rd_key;
   logic [STG_OFF_W-1:0]  rd_offset;                // staging or metadata ring byte offset
   logic                  rd_cmd_last;
-  logic [META_OFF_W-1:0] rd_meta_tail;
+  logic [META_OFF_W:0]   rd_meta_tail;             // metadata ring tail after the command, with wrap bit
   logic                  meta_room;                // a metadata read could be accepted at once
   logic [STG_OFF_W:0]    stg_tail;                 // staging bytes reserved, with wrap bit
   logic [META_OFF_W:0]   meta_tail;                // metadata bytes reserved, with wrap bit
@@ -432,7 +432,7 @@ module pembroke_sgl
   logic [5:0]            item_hi;                  // one past the last byte, 1 to 32
   logic [255:0]          item_data;
   logic                  item_cmd_last;            // last item of the command
-  logic [META_OFF_W-1:0] item_meta_tail;
+  logic [META_OFF_W:0]   item_meta_tail;           // with wrap bit
   logic                  last_pushed;              // a command's last record is queued whose last item has not been taken
 
   reseq u_reseq (

@@ -21,7 +21,7 @@ module pi_engine
   input  logic [5:0]            item_hi,
   input  logic [255:0]          item_data,
   input  logic                  item_cmd_last,
-  input  logic [META_OFF_W-1:0] item_meta_tail,
+  input  logic [META_OFF_W:0]   item_meta_tail,  // with wrap bit
   input  logic                  last_pushed,     // a command's last record is queued whose last item has not come
 
   // METADATA RING
@@ -265,10 +265,16 @@ module pi_engine
   logic             meta_ready;
   logic             meta_avail;
   logic [META_OFF_W:0] meta_present;
+  logic             meta_behind;
   logic             fetch_stop;
 
   assign meta_present = meta_written - meta_head;
-  assign meta_avail = (meta_present >= (META_OFF_W + 1)'({cmd_md_words, 3'b000}));
+
+  // After a stop whose metadata ends mid-word the head is rounded up past written by up to 7 bytes,
+  // which reads here as a distance of 2,041 or more (a real one is at most 1,024). It counts as none,
+  // and the head must not follow written back.
+  assign meta_behind = meta_present[META_OFF_W] & meta_present[META_OFF_W-1];
+  assign meta_avail = !meta_behind & (meta_present >= (META_OFF_W + 1)'({cmd_md_words, 3'b000}));
   assign meta_ready = (fetch_state == FETCH_READY);
   assign start_words = cmd_md_words + 3'(meta_head[2:0] != 3'd0);
   assign fetch_go = (fetch_state == FETCH_IDLE) & cmd_build & (in_data | (engine_state == ENG_GUARD)) & (!cmd_fetch | meta_avail);
@@ -377,9 +383,15 @@ module pi_engine
 
   always_comb begin
     meta_inserted = meta_line;
-    for (int byte_index = 0; byte_index < 16; byte_index++) begin
-      if (pi_image_mask[byte_index] && (8 * int'(cmd_pi_word) + byte_index) < 32) begin
-        meta_inserted[8*(8*int'(cmd_pi_word) + byte_index) +: 8] = pi_image[8*byte_index +: 8];
+
+    // Destination bytes are indexed by constants, one candidate word position at a time.
+    for (int word = 0; word < 4; word++) begin
+      for (int byte_index = 0; byte_index < 16; byte_index++) begin
+        if (8 * word + byte_index < 32) begin
+          if (cmd_pi_word == 2'(word) && pi_image_mask[byte_index]) begin
+            meta_inserted[8*(8*word + byte_index) +: 8] = pi_image[8*byte_index +: 8];
+          end
+        end
       end
     end
     for (int byte_index = 0; byte_index < 32; byte_index++) begin
@@ -513,6 +525,8 @@ module pi_engine
   logic        tail_done_now;
   logic        last_seen;
   logic [15:0] block_index;
+  logic        advance_q;                        // block_advance in the cycle before
+  logic [16:0] blocks_before;                    // blocks sent whole ahead of the current one
   logic        result_beat_done;
   logic        result_tail_done;
   logic        end_accepted;
@@ -535,6 +549,7 @@ module pi_engine
   assign stop_now = stop_take | (meta_step & (meta_error | check_fail));
   assign block_advance = (block_done & !cmd_build) | (meta_step & !meta_error & !check_fail);
   assign normal_end = block_advance & block_last;
+  assign blocks_before = {1'b0, block_index} + 17'(advance_q);
   assign fetch_stop = stop_now | block_advance;
   assign end_accepted = media_valid & media_ready & media_end;
   assign result_valid = result_held & result_beat_done & result_tail_done;
@@ -567,36 +582,20 @@ module pi_engine
     if (stop_now || normal_end) begin
       result.cid <= cmd_id;
       result.status <= stop_now ? stop_status : ST_SUCCESS;
-      result.blocks <= stop_now ? block_index : block_index + 16'd1;
+      result.blocks <= stop_now ? blocks_before : {1'b0, block_index} + 17'd1;
     end
   end
 
   // STOP TAIL
-  // The record's tail has no wrap bit. A command whose last record is a read has reserved all its metadata, which gives the whole tail.
-  // After a short list stop, a tail equal to the head is read as a full ring only where this block's metadata must have been reserved.
-  // That reading fails only for a zero-length last data descriptor that comes after the metadata ring has filled exactly.
-  logic [META_OFF_W-1:0] tail_offset;
-  logic                  last_short;             // the command's last record is a short list stop
-  logic                  stop_direct;            // that stop record stopped the command
-  logic                  stop_meta_short;
-  logic                  block_touched;          // data of the current block has come
-  logic                  followed;
-  logic                  follow;
-  logic                  tail_ready;
-  logic                  tail_reached;
-  logic [META_OFF_W:0]   tail_distance;
-  logic [META_OFF_W-1:0] tail_low;
-  logic                  tail_far;
-  logic [META_OFF_W:0]   cmd_meta_end;           // metadata ring pointer after the whole command
-  logic [7:0]            cmd_meta_words;
-  logic                  cmd_fresh;              // first cycle of a command
-  logic                  cmd_fresh_next;
-  logic                  meta_end_valid;
-  logic [META_OFF_W:0]   meta_head_next;
+  // The tail that the command's last record carries is not rounded up to a word, since after a metadata list that
+  // ends short mid-word the rest of that word is never written. The head takes the tail rounded up, as the walker does.
+  logic [META_OFF_W:0] tail_offset;              // metadata ring tail after the command, with wrap bit
+  logic                follow;
+  logic                tail_ready;
+  logic                tail_reached;
+  logic [META_OFF_W:0] tail_distance;
+  logic [META_OFF_W:0] meta_head_next;
 
-  assign tail_low = tail_offset - meta_head[META_OFF_W-1:0];
-
-  assign tail_far = cmd_fetch & (tail_low == '0) & (stop_direct ? (!stop_meta_short & block_touched) : !followed);
   // The compare is registered, so the command switch that follows does not hang on the metadata pointer.
   assign tail_done_now = (engine_state == ENG_TAIL) & tail_reached;
 
@@ -607,64 +606,38 @@ module pi_engine
     if (!rst_n) begin
       tail_ready <= 1'b0;
       tail_reached <= 1'b0;
-      cmd_fresh <= 1'b0;
-      cmd_fresh_next <= 1'b0;
-      meta_end_valid <= 1'b0;
     end else begin
-      tail_ready <= (engine_state == ENG_TAIL) & meta_end_valid & !tail_done_now;
-      tail_reached <= (engine_state == ENG_TAIL) & tail_ready & !tail_done_now & (meta_present >= tail_distance);
-      cmd_fresh <= cmd_load;
-      cmd_fresh_next <= cmd_fresh;
-      if (cmd_load) begin
-        meta_end_valid <= 1'b0;
-      end else if (cmd_fresh_next) begin
-        meta_end_valid <= 1'b1;
-      end
+      tail_ready <= (engine_state == ENG_TAIL) & !tail_done_now;
+      tail_reached <= (engine_state == ENG_TAIL) & tail_ready & !tail_done_now & ((tail_distance == '0) | (!meta_behind & (meta_present >= tail_distance)));
     end
   end
 
   always_ff @(posedge clk) begin
     if (engine_state == ENG_TAIL && !tail_ready) begin
-      if (last_short) begin
-        tail_distance <= {tail_far, tail_low};
-      end else begin
-        tail_distance <= cmd_meta_end - meta_head;
-      end
+      tail_distance <= tail_offset - meta_head;
     end
     if (item_take && item_cmd_last) begin
       tail_offset <= item_meta_tail;
-      last_short <= item_stop && !item_error && (item_reason != STOP_NONE);
-    end
-  end
-
-  // A command that ends on a read has reserved all its metadata, so its record's tail must agree.
-  always_ff @(posedge clk) begin
-    if (rst_n && engine_state == ENG_TAIL && tail_ready && !last_short) begin
-      assert (tail_offset == cmd_meta_end[META_OFF_W-1:0]);
     end
   end
 
   always_comb begin
     meta_head_next = meta_head;
-    if (follow) begin
+    if (follow && !meta_behind) begin
       meta_head_next = meta_written;
     end
     if (meta_step && !meta_error && !check_fail && cmd_fetch) begin
       meta_head_next = meta_head + (META_OFF_W + 1)'({cmd_md_words, 3'b000});
     end
     if (tail_done_now) begin
-      meta_head_next = meta_head + tail_distance;
+      meta_head_next = (tail_offset + (META_OFF_W + 1)'(7)) & ~(META_OFF_W + 1)'(7);
     end
   end
 
-  // The end is worked out in the two cycles after the load, from registers, while the head still points at the command's metadata.
-  // Only the low eight bits of the word count matter in the 2 KiB pointer space.
+  // The head never moves back, which a follow behind written would do.
   always_ff @(posedge clk) begin
-    if (cmd_fresh) begin
-      cmd_meta_words <= cmd_fetch ? 8'((cmd_nlb[7:0] + 8'd1) * {5'b00000, cmd_md_words}) : 8'd0;
-    end
-    if (cmd_fresh_next) begin
-      cmd_meta_end <= meta_head + {cmd_meta_words, 3'b000};
+    if (rst_n) begin
+      assert ((meta_head_next - meta_head) <= (META_OFF_W + 1)'(1024));
     end
   end
 
@@ -684,10 +657,6 @@ module pi_engine
       engine_state <= ENG_IDLE;
       cmd_started <= 1'b0;
       last_seen <= 1'b0;
-      stop_meta_short <= 1'b0;
-      stop_direct <= 1'b0;
-      followed <= 1'b0;
-      block_touched <= 1'b0;
       crc_busy <= 1'b0;
       prefix_loaded <= 1'b0;
       prefix_done <= 1'b0;
@@ -707,16 +676,9 @@ module pi_engine
         last_seen <= 1'b1;
       end
       meta_head <= meta_head_next;
-      if (follow) begin
-        followed <= 1'b1;
-      end
-      if (data_take) begin
-        block_touched <= 1'b1;
-      end
       if (block_advance) begin
         prefix_loaded <= 1'b0;
         prefix_done <= 1'b0;
-        block_touched <= 1'b0;
       end
 
       case (engine_state)
@@ -724,8 +686,6 @@ module pi_engine
         end
         ENG_DATA: begin
           if (stop_take) begin
-            stop_meta_short <= !item_error && (item_reason == STOP_META_SHORT);
-            stop_direct <= item_cmd_last;
             engine_state <= item_cmd_last ? ENG_TAIL : ENG_DISCARD;
           end else if (block_done && cmd_build) begin
             engine_state <= ENG_GUARD;
@@ -754,10 +714,6 @@ module pi_engine
         engine_state <= ENG_DATA;
         cmd_started <= 1'b0;
         last_seen <= 1'b0;
-        stop_meta_short <= 1'b0;
-        stop_direct <= 1'b0;
-        followed <= 1'b0;
-        block_touched <= 1'b0;
         prefix_loaded <= 1'b0;
         prefix_done <= 1'b0;
       end
@@ -779,14 +735,33 @@ module pi_engine
     end
   end
 
+  // The counters step in the cycle after block_advance, and the reference tag loads in the cycle
+  // after cmd_load, to keep the guard compare off their wide inputs. Neither is read in that cycle:
+  // no block ends within a cycle of the last, a stop then adds the step itself, and the first tag
+  // check comes three cycles after the load at the earliest.
+  logic cmd_fresh;                               // first cycle of a command
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance_q <= 1'b0;
+      cmd_fresh <= 1'b0;
+    end else begin
+      advance_q <= block_advance & !block_last;
+      cmd_fresh <= cmd_load;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (cmd_load) begin
       block_index <= '0;
       block_last <= (cmd.nlb == 16'd0);
-      ref_tag <= cmd.slba;
-    end else if (block_advance) begin
+    end else if (advance_q) begin
       block_index <= block_index + 16'd1;
       block_last <= (block_index + 16'd1 == cmd_nlb);
+    end
+    if (cmd_fresh) begin
+      ref_tag <= cmd.slba;
+    end else if (advance_q) begin
       ref_tag <= ref_tag + 48'd1;
     end
   end

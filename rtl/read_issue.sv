@@ -17,7 +17,7 @@ module read_issue
   input  logic [31:0]           rd_key,
   input  logic [STG_OFF_W-1:0]  rd_offset,
   input  logic                  rd_cmd_last,
-  input  logic [META_OFF_W-1:0] rd_meta_tail,
+  input  logic [META_OFF_W:0]   rd_meta_tail,
   output logic                  meta_room,
   input  logic [STG_OFF_W:0]    stg_tail,
   input  logic [META_OFF_W:0]   meta_tail,

@@ -113,25 +113,32 @@ module regs
       apb_flag_ack <= 1'b0;
     end else if (!apb_flag_sync) begin
       apb_flag_ack <= 1'b0;
-    end else if (!reg_ack) begin
+    end else if (!reg_ack && !access) begin
       apb_flag_ack <= 1'b1;
     end
   end
 
   // ACCESS HANDSHAKE
+  // A request is taken in one cycle and done in the next (access), so that the flags stay off the
+  // paths into the write enables and clock gates. reg_ack rises with the read data.
   logic access_open;
+  logic take;
   logic access;
 
   assign access_open = !core_flag & !flag_release & !apb_flag_sync & !apb_flag_ack;
-  assign access = access_open & req_sync & !reg_ack;
+  assign take = access_open & req_sync & !reg_ack & !access;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      access <= 1'b0;
       reg_ack <= 1'b0;
-    end else if (access) begin
-      reg_ack <= 1'b1;
-    end else if (!req_sync) begin
-      reg_ack <= 1'b0;
+    end else begin
+      access <= take;
+      if (access) begin
+        reg_ack <= 1'b1;
+      end else if (!req_sync) begin
+        reg_ack <= 1'b0;
+      end
     end
   end
 
@@ -279,7 +286,7 @@ module regs
       ADDR_LBAF2:     read_value = {25'd0, lbaf_q[2]};
       ADDR_LBAF3:     read_value = {25'd0, lbaf_q[3]};
       ADDR_LOG_HEAD0: read_value = log_empty ? 32'd0 : {1'b1, 4'd0, head.status, head.cid};
-      ADDR_LOG_HEAD1: read_value = log_empty ? 32'd0 : {16'd0, head.blocks};
+      ADDR_LOG_HEAD1: read_value = log_empty ? 32'd0 : {16'd0, head.blocks[15:0]};
       ADDR_LOG_POP:   read_value = 32'd0;
       ADDR_LOG_COUNT: read_value = {28'd0, log_count};
       default:        mapped = 1'b0;

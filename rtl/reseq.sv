@@ -34,7 +34,7 @@ module reseq
   output logic [5:0]            item_hi,
   output logic [255:0]          item_data,
   output logic                  item_cmd_last,
-  output logic [META_OFF_W-1:0] item_meta_tail
+  output logic [META_OFF_W:0]   item_meta_tail
 );
 
   // RECORD FIELDS
@@ -43,7 +43,7 @@ module reseq
     logic [1:0]            reason;
     logic [8:0]            len;
     logic                  cmd_last;
-    logic [META_OFF_W-1:0] meta_tail;
+    logic [META_OFF_W:0]   meta_tail;
   } rec_fixed_t;
 
   typedef struct packed {
@@ -59,7 +59,7 @@ module reseq
     logic [4:0]            lo;
     logic [5:0]            hi;
     logic                  cmd_last;
-    logic [META_OFF_W-1:0] meta_tail;
+    logic [META_OFF_W:0]   meta_tail;
   } item_fields_t;
 
   rec_fixed_t    push_fixed;
@@ -226,6 +226,7 @@ module reseq
   end
 
   // DRAIN POSITION
+  logic [STG_OFF_W:0]   drain_head;              // start of the oldest record, with wrap bit
   logic [STG_OFF_W-1:0] drain_pos;               // staging offset of the next byte to drain
   logic [8:0]           drained;                 // bytes of the oldest record drained
   logic [9:0]           need;                    // bytes of the oldest record that complete the line at drain_pos
@@ -238,11 +239,11 @@ module reseq
   logic [4:0]           written_low;
   logic [5:0]           join_need;
 
-  assign head_end = stg_head + (STG_OFF_W + 1)'(head_fixed.len);
+  assign head_end = drain_head + (STG_OFF_W + 1)'(head_fixed.len);
   assign head_end_line = {head_end[STG_OFF_W:5] + (STG_OFF_W - 4)'(|head_end[4:0]), 5'b00000};
   assign retire_start = head_fixed.cmd_last ? head_end_line : head_end;
   assign end_low = head_end[4:0];
-  assign written_low = stg_head[4:0] + head_now.written[4:0];
+  assign written_low = drain_head[4:0] + head_now.written[4:0];
   assign join_need = 6'd32 - {1'b0, end_low};
 
   // ITEM CHOICE
@@ -325,7 +326,7 @@ module reseq
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stg_head <= '0;
+      drain_head <= '0;
       drain_pos <= '0;
       drained <= '0;
       need <= 10'd32;
@@ -333,7 +334,7 @@ module reseq
       spent <= 1'b0;
     end else if (act) begin
       if (retire) begin
-        stg_head <= retire_start;
+        drain_head <= retire_start;
         spent <= 1'b0;
         if (joined) begin
           drain_pos <= head_end_line[STG_OFF_W-1:0];
@@ -386,6 +387,17 @@ module reseq
   assign issue_ok = !req_valid | req_go;
   assign stg_rd_valid = req_valid & req_read & room;
   assign stg_rd_line = req_line;
+
+  // FREED STAGING
+  // A record retires when its last item enters the read request register, where the item can wait
+  // while the engine stalls. Until that read is done, the line just behind the oldest record stays
+  // reserved, so that no new read overwrites it.
+  logic [STG_OFF_W-5:0] back_line;               // line of the last byte before drain_head, with wrap bit
+  logic                 line_pending;
+
+  assign back_line = drain_head[STG_OFF_W:5] - (STG_OFF_W - 4)'(drain_head[4:0] == 5'd0);
+  assign line_pending = req_valid & req_read & (req_line == back_line[STG_OFF_W-6:0]);
+  assign stg_head = line_pending ? {back_line, 5'b00000} : drain_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -31,13 +31,13 @@ module walker
   output logic [31:0]           rd_key,
   output logic [STG_OFF_W-1:0]  rd_offset,
   output logic                  rd_cmd_last,
-  output logic [META_OFF_W-1:0] rd_meta_tail,
+  output logic [META_OFF_W:0]   rd_meta_tail,
   input  logic                  meta_room,
   output logic [STG_OFF_W:0]    stg_tail,
   output logic [META_OFF_W:0]   meta_tail,
 
   // STATUS
-  output logic                  meta_short
+  (* keep *) output logic       meta_short           // kept for a later status bit; no load in the base
 );
 
   function automatic logic [8:0] capped(input logic [28:0] value);
@@ -297,7 +297,7 @@ module walker
       rd_offset <= stg_tail[STG_OFF_W-1:0];
     end
     if (do_stop || do_meta || do_data) begin
-      rd_meta_tail <= (meta_tail[META_OFF_W-1:0] + META_OFF_W'(7)) & ~META_OFF_W'(7);
+      rd_meta_tail <= meta_tail;
     end
   end
 
