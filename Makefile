@@ -2,9 +2,11 @@ SHELL = /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG = signoff/pembroke_sgl.toml
 SIGNOFF_DIR = build/signoff
+.DEFAULT_GOAL := test
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 -include model/model.mk
 
 .PHONY: test function bench mutants early lint signoff lock
@@ -17,10 +19,11 @@ test:
 layout-checks:
 	$(MAKE) flow
 	$(MAKE) equiv-synth
+	$(MAKE) scripts-ci
 	$(MAKE) early
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_DIR)/function
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j 4 --out $(SIGNOFF_DIR)/bench

@@ -14,6 +14,11 @@ PIN_SIDES = [
 ]
 SPARE_GATES = 8
 LOGIC_SHARE = 0.1  # a square is logic when cells cover a tenth of it
+FILL_MASTERS = ("FILLER", "DECAP")
+
+
+def is_fill(master):
+    return master.startswith(FILL_MASTERS)
 
 
 def read_config(path):
@@ -39,7 +44,7 @@ def read_lef_sizes(lef_dir):
 
 
 class Def:
-    def __init__(self, path):
+    def __init__(self, path, nets=True):
         self.components = {}
         self.pins = {}
         self.nets = {}
@@ -63,10 +68,12 @@ class Def:
             place = re.search(r"(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", pin)
             if layer and place:
                 self.pins[name] = (layer.group(1), int(place.group(1)) / self.unit, int(place.group(2)) / self.unit)
-        section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
-        for net in re.split(r"^    - ", section, flags=re.M)[1:]:
-            name = net.split()[0]
-            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", net)
+        # A routed DEF's nets hold wires as well as pins, so they are read only where the chains are traced.
+        if nets:
+            section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+            for net in re.split(r"^    - ", section, flags=re.M)[1:]:
+                name = net.split()[0]
+                self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", net)
         section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
         for net in re.split(r"^    - ", section.group(1) if section else "", flags=re.M)[1:]:
             self.special_layers[net.split()[0]].update(re.findall(r"\b(M\d)\b", net))
@@ -94,16 +101,20 @@ def macro_boxes(design, sizes, macro_names):
     return boxes
 
 
-def check_floorplan(check, settings, sizes, design):
-    macro_names = settings["macro_names"].split()
+def utilization(sizes, design):
     core = design.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = sum(sizes[master][0] * sizes[master][1] for master, *_ in design.components.values()
-               if not master.startswith("TAPCELL"))
-    utilization = 100 * area / core_area
+               if not master.startswith("TAPCELL") and not is_fill(master))
+    return 100 * area / core_area
+
+
+def check_floorplan(check, settings, sizes, design):
+    macro_names = settings["macro_names"].split()
+    utilization_start = utilization(sizes, design)
     target = 100 * float(settings["utilization"])
-    check.report("utilization", abs(utilization - target) <= 0.5,
-                 f"{utilization:.1f}% of the core at the floorplan, target {target:.0f}%")
+    check.report("utilization", abs(utilization_start - target) <= 0.5,
+                 f"{utilization_start:.1f}% of the core at the floorplan, target {target:.0f}%")
 
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     ratio = float(settings["aspect_ratio"])
@@ -132,7 +143,11 @@ def check_floorplan(check, settings, sizes, design):
             problems.append(f"orientation {orient}")
         check.report(f"macro {name}", not problems, "; ".join(problems) or f"{orient} at ({x0:.2f}, {y0:.2f})")
     check.report("macro pairs", pairs == 6, f"{pairs} facing pairs with {channel:g} um channels")
+    check_pins(check, settings, design)
 
+
+def check_pins(check, settings, design, stage=""):
+    width = design.die[2] - design.die[0]
     wrong = 0
     for name, (layer, x, y) in sorted(design.pins.items()):
         if name in ("VDD", "VSS"):
@@ -142,12 +157,12 @@ def check_floorplan(check, settings, sizes, design):
         wanted = next((s for s, patterns in PIN_SIDES if any(fnmatch.fnmatchcase(name, p) for p in patterns)), None)
         layer_wanted = settings["pin_layer_vertical"] if side in ("south", "north") else settings["pin_layer_horizontal"]
         if side != wanted or layer != layer_wanted:
-            check.report(f"pin {name}", False, f"{side} edge on {layer}, wanted {wanted} on {layer_wanted}")
+            check.report(f"pin {name}{stage}", False, f"{side} edge on {layer}, wanted {wanted} on {layer_wanted}")
             wrong += 1
     ports = len(design.pins) - len({"VDD", "VSS"} & set(design.pins))
-    check.report("pin sides", wrong == 0, f"{ports - wrong} of {ports} ports on their edge and layer")
+    check.report(f"pin sides{stage}", wrong == 0, f"{ports - wrong} of {ports} ports on their edge and layer")
     clock = design.pins.get("core_clk")
-    check.report("core_clk corner", bool(clock) and clock[1] < 0.05 * width and clock[2] < 1,
+    check.report(f"core_clk corner{stage}", bool(clock) and clock[1] < 0.05 * width and clock[2] < 1,
                  f"core_clk at {clock[1:] if clock else 'nowhere'}")
 
 
@@ -163,30 +178,32 @@ def check_layers(check, settings, design):
                      f"layers {' '.join(sorted(layers))}, pins on {design.pins.get(net, ('none',))[0]}")
 
 
-def check_placement(check, settings, sizes, design):
+def check_placement(check, settings, sizes, design, stage=""):
     macro_names = settings["macro_names"].split()
     halo = float(settings["row_halo"])
     boxes = macro_boxes(design, sizes, macro_names)
     intruders = 0
     cells = {}
     for name, (master, status, x, y, orient) in design.components.items():
-        if master in macro_names or master not in sizes:
+        if master in macro_names or master not in sizes or is_fill(master):
             continue
         width, height = sizes[master]
         cells[name] = (master, x, y, width * height)
         for _, _, x0, y0, x1, y1 in boxes.values():
             if x < x1 + halo - 0.001 and x + width > x0 - halo + 0.001 and y < y1 + halo - 0.001 and y + height > y0 - halo + 0.001:
                 intruders += 1
-    check.report("keep-outs", intruders == 0, f"{intruders} cells within {halo:g} um of a macro")
+    check.report(f"keep-outs{stage}", intruders == 0, f"{intruders} cells within {halo:g} um of a macro")
 
     logic = {n: c for n, c in cells.items() if not c[0].startswith("TAPCELL")}
     slvt = sum(1 for c in logic.values() if c[0].endswith("_SL"))
     limit = 100 * float(settings["slvt_share_limit"])
-    check.report("SLVT share", 100 * slvt / len(logic) <= limit, f"{100 * slvt / len(logic):.1f}% of {len(logic)} cells")
+    check.report(f"SLVT share{stage}", 100 * slvt / len(logic) <= limit, f"{100 * slvt / len(logic):.1f}% of {len(logic)} cells")
 
     spares = {n: c for n, c in logic.items() if n.startswith("spare_")}
-    share = 100 * len(spares) / len(design.components)
-    check.report("spare share", share >= 100 * float(settings["spare_share"]), f"{len(spares)} spares, {share:.2f}% of instances")
+    instances = sum(1 for master, *_ in design.components.values() if not is_fill(master))
+    share = 100 * len(spares) / instances
+    check.report(f"spare share{stage}", share >= 100 * float(settings["spare_share"]),
+                 f"{len(spares)} spares, {share:.2f}% of {instances} instances")
     square = float(settings["spare_square"])
     core = design.core()
     cover = defaultdict(float)
@@ -202,7 +219,19 @@ def check_placement(check, settings, sizes, design):
         else:
             cover[key] += area
     bare = [k for k, a in cover.items() if a >= LOGIC_SHARE * square * square and (flops[k] < 1 or gates[k] < SPARE_GATES)]
-    check.report("spare squares", not bare, f"{len(bare)} of {len(cover)} squares of logic lack a spare flop and {SPARE_GATES} gates")
+    check.report(f"spare squares{stage}", not bare, f"{len(bare)} of {len(cover)} squares of logic lack a spare flop and {SPARE_GATES} gates")
+
+
+def check_end(check, settings, sizes, floorplan, final):
+    start = utilization(sizes, floorplan)
+    end = utilization(sizes, final)
+    moved = [name for name, a, b in (("die", floorplan.die, final.die), ("core", floorplan.core(), final.core()))
+             if any(abs(x - y) > 0.001 for x, y in zip(a, b))]
+    check.report("utilization at the end", not moved,
+                 f"{end:.1f}% of the core at the end, {start:.1f}% at the floorplan"
+                 + (f"; the {' and '.join(moved)} changed since the floorplan" if moved else ", same die and core"))
+    check_pins(check, settings, final, " at the end")
+    check_placement(check, settings, sizes, final, " at the end")
 
 
 def check_chains(check, settings, design):
@@ -282,18 +311,24 @@ def main():
     parser = argparse.ArgumentParser(description="Holds the floorplan and the placed design to the floorplan and scan targets.")
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--placed", required=True)
+    parser.add_argument("--placed")
+    parser.add_argument("--final", help="the finished layout, held to the same cell, spare and pin rules")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
+    if not args.placed and not args.final:
+        parser.error("give --placed, --final or both")
     settings = read_config(args.config)
     sizes = read_lef_sizes(args.lef_dir)
     check = Checker()
     floorplan = Def(args.floorplan)
     check_floorplan(check, settings, sizes, floorplan)
-    placed = Def(args.placed)
-    check_layers(check, settings, placed)
-    check_placement(check, settings, sizes, placed)
-    check_chains(check, settings, placed)
+    if args.placed:
+        placed = Def(args.placed)
+        check_layers(check, settings, placed)
+        check_placement(check, settings, sizes, placed)
+        check_chains(check, settings, placed)
+    if args.final:
+        check_end(check, settings, sizes, floorplan, Def(args.final, nets=False))
     print(f"check_floorplan: {check.failed} failed")
     return 1 if check.failed else 0
 
