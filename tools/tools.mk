@@ -52,3 +52,12 @@ endef
 
 # SIMULATION
 SIM_RUN = poppy sim
+
+# PROJECT CHECKS
+# The project's own checks use at most CHECK_THREADS threads. A check's testbench is simulated
+# from a file list and a top, followed by options and plusargs. Netlists run without the cells'
+# timing blocks.
+CHECK_THREADS ?= 4
+CHECK_SIM_RUN = poppy sim --threads $(CHECK_THREADS) -f $(1) --top $(2) $(3)
+CHECK_SIM_GATES = -nospecify
+CHECK_PNR_RUN = laypnr -threads $(CHECK_THREADS) -exit
