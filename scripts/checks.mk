@@ -1,6 +1,7 @@
-ifndef FINAL_DIR
+ifndef FLOW_DIR
 $(error include flow/flow.mk ahead of scripts/checks.mk)
 endif
+FINAL_DIR ?= $(FLOW_DIR)/final
 ifndef CHECK_SIM_RUN
 $(error include tools/tools.mk ahead of scripts/checks.mk)
 endif
