@@ -15,7 +15,7 @@ The staging ring (8 KiB) and the metadata ring (1 KiB) are addressed by byte poi
 - ``meta_freed`` (meta_staging): follows ``meta_head`` one word a cycle while it clears the words' error bits. Reservations are held to ``meta_freed + 1024``.
 - ``meta_written`` (meta_staging): metadata ring bytes written, in order.
 
-Each command starts its staging bytes on a 32-byte line: at the end of a command the walker rounds ``stg_tail`` up to the next line, and reseq rounds ``stg_head`` the same way when it retires the command's last record. Metadata of a command starts where the previous command's ended; block b's metadata is the b-th run of ``8 * md_words`` bytes of the command's metadata stream.
+Each command starts its staging bytes on a 32-byte line: at the end of a command the walker rounds ``stg_tail`` up to the next line, and reseq rounds ``stg_head`` the same way when it retires the command's last record. The rounding may take ``stg_tail`` up to 31 bytes past ``stg_head + 8192`` while ``stg_head`` sits inside a line; no data read is accepted until the ring has room again, so no live byte is reserved twice. Metadata of a command starts at the first 8-byte word boundary at or after the end of the previous command's metadata, so no metadata word is shared by two commands; block b's metadata is the b-th run of ``8 * md_words`` bytes of the command's metadata stream.
 
 cmd_intake
 ----------
