@@ -178,7 +178,7 @@ The engine copies the next command from ``cmd`` when it is idle or as its curren
 
 Items of one line are merged into an assembly register, and the line enters the guard unit once whole. The guard units are ``crc16_t10dif`` and ``crc64_nvme``, each in two stages. Stage 1 has one XOR tree for each 64-bit lane and registers the four partial results. Stage 2 adds them to the state, which has been moved across 32 bytes by its own matrix. The matrices are built by functions at elaboration. Without a prefix step (below), the guard of a block is in the state register one cycle after its last line has left the engine.
 
-The metadata of a block is fetched as soon as ``meta_written`` covers it, usually while its data still streams. The engine reads up to three pairs of words (any byte alignment), aligns the bytes, takes out the host PI fields and works out the application and reference tag checks. For an insert it also writes those two tags into the metadata line. The guard compare, the insert select of the guard bytes and the stop decision take only registers as inputs, to leave room for a later change there. For the same reason the block counters and the reference tag step in the cycle after a block ends, and the reference tag of a new command is loaded in the cycle after the command, so that the compare does not reach their wide inputs. After the metadata beat the engine advances ``meta_head`` by the block's metadata. With no metadata, ``media_last`` goes on the beat that completes the block.
+The metadata of a block is fetched as soon as ``meta_written`` covers it, usually while its data still streams. The engine reads up to three pairs of words (any byte alignment), aligns the bytes, takes out the host PI fields and works out the application and reference tag checks. For an insert it also writes those two tags into the metadata line. The guard compare, the insert select of the guard bytes and the stop decision take only registers as inputs, to leave room for a later change there. The compare drives only the flags of the metadata beat and a register, so a block ends in the cycle of its metadata beat whatever the compare gives, and the stop and the switch to the next command start at registers. For the same reason the block counters and the reference tag step in the cycle after a block ends, and the reference tag of a new command is loaded in the cycle after the command, so that the compare does not reach their wide inputs. After the metadata beat the engine advances ``meta_head`` by the block's metadata. With no metadata, ``media_last`` goes on the beat that completes the block.
 
 Metadata that does not start on a word boundary shares its last word with the next block's metadata, and a later metadata read may write that word while the engine reads it (meta_staging). Such offsets arise only behind a metadata list that ends short at a length that is not a multiple of 8.
 
@@ -203,6 +203,8 @@ When the PI sits in the last bytes of a larger metadata, the guard also covers t
 These hold for long and for one-block commands with the media port always ready.
 
 A stop comes from a PI mismatch, a stop item or a failed metadata word. The engine sends the closing beat (interface note, Stops) and ignores the command's items up to the one with ``item_cmd_last``. Until the walker has finished the command (``last_pushed`` low) the engine frees metadata as it is written, so that a long command whose walk waits for a full metadata ring can end. It then waits until ``meta_written`` has reached the command's tail, ``item_meta_tail`` of the item with ``item_cmd_last``, sets ``meta_head`` to that tail rounded up to a word, and passes the result. The tail has its wrap bit, so a ring that the stopped command has filled exactly (tail 1,024 bytes past the head) is told apart from an empty one. After a metadata list that ends short mid-word, the head is then up to 7 bytes past ``meta_written`` until the next metadata read completes, and the engine counts that as no metadata present.
+
+A PI mismatch stops the command in the cycle after its metadata beat, and the engine takes no item in that cycle. By then ``meta_head`` has passed the failing block and the block counters have their step for it pending, so the result takes the block index without that step, and the head only moves further after the stop. A mismatch on the command's last block needs no stop. The command ends as a good one would, the next command can be loaded in the cycle of the beat, and the status and block count of the result are corrected in the next cycle, before the result can be passed.
 
 The result is passed once the command's last beat has been accepted on the media port (and, after a stop, once ``meta_head`` is set). The engine holds one result, so a beat that ends a command waits while the previous result is still held.
 

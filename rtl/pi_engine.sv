@@ -151,6 +151,7 @@ module pi_engine
   logic in_data;
   logic skid_valid;
   logic result_held;
+  logic check_stop;                              // a check failed on a block before the last, and the command stops
   logic block_last;
   logic [6:0] line_index;
   logic line_last;                               // the next line to complete is the block's last
@@ -163,7 +164,7 @@ module pi_engine
     if (engine_state == ENG_DISCARD) begin
       item_ready = 1'b1;
     end else if (in_data) begin
-      item_ready = !skid_valid && !(result_held && (item_stop || (item_hi[5] && line_last && block_last && !cmd_build)));
+      item_ready = !skid_valid && !check_stop && !(result_held && (item_stop || (item_hi[5] && line_last && block_last && !cmd_build)));
     end
   end
 
@@ -483,14 +484,19 @@ module pi_engine
   assign guard_ready = !cmd_guard | (!crc_busy & (!prefix_wanted | prefix_done));
 
   // GUARD COMPARE AND METADATA BEAT
-  // Every input here is a register, so the compare, the insert select and the stop stay shallow.
+  // Every input here is a register. The compare drives only the beat's flags and the check
+  // registers, so a block ends in the metadata step whatever the compare gives, and a failed
+  // check stops the command in the cycle after.
   logic [63:0]  guard_bytes;                     // computed guard, byte 0 first
   logic [255:0] guard_line;
   logic [255:0] meta_beat_line;
   logic         guard_bad;
   logic         check_fail;
-  logic [10:0]  check_status;
   logic         meta_step;
+  logic         check_last_failed;               // the check of the command's last block failed
+  logic         check_guard_bad;
+  logic         check_apptag_bad;
+  logic [10:0]  check_status;
 
   always_comb begin
     if (cmd_pi16) begin
@@ -514,8 +520,27 @@ module pi_engine
 
   assign guard_bad = cmd_pi16 ? (crc64_state != guard_expect) : (crc16_state != guard_expect[15:0]);
   assign check_fail = cmd_check & !meta_error & (guard_bad | apptag_bad | reftag_bad);
-  assign check_status = guard_bad ? ST_GUARD : (apptag_bad ? ST_APPTAG : ST_REFTAG);
   assign meta_step = (engine_state == ENG_GUARD) & meta_ready & (meta_error | guard_ready) & !skid_valid & !(result_held & (block_last | cmd_check | meta_error));
+
+  // CHECK REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_stop <= 1'b0;
+      check_last_failed <= 1'b0;
+    end else begin
+      check_stop <= meta_step & check_fail & !block_last;
+      check_last_failed <= meta_step & check_fail & block_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (meta_step) begin
+      check_guard_bad <= guard_bad;
+      check_apptag_bad <= apptag_bad;
+    end
+  end
+
+  assign check_status = check_guard_bad ? ST_GUARD : (check_apptag_bad ? ST_APPTAG : ST_REFTAG);
 
   // STOPS AND RESULT
   logic        stop_now;
@@ -532,24 +557,23 @@ module pi_engine
   logic        end_accepted;
 
   always_comb begin
-    stop_status = ST_DATA_SGL_SHORT;
-    if (stop_take) begin
-      if (item_error) begin
-        stop_status = ST_XFER_ERROR;
-      end else if (item_reason == STOP_META_SHORT) begin
-        stop_status = ST_META_SGL_SHORT;
-      end
-    end else if (meta_error) begin
-      stop_status = ST_XFER_ERROR;
-    end else begin
+    stop_status = ST_XFER_ERROR;
+    if (check_stop) begin
       stop_status = check_status;
+    end else if (stop_take && !item_error) begin
+      if (item_reason == STOP_META_SHORT) begin
+        stop_status = ST_META_SGL_SHORT;
+      end else begin
+        stop_status = ST_DATA_SGL_SHORT;
+      end
     end
   end
 
-  assign stop_now = stop_take | (meta_step & (meta_error | check_fail));
-  assign block_advance = (block_done & !cmd_build) | (meta_step & !meta_error & !check_fail);
+  // A check stop comes with the step of the failing block still in advance_q, which is taken out.
+  assign stop_now = stop_take | (meta_step & meta_error) | check_stop;
+  assign block_advance = (block_done & !cmd_build) | (meta_step & !meta_error);
   assign normal_end = block_advance & block_last;
-  assign blocks_before = {1'b0, block_index} + 17'(advance_q);
+  assign blocks_before = {1'b0, block_index} + 17'(advance_q & !check_stop);
   assign fetch_stop = stop_now | block_advance;
   assign end_accepted = media_valid & media_ready & media_end;
   assign result_valid = result_held & result_beat_done & result_tail_done;
@@ -560,9 +584,10 @@ module pi_engine
       result_beat_done <= 1'b0;
       result_tail_done <= 1'b0;
     end else begin
+      // A check stop comes a cycle after its closing beat, which may be accepted in that cycle.
       if (stop_now || normal_end) begin
         result_held <= 1'b1;
-        result_beat_done <= 1'b0;
+        result_beat_done <= end_accepted;
         result_tail_done <= normal_end;
       end else begin
         if (result_valid && result_ready) begin
@@ -578,11 +603,22 @@ module pi_engine
     end
   end
 
+  // A failed check on the last block ends the command as normal, with the next command loaded in
+  // that cycle, and its result is corrected in the cycle after, before it can be passed.
   always_ff @(posedge clk) begin
     if (stop_now || normal_end) begin
       result.cid <= cmd_id;
       result.status <= stop_now ? stop_status : ST_SUCCESS;
       result.blocks <= stop_now ? blocks_before : {1'b0, block_index} + 17'd1;
+    end else if (check_last_failed) begin
+      result.status <= check_status;
+      result.blocks <= result.blocks - 17'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_last_failed) begin
+      assert (!(stop_now || normal_end));
     end
   end
 
@@ -626,7 +662,9 @@ module pi_engine
     if (follow && !meta_behind) begin
       meta_head_next = meta_written;
     end
-    if (meta_step && !meta_error && !check_fail && cmd_fetch) begin
+    // The head passes a block's metadata in its step, before a failed check is known, since a stop
+    // only moves it further.
+    if (meta_step && !meta_error && cmd_fetch) begin
       meta_head_next = meta_head + (META_OFF_W + 1)'({cmd_md_words, 3'b000});
     end
     if (tail_done_now) begin
@@ -685,7 +723,9 @@ module pi_engine
         ENG_IDLE: begin
         end
         ENG_DATA: begin
-          if (stop_take) begin
+          if (check_stop) begin
+            engine_state <= last_seen ? ENG_TAIL : ENG_DISCARD;
+          end else if (stop_take) begin
             engine_state <= item_cmd_last ? ENG_TAIL : ENG_DISCARD;
           end else if (block_done && cmd_build) begin
             engine_state <= ENG_GUARD;
