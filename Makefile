@@ -41,7 +41,10 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal $(RTL_FILES) rtl/macro_models/*.sv --top-module pembroke_sgl
 
 # SIGN-OFF
+# The layout is rebuilt to GDS first (flow/flow.mk); the project's own scripts run before the
+# command, and a failing script stops the target unless its key stands in signoff/pending.
 signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) signoff-scripts trunk-layers
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/full
 
 .PHONY: layout-checks

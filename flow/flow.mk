@@ -16,6 +16,7 @@ FLOW_COMMON = flow/config.tcl flow/setup.tcl flow/checks.tcl constraints/pembrok
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) NETLIST=$(NETLIST)
 
 .PHONY: synth floorplan grid scan place flow picture check-floorplan equiv-synth equiv-placed synth-tags FORCE
+.PHONY: cts groute route eco final gds layout-pictures trunk-layers
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -33,6 +34,19 @@ $(eval $(call content_stamp,$(FLOW_DIR)/floorplan.inputs,$(NETLIST) flow/floorpl
 $(eval $(call content_stamp,$(FLOW_DIR)/grid.inputs,$(FLOW_DIR)/floorplan.def flow/grid.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,$(FLOW_DIR)/scan.inputs,$(FLOW_DIR)/grid.def flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,$(FLOW_DIR)/placed.inputs,$(FLOW_DIR)/scan.def flow/place.tcl flow/spares.tcl flow/chains.tcl flow/report.tcl $(FLOW_COMMON)))
+
+# The stages after placement serve sign-off alone, and the continuous integration flow ends at
+# placement.
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+LATE_ENV = $(FLOW_ENV) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+LATE_COMMON = $(FLOW_COMMON) flow/metrics.tcl flow/late_checks.tcl $(LAYOUT_HOOKS)
+FINAL_DIR = $(FLOW_DIR)/final
+
+$(eval $(call content_stamp,$(FLOW_DIR)/cts.inputs,$(FLOW_DIR)/placed.def flow/cts.tcl $(LATE_COMMON)))
+$(eval $(call content_stamp,$(FLOW_DIR)/groute.inputs,$(FLOW_DIR)/cts.def flow/groute.tcl $(LATE_COMMON)))
+$(eval $(call content_stamp,$(FLOW_DIR)/routed.inputs,$(FLOW_DIR)/groute.def flow/route.tcl flow/pin_access.tcl $(LATE_COMMON)))
+$(eval $(call content_stamp,$(FLOW_DIR)/eco.inputs,$(FLOW_DIR)/routed.def flow/eco.tcl flow/pin_access.tcl $(LATE_COMMON)))
+$(eval $(call content_stamp,$(FINAL_DIR)/final.inputs,$(FLOW_DIR)/eco.def flow/finish.tcl $(LATE_COMMON)))
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -79,12 +93,64 @@ $(FLOW_DIR)/placed.def: $(FLOW_DIR)/placed.inputs
 	$(FLOW_ENV) $(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/placed.log 2>&1 || (tail -20 $(FLOW_DIR)/placed.log; exit 1)
 	$(PNR_OVERFLOW) $(FLOW_DIR)/placed.log >> $(FLOW_DIR)/placed.metrics
 
+# CLOCK TREE AND ROUTING
+cts: $(FLOW_DIR)/cts.def
+
+$(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.inputs
+	$(LATE_ENV) $(PNR_RUN) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
+
+groute: $(FLOW_DIR)/groute.def
+
+$(FLOW_DIR)/groute.def: $(FLOW_DIR)/groute.inputs
+	$(LATE_ENV) $(PNR_RUN) flow/groute.tcl > $(FLOW_DIR)/groute.log 2>&1 || (tail -20 $(FLOW_DIR)/groute.log; exit 1)
+
+route: $(FLOW_DIR)/routed.def
+
+$(FLOW_DIR)/routed.def: $(FLOW_DIR)/routed.inputs
+	$(LATE_ENV) $(PNR_RUN) flow/route.tcl > $(FLOW_DIR)/routed.log 2>&1 || (tail -20 $(FLOW_DIR)/routed.log; exit 1)
+
+eco: $(FLOW_DIR)/eco.def
+
+$(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.inputs
+	$(LATE_ENV) $(PNR_RUN) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
+
+final: $(FINAL_DIR)/pembroke_sgl.def
+
+$(FINAL_DIR)/pembroke_sgl.def: $(FINAL_DIR)/final.inputs
+	$(LATE_ENV) $(PNR_RUN) flow/finish.tcl > $(FINAL_DIR)/final.log 2>&1 || (tail -20 $(FINAL_DIR)/final.log; exit 1)
+
+# GDS
+# The cells' layouts are merged into the routed DEF. The fake macros ship no layout and stay
+# empty boxes.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(shell echo 'source flow/config.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(FINAL_DIR)/pembroke_sgl.gds
+
+$(FINAL_DIR)/pembroke_sgl.gds: $(FINAL_DIR)/pembroke_sgl.def flow/gds.py
+	klayout -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	  -rd def_file=$< -rd cell_gds="$(GDS_CELLS)" -rd top=pembroke_sgl -rd allow_empty='fake.*' \
+	  -rd out_file=$@ -r flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log; exit 1)
+
+# The whole sign-off run starts from a GDS built from this checkout.
+signoff: $(FINAL_DIR)/pembroke_sgl.gds
+
+# The trunk's layers, which the sign-off command does not judge.
+trunk-layers: $(FINAL_DIR)/pembroke_sgl.def
+	python3 flow/trunk_layers.py $<
+
 # CHECKS AND PICTURES
 check-floorplan: $(FLOW_DIR)/placed.def
 	python3 scripts/check_floorplan.py --config flow/config.tcl --floorplan $(FLOW_DIR)/floorplan.def \
 	  --placed $(FLOW_DIR)/placed.def
 
 picture: $(FLOW_DIR)/placed.png
+
+layout-pictures: $(FINAL_DIR)/pembroke_sgl.png
+
+$(FINAL_DIR)/pembroke_sgl.png: $(FINAL_DIR)/pembroke_sgl.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1

@@ -4,3 +4,9 @@ place-2,placement,-49.6,-148.0,-14.1,0,not run,8273.7,47329,later RTL; no setup 
 place-3,placement,2.5,0.0,-14.1,0,not run,8296.2,47574,place-2 netlist with repair_timing -setup at placement
 place-4,placement,32.6,0.0,-13.7,0,not run,8573.3,49444,later RTL; worst path u_reseq.main_item to u_pi_engine.u_crc64.crc
 place-5,placement,10.3,0.0,-14.0,0,not run,8391.9,48199,later RTL from a clean build; worst path u_walker.cmd_md_words to u_walker.meta_left_cap
+route-1,detailed route,not measured,not measured,not measured,0,1411,8970.3,55489,earlier RTL; markers on two pin columns of the staging macros; extraction refused the shorts
+cts-1,clock tree,51.8,0.0,10.0,not routed,not routed,8903.0,54164,trunk and H-tree to four taps with the tree builder below them; hold repaired at both corners; estimated wires
+groute-1,global route,42.9,0.0,10.0,0,not routed,9010.1,56038,a tenth of the tracks held back; a quarter left 50 edges over the reduced capacity
+route-2,detailed route,48.0,0.0,5.0,0,0,9010.1,56038,M5 blocked over the macro pin columns while the router runs; flow extraction
+eco-1,routed ECO,47.5,0.0,10.0,0,0,9052.5,56780,repair on extracted wires and incremental routing; 742 hold buffers
+final-1,final,47.5,0.0,10.0,0,0,9052.5,56780,fillers and GDS; cells without fillers and taps; sign-off figures in the sign-off record
