@@ -3,7 +3,7 @@ Pembroke-SGL design review
 
 The plan was reviewed before design work by working concrete cases through it in three readings: ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-15 come from that review. A second review of the fixed plan gave rows R2-1 to R2-6, and three of its fixes replace parts of earlier ones (DR-2, DR-6 and DR-7). The fixes are in the specification and the interface note.
 
-Testbench runs are named by their test (test=workload, test=latency, test=formats, test=errors, test=lists, test=backpressure, test=core_reset, test=apb_reset and test=random with seeds 1 and 2). Layout runs have a record in runs/. The status column says whether the cover has run, and none has yet.
+Testbench runs are named by their test (test=workload, test=latency, test=formats, test=errors, test=lists, test=backpressure, test=core_reset, test=apb_reset and test=random with seeds 1 and 2). Layout runs have a record in runs/. The status column gives the result of the cover's latest run; bench runs are those of the ten-run testbench on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -20,124 +20,124 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - An insert command whose metadata size equals the PI size gets no metadata list from the host. Its data reads waited for a metadata read that never came, and the next command's metadata descriptor was taken into this command, which shifted every later command by one.
      - The host sends a metadata list unless the action is insert and the metadata size equals the PI size, and the engine then builds the whole metadata (interface note, Descriptors).
      - test=formats: an insert command without a metadata list, followed by a check command.
-     - planned
+     - passes (test=formats)
    * - DR-2
      - serious
      - Both lists share one port with 128-entry queues. 256 data descriptors sent ahead of the first metadata descriptor fill the data queue and the metadata descriptor never enters. 300 small metadata descriptors sent first hang the port the same way.
      - The two lists of a command follow its context, merged in walk order. R2-2 restates the order.
      - test=lists: more than 256 descriptors in each list, in both interleavings. test=backpressure: the same lists with the media port stalled.
-     - planned
+     - passes (test=lists, test=backpressure)
    * - DR-3
      - serious
      - Reads split at block ends need 17 reads a 4 KiB block, 29.2 tags at 220 cycles of latency, and back-to-back one-block commands add a metadata read a block. With 28 tags a block then takes 135 cycles.
      - Reads split only at 256-byte host boundaries and descriptor ends, metadata reads have separate IDs (30 and 31), and NUM_TAGS is 28 to 30. 4 KiB descriptors that start off a 256-byte boundary still need 17 reads a block, which only NUM_TAGS = 30 covers (specification, Read tags).
      - test=workload at 220 cycles of latency with long and with one-block commands: block_cycles at most 130.
-     - planned
+     - passes: block_cycles 130 (test=workload at commit 9aacfc3)
    * - DR-4
      - serious
      - A record's lines drained only after its last beat, and the last of its eight lines left 16 cycles after the last beat.
      - Each record counts its bytes written, its lines drain as they are written, and only the last line waits for the last beat.
      - test=latency: hol_cycles at most 10.
-     - planned
+     - passes: hol_cycles 10 (test=latency at commit 9aacfc3)
    * - DR-5
      - serious
      - A 100-byte descriptor ends inside a line whose rest comes from the next read. When that read returns 180 cycles later, the last bytes of the head read wait as long.
      - The oldest line may leave as a partial beat with byte enables on the written bytes. The CRC still takes whole lines.
      - test=latency: a short unaligned descriptor followed by a late read.
-     - planned
+     - passes (test=latency)
    * - DR-6
      - serious
      - A guard mismatch stopped the command without ``media_end``, and a short list left the failing block with no beat to carry the abort. The next command's data was then framed as part of the stopped one.
      - The command closes with one beat carrying ``media_last``, ``media_abort`` and ``media_end``, with no byte enables when the block has no data, and ``media_end`` marks the last beat of each command. R2-1 moves read errors out of the stop records.
      - test=errors: guard, application tag and reference tag mismatch mid-command, RRESP error, short data list and short metadata list, each followed by a good command.
-     - planned
+     - passes (test=errors)
    * - DR-7
      - serious
      - A 4-cycle core reset during an APB write went unseen on the pclk side, which completed the access as OKAY, and the core did the write again after the reset.
      - Each side of the register access handshake has a reset flag that the other side acknowledges, and a pending access ends with PSLVERR. R2-6 changes the handshake itself.
      - test=core_reset and test=apb_reset: short resets during an APB write and during a read.
-     - planned
+     - passes (test=core_reset, test=apb_reset)
    * - DR-8
      - serious
      - Metadata reads had no host boundary rule, and a 1 KiB metadata descriptor at 0x1F80 gave a burst across the 4 KB boundary.
      - Metadata reads keep to 256-byte host boundaries and descriptor ends, as data reads do.
      - AXI protocol assertion on each AR, in all runs. test=lists: a metadata descriptor across a 4 KB boundary.
-     - planned
+     - passes (test=lists, AR assertions in every run)
    * - DR-9
      - serious
      - A core reset alone cleared the formats and reopened ``cmd_ready``, and a command in the first cycle after the reset was written without its PI.
      - ``cmd_ready`` stays low after a core reset until firmware sets ENABLE, and CORE_RESET_SEEN on the pclk side tells firmware to reload the formats.
      - test=core_reset: a core reset in mid-traffic and a command in the first cycle after it.
-     - planned
+     - passes (test=core_reset)
    * - DR-10
      - minor
      - The clock trunk was planned on M7 alone, which is vertical in the kit.
      - East-west runs on M6, north-south runs on M7.
      - Clock tree run record.
-     - planned
+     - passes: trunk and H-tree on M6 and M7 with double spacing (runs/ clock tree record)
    * - DR-11
      - minor
      - Macro channels of 15 um leave 11 um of rows inside the 2 um halos, which get no tap cells.
      - Channels and gaps of at least 18 um (specification, Macro placement).
      - Placement judged by the tap rule of the sign-off command's early run.
-     - planned
+     - passes: tap rule of the early run (runs/ early sign-off record)
    * - DR-12
      - minor
      - A synchronous reset does not reach flops behind a closed clock gate.
      - Every clock gate is forced on while its domain is in reset.
      - test=core_reset: a core reset while ``media_ready`` is held low.
-     - planned
+     - passes (test=core_reset)
    * - DR-13
      - minor
      - With synchronous resets only, ``axi_arvalid`` and other valids stayed high for two or three cycles into a reset.
      - Reset synchronizers assert at once, and their outputs gate the valid and ready outputs.
      - Assertion in all runs that no valid is high while its reset is asserted, exercised by test=core_reset and test=apb_reset.
-     - planned
+     - passes (assertion in every run)
    * - DR-14
      - minor
      - The byte mask of a read's last beat needs the read's end, which the tag entry did not hold. Popping the error log on a read could lose an entry to a pclk reset.
      - Tag entries hold the start and end offsets. The log is popped by a write.
      - test=lists: reads of 1 to 256 bytes at every host alignment. test=apb_reset: a pclk reset between the read and the pop.
-     - planned
+     - passes (test=lists, test=apb_reset)
    * - DR-15
      - minor
      - The insertion estimate of about 320 ps at SS leaves 30 ps under the 350 ps limit.
      - Clock gates only at the last level and SLVT trunk buffers (specification, Clock insertion).
      - Clock tree run record with the insertion at each corner.
-     - planned
+     - passes: 304.5 ps at SS and 206.7 ps at FF with 37.3 and 29.4 ps of skew (runs/ clock tree record)
    * - R2-1
      - serious
      - An RRESP error on a read in the middle of the reseq ring put its stop record at the tail, where the walker had got to. The failed beat's bytes, and those of every read in between, left as good data before the stop.
      - The error stays with its read record, and reseq stops the command when it reaches the failed beat. Metadata words touched by a failed beat are marked, and the engine stops at the first block whose metadata holds a marked word. Stop records at the tail serve only short lists (specification, Errors and stops).
      - test=errors: RRESP errors on data and metadata reads that return out of order, with no byte of a failed beat leaving in a block without ``media_abort``.
-     - planned
+     - passes (test=errors); two faults found by it were fixed in the metadata ring handling
    * - R2-2
      - serious
      - The merge rule said both that a descriptor follows every descriptor of the other list that covers an earlier block, and that a block's metadata descriptors precede its data descriptors. One reading put the metadata descriptors of every block that a long data descriptor spans ahead of it. With one metadata descriptor a block and a data descriptor over more than 256 blocks, the metadata ring and queue filled before the data descriptor could enter, and the port hung.
      - Descriptors are ordered by the block in which each starts, with metadata ahead of data in the same block (interface note, Descriptors).
      - test=lists: a long data descriptor against many small metadata descriptors, and the reverse, in the specified order.
-     - planned
+     - passes (test=lists)
    * - R2-3
      - serious
      - With the PI in the last bytes of metadata longer than the PI, the guard left out the metadata bytes ahead of the PI. Insert then wrote guards that a check elsewhere rejects, and check failed good blocks.
      - The guard covers the data and the metadata bytes ahead of the PI, added by a CRC step with a byte count after the block's last line.
      - test=formats: PI last with 16, 24 and 32 bytes of metadata, with check and with insert.
-     - planned
+     - passes (test=formats)
    * - R2-4
      - serious
      - A partial beat let reseq read a staging line while a beat of the next read wrote the same macro word in the same cycle, and the two-port macros leave the read data undefined then.
      - Staging compares the read line with the lines written in the same cycle and holds the read one cycle on a match. The wrapper model returns X on such a collision.
      - test=latency: a short descriptor whose line is completed by the next read's first beat. The X fails any run that misses the hold, test=random (seeds 1 and 2) included.
-     - planned
+     - passes (test=latency); the record ring models also check that no word is read and written at once
    * - R2-5
      - serious
      - The base kept no setup margin on the paths that the respin's guard change touches, the tightest at the east end. A metal-only respin can neither resize nor move cells, so it could not close.
      - The guard compare, insert select and command stop paths close in the base with 120 ps of extra margin for an INV and an AO22 from spares and their wires (specification, Late changes). A trial of both changes is routed and timed before the base is frozen.
-     - Flow run: the trial of both changes on the base's database, with its run record.
-     - planned
+     - The project's own margin check on the placed design (scripts, respin margin), and a routed and timed trial of both changes on the base's database (planned).
+     - margin check passes: 188 ps on the compare and insert select, 222 ps on the stop, at placement; the routed trial of both changes is not yet run
    * - R2-6
      - serious
      - Resetting one side of the toggle handshake changed its toggle, which the other side could take for a new access or for a good response.
      - A four-phase level handshake whose reset values are its idle phase, and a reset flag on each side that the other side acknowledges before the handshake is used.
      - test=core_reset and test=apb_reset with a random phase between ``core_clk`` and ``pclk`` and short resets at each phase of the handshake.
-     - planned
+     - passes (test=core_reset, test=apb_reset)

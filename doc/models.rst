@@ -79,7 +79,7 @@ The staging ring has 4 lines of two lanes, with a model byte for each 8-byte lan
 Running the models
 ------------------
 
-``make model`` copies each model to ``build/model``, generates its verifier with rumur, compiles it with ``-O2 -mcx16`` and runs it on four threads with a limit of 300 seconds. A model fails when rumur reports an error, when the run times out or when the log lacks rumur's pass line. The verifier stops at the first error, and with four threads that can be a different one of the faults below from run to run. Each contract change that the models propose is a constant that is false while the units note and the interface note stand as written. ``make model MODEL_SET="NAME=true ..."`` sets constants, and ``make model-proposed`` sets every proposed change. Until the notes take these changes, ``make model`` fails, and ``make model-proposed`` is the run that checks everything else.
+``make model`` copies each model to ``build/model``, generates its verifier with rumur, compiles it with ``-O2 -mcx16`` and runs it on four threads with a limit of 300 seconds. A model fails when rumur reports an error, when the run times out or when the log lacks rumur's pass line. The verifier stops at the first error, and with four threads that can be a different one of the faults below from run to run. Each contract rule that the models settled is a constant that is true as the units note and the interface note now stand. ``make model MODEL_SET="NAME=false"`` clears one, and the model then shows the counterexample that led to the rule.
 
 States are kept in a canonical form. Rings are rotated to their heads and commands and metadata tags are renamed, which cuts the record ring model by two orders of magnitude. Record indices in a trace therefore count from the oldest record, and ring positions from the line that holds ``stg_head``.
 
@@ -87,8 +87,8 @@ States are kept in a canonical form. Rings are rotated to their heads and comman
    :header-rows: 1
 
    * - model
-     - contract as written
-     - with the proposed changes
+     - with a settled rule cleared
+     - as the notes now stand
    * - record ring
      - fails within 1 s, on CE-2 or CE-3 in our runs
      - passes, 16,433,135 states in 125 to 131 s
@@ -99,7 +99,7 @@ States are kept in a canonical form. Rings are rotated to their heads and comman
 Findings
 --------
 
-The models found four faults in the contract and one reading that needs to be pinned down. Each is listed with the change we propose and the constant that models it.
+The models found four faults in the contract and one reading that needed to be pinned down. Each is listed with the change we proposed and the constant that models it. All five have since been taken into the units note and the interface note, and the RTL follows them: the walker rounds ``meta_tail`` to a word and the engine rounds its head to match, the engine closes a command at once when the failing block was its last, and reseq retires a record only when staging accepts the read of its last line.
 
 - CE-1, staging ring more than full (``ROUNDING_OVERRUN``). When a record retires mid-line, ``stg_head`` stays mid-line while the rest of its command drains. If the next reads fill the ring to exactly ``stg_head + 8192`` and their command then ends, the walker rounds ``stg_tail`` up to the next line and past ``stg_head + 8192``. The units note, section Pointers, allows neither. No byte is lost, since read_issue compares ``stg_tail - stg_head`` with 8,192 and takes no read until the ring drains, and both models pass with the overrun allowed. We propose that the section say that the rounding may take ``stg_tail`` up to 31 bytes past ``stg_head + 8192``, and that a check of the ring's fill must allow for it.
 - CE-2, metadata word shared between commands (``ROUND_META_TAIL``). The units note is not consistent here. The section meta_staging says that the walker must round ``meta_tail`` up to a word after a command's last record, but the section Pointers says that a command's metadata starts where the previous command's ended, the section walker rounds only ``stg_tail``, and the section pi_engine reads block 0's metadata at ``meta_head``. As written, a command that stops early can leave ``meta_tail`` inside a word, and the next command's metadata then starts in the same word. An RRESP error on the stopped command's last metadata bytes sets that word's error bit and fails the next command's block 0, which had no error. The section pi_engine also says that such offsets arise only behind a metadata list that ends short. In an earlier run the model found one behind a data list that ends short after metadata reads ran ahead and ended at a descriptor end inside a block. We propose that the walker round ``meta_tail`` up to a word after the command's last record, that ``item_meta_tail`` stay the unrounded tail, and that the engine read a command's block 0 metadata at ``meta_head`` rounded up to a word. A rounded ``item_meta_tail`` is never reached by ``meta_written`` when there is padding, and the engine then waits for ever, as a variant of the model showed.
@@ -110,7 +110,7 @@ The models found four faults in the contract and one reading that needs to be pi
 Counterexamples and bench tests
 -------------------------------
 
-Every counterexample is reproduced by setting all other proposed changes (for CE-5, all of them and ``RETIRE_AT_REQUEST``), and each should become a test in the top-level testbench. With four threads the trace that rumur prints can change from run to run, and its length stays close to the shortest.
+Every counterexample is reproduced by clearing its own constant (for CE-5, by setting ``RETIRE_AT_REQUEST``), and each should become a test in the top-level testbench. With four threads the trace that rumur prints can change from run to run, and its length stays close to the shortest.
 
 .. list-table::
    :header-rows: 1

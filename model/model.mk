@@ -4,15 +4,13 @@ MODEL_BUILD := build/model
 MODEL_NAMES := record_ring reseq_pipeline
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
-# constants to override, e.g. ROUND_META_TAIL=true
+# constants to override, e.g. ROUND_META_TAIL=false
 MODEL_SET ?=
-MODEL_PROPOSED := ROUNDING_OVERRUN=true ROUND_META_TAIL=true ENGINE_KEEPS_LAST=true \
-                  COLLISION_IS_CONTENTION=true
 RUMUR_FLAGS := --value-type int32_t --threads $(MODEL_THREADS) --pack-state off \
                --deadlock-detection stuttering
 MODEL_CFLAGS := -O2 -mcx16
 
-.PHONY: model model-proposed
+.PHONY: model
 
 model:
 	@command -v rumur >/dev/null || { echo "model: rumur not found (Debian package rumur)"; exit 1; }
@@ -45,6 +43,3 @@ model:
 	  fi; \
 	done; \
 	[ -z "$$failed" ]
-
-model-proposed:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model MODEL_SET="$(MODEL_PROPOSED)"

@@ -19,12 +19,12 @@ const
   MAX_META_READ : 2;
   NO_BLOCK : 2;
 
-  -- proposed contract changes
-  -- Each is false while the units note stands as written. Set one to true to
-  -- check the model with that change in place.
-  ROUNDING_OVERRUN : false;
-  ROUND_META_TAIL : false;
-  ENGINE_KEEPS_LAST : false;
+  -- contract rules that the models settled
+  -- Each is true as the units note now stands. Set one to false to see the
+  -- counterexample that led to it.
+  ROUNDING_OVERRUN : true;
+  ROUND_META_TAIL : true;
+  ENGINE_KEEPS_LAST : true;
 
 type
   StagePointer : 0..2*STAGE_BYTES-1;

@@ -16,10 +16,11 @@ const
   -- staging read of the last line must be accepted by cycle n+2.
   HOL_READ_CYCLES : 2;
 
-  -- proposed contract changes
-  -- Each is false while the units note and the interface note stand as written.
-  ROUNDING_OVERRUN : false;
-  COLLISION_IS_CONTENTION : false;
+  -- contract rules that the models settled
+  -- Each is true as the units and interface notes now stand. Set one to false
+  -- to see the counterexample that led to it.
+  ROUNDING_OVERRUN : true;
+  COLLISION_IS_CONTENTION : true;
 
   -- reading of the units note, section reseq
   -- A record retires when the staging read of its last item is accepted, not
