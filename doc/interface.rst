@@ -316,7 +316,7 @@ A stop ends a command early. Blocks before the failing block leave whole and goo
      - as above
      - 0, 0x10
 
-Data beats of the failing block that lie before the failure may leave ahead of the closing beat, and how many do depends on timing. The receiver discards a block whose last beat carries ``media_abort``. When a data read and a metadata read both fail, the failure met first in stream order names the status. When both lists end short in the same block, the status is either 0x0F or 0x10, depending on which list the walker finds exhausted first; the failing block and the media stream are the same in both cases. A stopped command's closing metadata beat after a PI mismatch carries the host's metadata unchanged. Reads already issued for the command still complete on AXI and are discarded. The remaining descriptors of both lists are consumed up to ``desc_last``.
+Data beats of the failing block that lie before the failure may leave ahead of the closing beat, and how many do depends on timing. The receiver discards a block whose last beat carries ``media_abort``. When a data read and a metadata read both fail, the failure met first in stream order names the status. When a metadata read fails on a beat that lies wholly in the block that a short metadata list leaves uncovered, the status is either 0x04 or 0x10, since both name the same failing block. When both lists end short in the same block, the status is either 0x0F or 0x10, depending on which list the walker finds exhausted first; the failing block and the media stream are the same in both cases. A stopped command's closing metadata beat after a PI mismatch carries the host's metadata unchanged. Reads already issued for the command still complete on AXI and are discarded. The remaining descriptors of both lists are consumed up to ``desc_last``.
 
 Completion
 ----------
