@@ -10,3 +10,4 @@ groute-1,global route,42.9,0.0,10.0,0,not routed,9010.1,56038,a tenth of the tra
 route-2,detailed route,48.0,0.0,5.0,0,0,9010.1,56038,M5 blocked over the macro pin columns while the router runs; flow extraction
 eco-1,routed ECO,47.5,0.0,10.0,0,0,9052.5,56780,repair on extracted wires and incremental routing; 742 hold buffers
 final-1,final,47.5,0.0,10.0,0,0,9052.5,56780,fillers and GDS; cells without fillers and taps; sign-off figures in the sign-off record
+signoff-2,sign-off,32.2,0.0,8.1,0,0,9058.6,56865,whole sign-off run at the RTL freeze; electrical failed on 3 port buffers, IR open at 4.26%
