@@ -154,7 +154,7 @@ We define the host read latency as the cycles from the AR handshake to the read'
      - 17
      - 29.2
 
-The ID space has 32 IDs and the metadata reads take two, so at most 30 data tags fit. NUM_TAGS below 28 misses the first two rows. NUM_TAGS is set at first synthesis within 28 to 30, to come nearest the planned 50,000 cells.
+The ID space has 32 IDs and the metadata reads take two, so at most 30 data tags fit. NUM_TAGS below 28 misses the first two rows. NUM_TAGS is set at first synthesis within 28 to 30, to come nearest the planned 50,000 cells. The first synthesis gave 43,207, 43,097 and 43,353 cells at 28, 29 and 30 tags, so NUM_TAGS is 30 (runs/ synthesis record), and the planned size is about 6,000 cells high.
 
 At 28 tags the block keeps the rate up to 28 x 130 / 223 = 16.32 reads a block, for example with descriptors of 16 KiB or more at any 32-byte alignment (16.25 reads). The last row then takes 17 x 223 / 28 = 135 cycles a block, or holds 130 cycles only up to 211 cycles of latency. Only NUM_TAGS = 30 covers it. The throughput target therefore applies to data descriptors on 256-byte boundaries or of at least 16 KiB, and to 32-byte aligned 4 KiB descriptors only when NUM_TAGS is 30.
 
@@ -393,7 +393,7 @@ We use LVT cells throughout and SLVT only on paths that need it, with a target o
 Clock tree
 ----------
 
-``core_clk`` enters at the southwest corner, while the staging macros and the engine are at the east end. The insertion and skew targets therefore have to be met over a long trunk. We route the trunk ourselves from the pin to the core's centre at (99, 62), on M6 for east-west runs and M7 for north-south runs, with double width (64 nm) and double spacing (64 nm). A trunk wire with its spacing blocks three tracks. From the centre an H-tree reaches four quadrant taps at (49.5, 31), (148.5, 31), (49.5, 93) and (148.5, 93), each 80.5 um away. The longest wire from the pin to a tap is therefore 161 + 80.5 = 241.5 um. Below each tap the tree builder drives the registers and the macros' clock pins, bounded by the skew target so that it does not trade skew for slack.
+``core_clk`` enters at the southwest corner, while the staging macros and the engine are at the east end. The insertion and skew targets therefore have to be met over a long trunk. We route the trunk ourselves from the pin to the core's centre at (99, 62), on M6 for east-west runs and M7 for north-south runs, with double spacing (64 nm). The rule was planned at double width too, but M6 and M7 allow wire widths of 32, 160 and 288 nm only, so the trunk runs at the single width of 32 nm. A trunk wire with its spacing blocks three tracks. From the centre an H-tree reaches four quadrant taps at (49.5, 31), (148.5, 31), (49.5, 93) and (148.5, 93), each 80.5 um away. The longest wire from the pin to a tap is therefore 161 + 80.5 = 241.5 um. Below each tap the tree builder drives the registers and the macros' clock pins, bounded by the skew target so that it does not trade skew for slack.
 
 ``pclk`` gets its own small tree in the south, around ``apb_bridge``.
 
