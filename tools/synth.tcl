@@ -15,6 +15,12 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs {core_rst_n presetn}
 
+# The size table's per-unit counts come from a build that keeps the units as modules, with
+# logic still optimised across their borders.
+if {[info exists ::env(SYNTH_UNITS)]} {
+  set_keep_hierarchy -all -across
+}
+
 # DESIGN
 read_rtl -top $design_top $::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $func_sdc
@@ -34,3 +40,6 @@ report_checks -path_count 20 -format end > $out_dir/endpoints.rpt
 report_checks -path_count 5 > $out_dir/paths.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 write_register_record $out_dir/registers.tsv
+if {[info exists ::env(SYNTH_UNITS)]} {
+  report_cell_usage > $out_dir/units.rpt
+}
