@@ -194,23 +194,53 @@ The walker's decision compares the remaining bytes of both current descriptors a
 Size
 ~~~~
 
+The plan counted about 50,000 cells. Synthesis of the frozen RTL (commit 28d966c) at
+NUM_TAGS = 30 gives 43,195 cells with the 12 macros, and the planned size is corrected to that
+count. The split below is from a build of the same RTL that keeps the units as modules and
+still optimises across their borders (``make synth-units``), with the same total.
+
 .. list-table::
    :header-rows: 1
 
    * - part
-     - cells
-   * - ``pi_engine`` (CRC-64 tree about 7,000)
+     - planned cells
+     - synthesized cells
+   * - ``pi_engine`` (CRC-16, CRC-64, PI check and insert)
      - 12,000
-   * - tags and read issue at NUM_TAGS = 28
-     - 8,000
-   * - rotator and return path
+     - 14,895
+   * - ``reseq``
+     -
+     - 7,339
+   * - ``read_return`` with the rotator
      - 6,000
-   * - the rest
-     - 24,000
+     - 5,131
+   * - ``desc_queue``
+     -
+     - 4,892
+   * - ``walker``
+     -
+     - 3,567
+   * - ``read_issue`` with the tag table
+     - 8,000
+     - 1,861
+   * - ``cmd_intake``
+     -
+     - 1,575
+   * - ``regs``
+     -
+     - 1,003
+   * - ``meta_staging``, ``staging``, ``cpl_gen``, ``apb_bridge``, synchronizers
+     -
+     - 1,564
+   * - top level (ports, ties, macros)
+     -
+     - 1,368
    * - total
      - 50,000
+     - 43,195
 
-If the first synthesis is still far from this count within NUM_TAGS 28 to 30, the planned size is corrected. Nothing is padded or cut to reach it.
+The parts without a planned figure were planned together at 24,000 cells. Nothing is padded
+or cut to reach the planned count.
 
 Clock insertion
 ~~~~~~~~~~~~~~~

@@ -67,6 +67,15 @@ synth-tags:
 	  echo "NUM_TAGS $$tags: $$($(SYNTH_FIGURES) $$dir/results.rpt)"; \
 	done
 
+# Cells under each unit, from a build that keeps the units as modules.
+UNITS_DIR ?= build/synth_units
+
+synth-units:
+	@mkdir -p $(UNITS_DIR)
+	SYNTH_UNITS=1 SYNTH_DIR=$(UNITS_DIR) SYNTH_FILES="$(DESIGN_FILES)" THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $(SYNTH_RUN) > $(UNITS_DIR)/synth.log 2>&1 || (tail -20 $(UNITS_DIR)/synth.log; exit 1)
+	python3 scripts/unit_cells.py $(UNITS_DIR)/pembroke_sgl.v
+
 # EQUIVALENCE
 equiv-synth: $(NETLIST)
 	$(call EQUIV_SYNTH,$(EQUIV_DIR)/synth,$(SYNTH_DIR))
