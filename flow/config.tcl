@@ -53,6 +53,9 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # POWER GRID
+# The M8 and M9 straps of the two nets alternate every 5.4 um, so that every macro column has
+# a strap of each net above it. Over the macros, M5 straps every 1.08 um meet their M4 supply
+# stripes, and pairs of M7 straps every 4.32 um bring the current down from M8.
 set strap_m5_width 0.12
 set strap_m5_pitch 5.4
 set strap_m6_width 0.288
@@ -60,9 +63,11 @@ set strap_m6_pitch 5.4
 set strap_m7_width 0.544
 set strap_m7_pitch 10.8
 set strap_m8_width 1.6
-set strap_m8_pitch 21.6
+set strap_m8_pitch 10.8
 set strap_m9_width 1.6
-set strap_m9_pitch 21.6
+set strap_m9_pitch 10.8
+set macro_m5_pitch 2.16
+set macro_m7_pitch 4.32
 
 # SCAN
 set core_chains 16

@@ -15,8 +15,8 @@ NETLIST = $(SYNTH_DIR)/pembroke_sgl.v
 FLOW_COMMON = flow/config.tcl flow/setup.tcl flow/checks.tcl constraints/pembroke_sgl_func.sdc $(PNR_HOOKS) tools/tools.mk
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) NETLIST=$(NETLIST)
 
-.PHONY: synth floorplan grid scan place flow picture check-floorplan equiv-synth equiv-placed synth-tags FORCE
-.PHONY: cts groute route eco final gds layout-pictures trunk-layers
+.PHONY: synth floorplan grid scan place flow picture check-floorplan equiv-synth equiv-placed synth-tags synth-units FORCE
+.PHONY: cts groute route eco final gds layout-pictures trunk-layers ir-estimate
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -148,6 +148,14 @@ signoff: $(FINAL_DIR)/pembroke_sgl.gds
 # The trunk's layers, which the sign-off command does not judge.
 trunk-layers: $(FINAL_DIR)/pembroke_sgl.def
 	python3 flow/trunk_layers.py $<
+
+# STATIC IR DROP ESTIMATE
+# For judging the power grid at placement, with the macros' load as the sign-off counts it.
+IR_STAGE ?= placed
+
+ir-estimate: $(FLOW_DIR)/$(IR_STAGE).def
+	$(FLOW_ENV) IR_STAGE=$(IR_STAGE) $(PNR_RUN) flow/ir_estimate.tcl > $(FLOW_DIR)/ir_estimate.log 2>&1 || (tail -20 $(FLOW_DIR)/ir_estimate.log; exit 1)
+	@grep -E "^(Net|Percentage drop)" $(FLOW_DIR)/ir_estimate.log
 
 # CHECKS AND PICTURES
 check-floorplan: $(FLOW_DIR)/placed.def
