@@ -9,6 +9,7 @@ set db [ord::get_db]
 # PORT BUFFERS
 # Every switching port gets a buffer of its own, so that no port meets the logic directly.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+keep_port_buffers
 
 # CLOCK WIRE ESTIMATE
 # The platform's clock wire value (51 ohm/um) is that of the lowest layers; the tree runs

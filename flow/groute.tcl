@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 unset_dont_use {HB*_ASAP7_75t_L}
+keep_port_buffers
 source flow/metrics.tcl
 
 # GLOBAL ROUTE

@@ -62,6 +62,32 @@ proc read_constraints {} {
   source $::env(PNR_HOOKS)
 }
 
+# Each switching port meets exactly its own buffer. Once the ports are buffered, every later
+# repair leaves the buffer and the port's net alone, or setup repair may rebuffer the port net
+# and put a logic load on the port.
+proc keep_port_buffers {} {
+  set kept {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend kept [$inst getName] [$net getName]
+    }
+  }
+  if {![llength $kept]} {
+    error "port buffers: no buffered port found"
+  }
+  set_dont_touch $kept
+  puts "port buffers: [expr {[llength $kept] / 2}] buffers and their port nets kept out of repair"
+}
+
 # A stage ends by saving its database and a DEF of it.
 proc save_stage {name} {
   global flow_dir
