@@ -122,24 +122,65 @@ In a hierarchy the drops of the levels add, so the IR-drop limit is shared out b
 Hand-off views
 --------------
 
-Make builds every view from a clean checkout, for the base and for the respin. None of them is committed.
+``make views`` writes the views of one revision from its final database and GDS. The make variable ``VIEWS_FROM`` names the folder that holds them (the flow's final folder by default), and ``VIEWS_DIR`` the folder that gets the views (``build/views/base`` by default), so the base and the respin are written by the same rule. The database and GDS are copied first, and every view is written from the copies. None of the views is committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the routed block with the kit's cell layouts merged in (the kit ships no layout for the memory macros)
-   * - LEF
-     - outline, pins, routing obstructions on M1 to M7, power pins on M9
-   * - Liberty
-     - timing of the block at the slow and fast corners, written from the constraints without the port driving cells, so that the chip's drivers are not counted twice
-   * - netlist
-     - the final Verilog netlist, scan chains stitched
-   * - SPEF
-     - parasitics extracted from the final layout, one file for each corner
-   * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+   * - ``pembroke_sgl.gds``
+     - the final GDS, with the kit's cell layouts merged in (the kit ships no layout for the memory macros)
+   * - ``pembroke_sgl.lef``
+     - the outline, the 1,139 signal pins on their edges (M4 on the west and east edges, M5 on the south edge), VDD and VSS on the M9 straps, and obstructions over the whole outline on M1 to M9
+   * - ``pembroke_sgl_ss.lib``, ``pembroke_sgl_tt.lib``, ``pembroke_sgl_ff.lib``
+     - timing models of the ``func`` mode at the slow, typical and fast corners
+   * - ``pembroke_sgl.v``
+     - the final netlist without fillers and taps, scan chains stitched
+   * - ``pembroke_sgl_ss.spef``, ``pembroke_sgl_tt.spef``, ``pembroke_sgl_ff.spef``
+     - the parasitics of the final layout, one file for each corner
+   * - ``pembroke_sgl_func.sdc``, ``pembroke_sgl_shift.sdc``
+     - the constraints of the two modes, standing alone
 
-The respin keeps the base's outline and pins. Its views are rebuilt the same way.
+The abstract closes every layer from M1 to M9 over the whole outline, so the chip routes nothing across the block and reaches VDD and VSS on the M9 straps from above. In a trial top with the block placed on the routing tracks (``place_macro``), the router reached pins on the west, east and south edges and left no violation. At an origin off the tracks it found no access to the pins. Joining a chip grid to the M9 pins was not tried.
+
+Each timing model is written in a session that has only its own corner's libraries loaded. A trial with the slow and fast corners loaded together gave a fast model with the slow corner's minimum period for ``core_clk`` (839.7 ps for 476.3 ps), and a model that mixes corners in its arcs would hide hold misses at the chip. The models are written from a copy of the functional constraints without ``set_driving_cell``, so the chip's driver is counted once, through the input transition at the pin, and not again inside the arcs. They include the block's derates. The 15 AXI outputs that are tied to constants have no arc. The 22 inputs without a check are ``scan_en``, which the ``func`` mode holds at 0, and 21 command, descriptor and response bits that the block does not read.
+
+The kit has one extraction rule file, without corners or temperature. The three SPEF files are therefore the same extraction under three names, and nothing in them differs between corners. Only the cell libraries make the wire delays differ from corner to corner.
+
+The SDC files are written from the mode's constraints read on the final database with all three corners loaded, after the clock tree. They source nothing and name no file. Clock periods, uncertainties, derates, loads and port delays are numbers, and the clocks are propagated. Each port delay keeps the reference pin that the constraints chose, the clock pin of the register whose arrival lies nearest the mean at all three corners (``u_read_issue.stg_head_q[11]$_DFF_P_/CLK`` for ``core_clk`` and ``u_apb_bridge.rdata_q[15]$_DFF_P_/CLK`` for ``pclk`` in the base). The driving cells name their cell and pin but no library, because a library name belongs to one corner.
+
+The rule ends with ``scripts/check_views.py``, which fails the target when a view is missing or wrong. It checks that the GDS equals the final one, that every port of the netlist is a LEF pin on its edge and layer, that VDD and VSS are on M9 alone and M1 to M9 are obstructed, that each model has every port as a pin with the kit's voltage and temperature for its corner and a mean clock-to-output and a ``core_clk`` minimum period that fall from SS to TT to FF, that the three SPEF files are one extraction listing every port, and that each SDC names no file or library and gives every port a delay. Each SDC is also read in a fresh session on the netlist and SPEF of the views alone. The read must raise no warning, and the worst setup and hold slack at each corner must equal those of the final database within 0.05 ps.
+
+Using the views at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures in this part come from ``make views`` on the layout of the whole sign-off run at the RTL freeze (runs/ signoff_final), unless a sentence names another run.
+
+- Port budgets. The budgets of the port timing table count from the mean clock arrival at the block's port registers, and the SDC counts them from the reference pins above. In the timing models every check and arc counts from the block's clock pin and includes the block's own tree, so the chip adds only its own arrival at ``core_clk`` and ``pclk``. The chip's side of each path must fit the outside share of its port.
+- ``core_clk`` insertion. The flash channel receives the media output, and the chip balances ``core_clk`` to the block's pin and the channel's pin alike. The channel's tree must therefore reach its capture registers with the block's mean arrival at each corner, given below, and what it misses by counts against the 320 ps of the media ports. The whole sign-off run itself read a mean arrival of 268.0 ps at SS, and the project's clock tree check in that run a latest arrival, derates included, of 305.2 ps at SS and 206.2 ps at FF.
+- IR drop. The block's share is 3% of the supply on each rail, counted from its M9 pins, and the chip holds its own grid to its limit less that share. The whole sign-off run measured 4.26% on VDD and 3.33% on VSS, an estimate that stands open. Until the block meets its share, the chip has 1.26 points less on VDD and 0.33 points less on VSS than planned.
+- Resets. ``core_rst_n`` and ``presetn`` are asserted asynchronously and released at any time, because the block synchronizes the release. The views bound each reset's path from the pin to its synchronizers by one ``core_clk`` period (909 ps), with clock latency ignored and no hold check. The timing models show that bound as a setup check of ``core_rst_n`` against ``core_clk`` and of ``presetn`` against ``pclk``. ``core_rst_n`` must stay common with the neighbours, as the section on clocks and resets requires.
+- Estimates. The macros have a typical view only, and the slow and fast models use it with the derates of the constraints. The paths of every port were listed once at the slow corner on the same database, and none starts or ends at a macro, so the ports' arcs and checks do not rest on the macro views. The figures that do are the timing of the block's internal paths to and from the macros, the arrivals at the macros' clock pins, the power and the IR drop. These are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` mean arrival at the registers (ps)
+     - earliest to latest arrival in the timing model, rising clock at 0 ps transition (ps)
+     - ``pclk`` mean arrival (ps)
+   * - SS
+     - 264.7
+     - 237.3 to 282.5
+     - 112.1
+   * - TT
+     - 207.7
+     - 187.4 to 222.9
+     - 86.1
+   * - FF
+     - 178.3
+     - 159.6 to 192.2
+     - 72.1
+
+The respin keeps the base's outline and pins. Its views are written by the same rule, with ``VIEWS_FROM`` and ``VIEWS_DIR`` set to its own folders.

@@ -1,0 +1,368 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import glob
+import hashlib
+import os
+import re
+import sys
+
+from check_floorplan import PIN_SIDES, read_config
+
+TOP = "pembroke_sgl"
+CORNERS = ("ss", "tt", "ff")
+MODES = ("func", "shift")
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+SUPPLY_LAYER = "M9"
+USED_LAYERS = ["M%d" % index for index in range(1, 10)]
+CLOCKS = ("core_clk", "pclk")
+SLACK_TOLERANCE = 0.05  # ps, between the database's timing and the views' own
+
+failures = []
+
+
+def report(passed, text):
+    print("%s %s" % ("PASS" if passed else "FAIL", text))
+    if not passed:
+        failures.append(text)
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def present(path):
+    found = os.path.isfile(path) and os.path.getsize(path) > 0
+    report(found, "%s: %s" % (os.path.basename(path), "written" if found else "missing or empty"))
+    return found
+
+
+# NETLIST
+def read_ports(path):
+    text = open(path).read()
+    module = re.search(r"^module %s\s*\((.*?)\);(.*?)^endmodule" % TOP, text, re.M | re.S)
+    if not module:
+        return None, text
+    ports = {}
+    for direction, high, low, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", module.group(2), re.M):
+        if high:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                ports["%s[%d]" % (name, bit)] = direction
+        else:
+            ports[name] = direction
+    return ports, module.group(2)
+
+
+def check_netlist(path, tap_master):
+    ports, body = read_ports(path)
+    report(ports is not None, "netlist: module %s" % TOP)
+    if ports is None:
+        return {}, set(), set()
+    report(len(ports) > 0, "netlist: %d port bits" % len(ports))
+    drivers = {}
+    loaded = set()
+    masters = []
+    for master, pins in re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\((.*?)\);", body, re.M | re.S):
+        masters.append(master)
+        pins = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins)}
+        if master.startswith(("TIEHI", "TIELO")):
+            drivers[pins.get("H", pins.get("L"))] = None
+        elif master.startswith("BUF"):
+            drivers[pins.get("Y")] = pins.get("A")
+            loaded.add(pins.get("A"))
+        else:
+            loaded.update(pins.values())
+    physical = [m for m in masters if m.startswith("FILLER") or m == tap_master]
+    report(masters and not physical, "netlist: %d instances, %d fillers or taps" % (len(masters), len(physical)))
+
+    # Outputs driven by a tie cell, through buffers at most
+    tied = set()
+    for name, direction in ports.items():
+        net = name
+        for _ in range(4):
+            if net not in drivers:
+                break
+            net = drivers[net]
+            if net is None:
+                tied.add(name)
+                break
+    return ports, tied, loaded
+
+
+# LEF
+def pin_side(name):
+    for side, patterns in PIN_SIDES:
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            return side
+    return None
+
+
+def check_lef(path, ports, settings):
+    text = open(path).read()
+    macro = re.search(r"^MACRO %s\s*$(.*?)^END %s\s*$" % (TOP, TOP), text, re.M | re.S)
+    report(macro is not None, "LEF: macro %s" % TOP)
+    if not macro:
+        return
+    body = macro.group(1)
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", body, re.M)
+    report(bool(size) and re.search(r"^\s*CLASS BLOCK ;", body, re.M) is not None, "LEF: class BLOCK with a size")
+    if not size:
+        return
+    width, height = float(size.group(1)), float(size.group(2))
+    edge_layer = {"west": settings["pin_layer_horizontal"], "east": settings["pin_layer_horizontal"],
+                  "south": settings["pin_layer_vertical"], "north": settings["pin_layer_vertical"]}
+
+    pins = {}
+    for name, pin in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S):
+        use = re.search(r"USE (\w+)", pin)
+        direction = re.search(r"DIRECTION (\w+)", pin)
+        shapes = []
+        layer = None
+        for line in pin.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, [float(v) for v in words[1:5]]))
+        pins[name] = (use.group(1) if use else None, direction.group(1) if direction else None, shapes)
+
+    # Supply pins
+    for name, use in SUPPLIES.items():
+        found = pins.get(name)
+        layers = sorted({layer for layer, _ in found[2]}) if found else []
+        report(found is not None and found[0] == use and layers == [SUPPLY_LAYER],
+               "LEF: %s, use %s, %d shapes on %s" % (name, found[0] if found else "none",
+                                                     len(found[2]) if found else 0, " ".join(layers) or "no layer"))
+
+    # Signal pins
+    wrong = []
+    for name, direction in sorted(ports.items()):
+        found = pins.get(name)
+        if not found:
+            wrong.append("%s missing" % name)
+            continue
+        use, lef_direction, shapes = found
+        side = pin_side(name)
+        if use != "SIGNAL" or (lef_direction or "").lower() != direction:
+            wrong.append("%s is %s %s" % (name, use, lef_direction))
+            continue
+        for layer, (x1, y1, x2, y2) in shapes:
+            on_edge = {"west": x1 <= 0.0, "east": x2 >= width, "south": y1 <= 0.0, "north": y2 >= height}
+            if side is None or layer != edge_layer[side] or not on_edge[side]:
+                wrong.append("%s on %s at (%g, %g), wanted the %s edge on %s" % (
+                    name, layer, x1, y1, side, edge_layer.get(side)))
+                break
+    extra = sorted(set(pins) - set(ports) - set(SUPPLIES))
+    report(not wrong, "LEF: %d signal pins on their edges and layers%s" % (
+        len(ports) - len(wrong), "; " + ", ".join(wrong[:5]) if wrong else ""))
+    report(not extra, "LEF: no pin beyond the netlist's ports%s" % ("; " + ", ".join(extra[:5]) if extra else ""))
+
+    # Obstructions
+    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.M | re.S)
+    layers = set(re.findall(r"LAYER (\S+)", obstruction.group(1))) if obstruction else set()
+    missing = [layer for layer in USED_LAYERS if layer not in layers]
+    report(not missing, "LEF: obstructions on %s%s" % (
+        "-".join([USED_LAYERS[0], USED_LAYERS[-1]]), "; none on " + " ".join(missing) if missing else ""))
+
+
+# LIBERTY
+def liberty_groups(text, keyword):
+    """Name and body of each top-level group of one keyword inside text, by brace depth."""
+    groups = []
+    for match in re.finditer(r"\b%s\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{" % keyword, text):
+        depth = 1
+        index = match.end()
+        while depth and index < len(text):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        groups.append((match.group(1), text[match.end():index - 1], match.start()))
+    return groups
+
+
+def kit_nominal(config, corner):
+    library = glob.glob(os.path.join(config["lib_dir"], "asap7sc7p5t_SEQ_LVT_%s_nldm_*.lib" % corner.upper()))
+    if not library:
+        return None
+    text = open(library[0]).read(20000)
+    return tuple(float(re.search(r"nom_%s : (\S+);" % key, text).group(1)) for key in ("voltage", "temperature"))
+
+
+def check_liberty(path, corner, ports, tied, loaded, held, config):
+    text = open(path).read()
+    library = re.search(r"^library \((\S+)\)", text, re.M)
+    report(bool(library) and library.group(1) == "%s_%s" % (TOP, corner),
+           "Liberty %s: library %s" % (corner, library.group(1) if library else "missing"))
+    cells = liberty_groups(text, "cell")
+    report(len(cells) == 1 and cells[0][0] == TOP, "Liberty %s: one cell %s" % (corner, TOP))
+    if not cells:
+        return None
+    nominal = tuple(float(re.search(r"nom_%s : (\S+);" % key, text).group(1)) for key in ("voltage", "temperature"))
+    expected = kit_nominal(config, corner)
+    report(nominal == expected, "Liberty %s: %.2f V, %g C, the kit's %s" % (corner, nominal[0], nominal[1], expected))
+
+    pins = {}
+    for name, body, _ in liberty_groups(cells[0][1], "pin"):
+        direction = re.search(r"direction : (\w+);", body)
+        pins[name] = (direction.group(1) if direction else None, body)
+    missing = sorted(set(ports) - set(pins))
+    extra = sorted(set(pins) - set(ports))
+    wrong = sorted(name for name in set(ports) & set(pins) if pins[name][0] != ports[name])
+    report(not missing and not wrong, "Liberty %s: %d of %d port bits as pins%s%s" % (
+        corner, len(set(ports) & set(pins)) - len(wrong), len(ports),
+        "; missing " + ", ".join(missing[:5]) if missing else "",
+        "; wrong direction " + ", ".join(wrong[:5]) if wrong else ""))
+    report(not extra, "Liberty %s: no pin beyond the ports%s" % (corner, "; " + ", ".join(extra[:5]) if extra else ""))
+    unclocked = [clock for clock in CLOCKS if clock not in pins or "clock : true;" not in pins[clock][1]]
+    report(not unclocked, "Liberty %s: clock pins %s%s" % (corner, " ".join(CLOCKS),
+                                                            "; not clocks: " + " ".join(unclocked) if unclocked else ""))
+    # A tied output has no arc, nor has an input that is unloaded or held by the constraints.
+    silent = sorted(name for name, (direction, body) in pins.items() if direction == "output" and "timing" not in body)
+    untied = [name for name in silent if name not in tied]
+    report(not untied, "Liberty %s: an arc at every output but %d tied ones%s" % (
+        corner, len(silent) - len(untied), "; none at " + ", ".join(untied[:5]) if untied else ""))
+    unchecked = sorted(name for name, (direction, body) in pins.items()
+                       if direction == "input" and name not in CLOCKS and "timing" not in body)
+    live = [name for name in unchecked if name in loaded and name not in held]
+    report(not live, "Liberty %s: a check at every input but %d unloaded or held ones%s" % (
+        corner, len(unchecked) - len(live), "; none at " + ", ".join(live[:5]) if live else ""))
+
+    # The mean clock-to-output over every output arc, to order the corners.
+    values = []
+    for name, (direction, body) in pins.items():
+        if direction != "output":
+            continue
+        for arc in re.finditer(r"timing_type : rising_edge;(.*?)\n      \}", body, re.S):
+            for table in re.findall(r"cell_(?:rise|fall)\(\w+\) \{\s*values\(([^)]*)\)", arc.group(1)):
+                values.extend(float(v) for v in re.findall(r"[-0-9.]+", table))
+    mean = sum(values) / len(values) if values else None
+    period = re.search(r"timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\(\"([-0-9.]+)\"\)",
+                       pins.get(CLOCKS[0], (None, ""))[1])
+    return mean, float(period.group(1)) if period else None
+
+
+# SPEF
+def check_spef(paths, ports):
+    digests = {path: digest(path) for path in paths}
+    report(len(set(digests.values())) == 1, "SPEF: the corners' files are %s" % (
+        "the same extraction" if len(set(digests.values())) == 1 else "different"))
+    text = open(paths[0]).read()
+    design = re.search(r'^\*DESIGN "(\S+)"', text, re.M)
+    report(bool(design) and design.group(1) == TOP, "SPEF: design %s" % (design.group(1) if design else "missing"))
+    names = dict(re.findall(r"^\*(\d+) (\S+)$", text.split("*PORTS")[0], re.M))
+    section = re.search(r"^\*PORTS\s*$(.*?)^\*D_NET", text, re.M | re.S)
+    listed = set()
+    if section:
+        for token in re.findall(r"^(\S+) [IOB]", section.group(1), re.M):
+            listed.add(names.get(token.lstrip("*"), token).replace("\\", ""))
+    missing = sorted(set(ports) - listed)
+    nets = len(re.findall(r"^\*D_NET ", text, re.M))
+    report(not missing and nets > 0, "SPEF: %d nets, %d of %d port bits listed%s" % (
+        nets, len(set(ports) & listed), len(ports), "; missing " + ", ".join(missing[:5]) if missing else ""))
+
+
+# SDC
+def read_slacks(log, label):
+    slacks = {}
+    for corner, setup, hold in re.findall(r"^views: slack %s (\S+) setup (\S+) hold (\S+)$" % re.escape(label), log, re.M):
+        slacks[corner] = (float(setup), float(hold))
+    return slacks
+
+
+def check_sdc(path, mode, work, ports):
+    text = open(path).read()
+    commands = re.sub(r"\\\n", " ", text).splitlines()
+    report(not [c for c in commands if re.match(r"\s*source\b", c)], "SDC %s: no source" % mode)
+    paths = sorted(set(re.findall(r"(?<![\w.\]}])(/[\w.-]+(?:/[\w.-]+)+|\.\.?/[\w./-]+|[\w-]+\.(?:lib|tcl|sdc|lef|db)(?:\.gz)?\b)", text)))
+    report(not paths, "SDC %s: no file named%s" % (mode, "; found " + ", ".join(paths[:3]) if paths else ""))
+    drivers = [c for c in commands if c.startswith("set_driving_cell")]
+    named = [c for c in drivers if "-library" in c]
+    report(drivers and not named, "SDC %s: %d driving cells, %d naming a library" % (mode, len(drivers), len(named)))
+    clocks = [clock for clock in CLOCKS if not re.search(r"^create_clock -name %s " % clock, text, re.M)]
+    report(not clocks, "SDC %s: clocks %s%s" % (mode, " ".join(CLOCKS), "; missing " + " ".join(clocks) if clocks else ""))
+
+    # Every port has a delay, but the clocks, the ports under case analysis and those whose
+    # paths have a bound of their own.
+    delayed, excepted = set(), set(CLOCKS)
+    for command in commands:
+        names = re.findall(r"get_ports \{([^}]*)\}", command)
+        if command.startswith(("set_input_delay", "set_output_delay")):
+            delayed.update(names)
+        elif command.startswith(("set_max_delay", "set_false_path", "set_case_analysis")):
+            excepted.update(names)
+    bare = sorted(set(ports) - delayed - excepted)
+    unknown = sorted((delayed | excepted) - set(ports))
+    report(not bare and not unknown, "SDC %s: %d ports with delays%s%s" % (
+        mode, len(delayed & set(ports)), "; none at " + ", ".join(bare[:5]) if bare else "",
+        "; not ports: " + ", ".join(unknown[:5]) if unknown else ""))
+
+    written = open(os.path.join(work, "sdc-%s.log" % mode)).read()
+    readback = open(os.path.join(work, "readback-%s.log" % mode)).read()
+    read = re.search(r"^views: reading \S+$(.*?)^views: read \S+$", readback, re.M | re.S)
+    complaints = re.findall(r"^.*(?:WARNING|ERROR|Error).*$", read.group(1), re.M) if read else ["no read"]
+    report(read is not None and not complaints, "SDC %s: reads back on the views' netlist%s" % (
+        mode, "; " + complaints[0] if complaints else ""))
+    before = read_slacks(written, mode)
+    after = read_slacks(readback, "readback-" + mode)
+    apart = [corner for corner in before if corner not in after or max(
+        abs(a - b) for a, b in zip(before[corner], after[corner])) > SLACK_TOLERANCE]
+    report(before and not apart, "SDC %s: slacks on the views equal the database's at %s%s" % (
+        mode, " ".join("%s %.1f/%.1f" % (c, *before[c]) for c in sorted(before)),
+        "; apart at " + " ".join("%s %s" % (c, after.get(c)) for c in apart) if apart else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--config", required=True)
+    args = parser.parse_args()
+    settings = read_config(args.config)
+    config = dict(settings, lib_dir=os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM"))
+
+    def view(suffix):
+        return os.path.join(args.views, TOP + suffix)
+
+    if present(view(".gds")):
+        source = os.path.join(args.work, "in", TOP + ".gds")
+        report(digest(view(".gds")) == digest(source), "GDS: the same as the final GDS")
+        with open(view(".gds"), "rb") as handle:
+            stream = handle.read()
+        report(stream[2:4] == b"\x00\x02" and b"\x06\x06" + TOP.encode() in stream,
+               "GDS: stream file with the structure %s" % TOP)
+
+    ports, tied, loaded = check_netlist(view(".v"), settings["tap_master"]) if present(view(".v")) else ({}, set(), set())
+    held = set()
+    if os.path.isfile(view("_func.sdc")):
+        held = set(re.findall(r"^set_case_analysis \S+ \[get_ports \{?([^}\]]+)\}?\]", open(view("_func.sdc")).read(), re.M))
+    if present(view(".lef")):
+        check_lef(view(".lef"), ports, settings)
+
+    # The corners' figures must fall from SS to FF, or a model took another corner's delays.
+    figures = {}
+    for corner in CORNERS:
+        if present(view("_%s.lib" % corner)):
+            figures[corner] = check_liberty(view("_%s.lib" % corner), corner, ports, tied, loaded, held, config)
+    for index, name in enumerate(("mean clock-to-output", "%s minimum period" % CLOCKS[0])):
+        values = [(figures.get(corner) or (None, None))[index] for corner in CORNERS]
+        ordered = None not in values and values[0] > values[1] > values[2]
+        report(ordered, "Liberty: %s %s" % (name, ", ".join(
+            "%s %s" % (corner, "%.1f ps" % value if value is not None else "missing") for corner, value in zip(CORNERS, values))))
+
+    spefs = [view("_%s.spef" % corner) for corner in CORNERS]
+    if all([present(path) for path in spefs]):
+        check_spef(spefs, ports)
+
+    for mode in MODES:
+        if present(view("_%s.sdc" % mode)):
+            check_sdc(view("_%s.sdc" % mode), mode, args.work, ports)
+
+    print("check_views: %s" % ("%d failed" % len(failures) if failures else "passed"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
