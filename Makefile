@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 -include model/model.mk
+include eco/eco.mk
 
 .PHONY: test function bench mutants early lint signoff lock
 

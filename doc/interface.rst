@@ -318,6 +318,8 @@ A stop ends a command early. Blocks before the failing block leave whole and goo
 
 Data beats of the failing block that lie before the failure may leave ahead of the closing beat, and how many do depends on timing. The receiver discards a block whose last beat carries ``media_abort``. When a data read and a metadata read both fail, the failure met first in stream order names the status. When a metadata read fails on a beat that lies wholly in the block that a short metadata list leaves uncovered, the status is either 0x04 or 0x10, since both name the same failing block. When both lists end short in the same block, the status is either 0x0F or 0x10, depending on which list the walker finds exhausted first; the failing block and the media stream are the same in both cases. A stopped command's closing metadata beat after a PI mismatch carries the host's metadata unchanged. Reads already issued for the command still complete on AXI and are discarded. The remaining descriptors of both lists are consumed up to ``desc_last``.
 
+In the respin a PI mismatch does not stop the command (section Respin). The other causes stop it as above.
+
 Completion
 ----------
 
@@ -370,7 +372,7 @@ Addresses are byte addresses on APB. Registers are 32 bits; unlisted bits read 0
      - STATUS
      - W1C
      - 0
-     - bit 0 LOG_OVERFLOW: a stopped command found the error log full
+     - bit 0 LOG_OVERFLOW: a stopped command found the error log full; bit 1 META_SHORT, respin only and 0 in the base: a command's metadata list ended short (section Respin)
    * - 0x00C
      - BRIDGE_STATUS
      - bit 0 W1C, bit 1 RO
@@ -431,6 +433,76 @@ Register accesses cross to the core by a four-phase request and acknowledge. Eac
 - An access in the first cycle after either reset ends is therefore either refused with PSLVERR (core reset) or delayed (pclk reset), and is never replayed.
 
 An APB access to BRIDGE_STATUS always completes without wait states.
+
+Respin
+------
+
+The respin is the base with two late changes made in metal. This section holds for the respin alone, and the base behaves as the sections above give.
+
+Guard-continue
+~~~~~~~~~~~~~~
+
+Under the check action, a guard, application tag or reference tag mismatch no longer stops the command. Every block of the command is sent, and each block after the first failing one carries a guard that fails a later read's guard check.
+
+- The failing block leaves whole with the host's metadata unchanged and without ``media_abort``. Its metadata beat carries ``media_end`` only when it is the command's last block. A later read of the block fails the check that failed here, provided that the reader checks the same field.
+- The metadata beat of every later block carries the host's metadata with the guard replaced by the guard that the block computes, with its low bit inverted. The low bit is bit 0 of the guard's last byte in stream order, which is byte 1 of an 8-byte PI (CRC-16) and byte 7 of a 16-byte PI (CRC-64). A block that would pass its own check therefore differs from the host's metadata in that bit alone, and a block with a bad guard of its own still leaves with a guard that fails.
+- Only the first mismatch of a command counts. A later mismatch changes neither the stream nor the completion.
+- The completion comes after the command's last media beat, as for every command. Its status is that of the first mismatch, with the guard ahead of the application tag and the application tag ahead of the reference tag within the failing block. Its count of blocks sent whole and good is the index of the failing block. The command pushes one error log entry with the same status and index.
+- A read error or a short list in a later block stops the command there with the closing beat of section Stops. The completion and the error log entry still give the first mismatch and its block, since that failure comes first in stream order. A failure in the data or metadata of the failing block itself comes ahead of its check and stops the command as in the base.
+- The insert and pass actions make no checks and are unchanged. Each command starts without a mismatch, whatever the command before it met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (check action)
+     - media stream
+     - completion status
+     - blocks in the completion and HEAD1
+   * - first mismatch on block k, not the last
+     - every block without ``media_abort``, and blocks k+1 up with the guard inverted
+     - that of the mismatch
+     - k
+   * - first mismatch on block 0
+     - as above, with k = 0
+     - that of the mismatch
+     - 0
+   * - first mismatch on the last block
+     - every block without ``media_abort`` and with no guard inverted
+     - that of the mismatch
+     - index of the last block
+   * - a second mismatch on a later block j
+     - as for the first mismatch alone, block j inverted like the others
+     - that of the first mismatch
+     - k
+   * - a read error or a short list in a later block j
+     - blocks up to j - 1 whole, k+1 to j - 1 inverted, then the closing beat of that stop in block j
+     - that of the first mismatch
+     - k
+
+META_SHORT
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bit
+     - name
+     - access
+     - reset
+     - meaning
+   * - STATUS (0x008)
+     - 1
+     - META_SHORT
+     - W1C
+     - 0 (core reset)
+     - a command's metadata list ended short of the command's metadata
+
+- The bit is set once for each command whose metadata list is used up with metadata of the command left. Descriptors dropped after a stop still count against the command, so a command stopped earlier for another cause sets the bit as well if its metadata list is short. A command without a metadata list never sets it.
+- The walker runs ahead of the media stream, so the bit may rise before the completion of the command that sets it.
+- A write with bit 1 set clears the bit. A set in the same cycle as the clearing write wins, so the bit stays set, as LOG_OVERFLOW does.
+- A core reset clears the bit, and a pclk reset alone keeps it. After a core reset every core access is refused until the handshake has recovered (section Resets and the register access handshake), and the bit then reads 0. The first access after a pclk reset waits for the handshake and then reads the bit as kept.
+- LOG_OVERFLOW keeps its bit and bits 31:2 read 0, so firmware that tests or clears only LOG_OVERFLOW works as before. Firmware that clears STATUS by writing all ones also clears META_SHORT.
 
 Scan
 ----

@@ -1,0 +1,224 @@
+--- a/rtl/pembroke_sgl.sv
++++ b/rtl/pembroke_sgl.sv
+@@ -137,6 +137,7 @@
+   logic [3:0][6:0]   lbaf;
+   logic              log_push;
+   cmd_result_t       log_entry;
++  logic              meta_short;               // metadata list ended short of the command
+ 
+   regs u_regs (
+     .clk           (core_clk),
+@@ -157,7 +158,8 @@
+     .cmd_enable    (cmd_enable),
+     .lbaf          (lbaf),
+     .log_push      (log_push),
+-    .log_entry     (log_entry)
++    .log_entry     (log_entry),
++    .meta_short    (meta_short)
+   );
+ 
+   // COMMAND INTAKE
+@@ -224,7 +226,6 @@
+   logic                  meta_room;                // a metadata read could be accepted at once
+   logic [STG_OFF_W:0]    stg_tail;                 // staging bytes reserved, with wrap bit
+   logic [META_OFF_W:0]   meta_tail;                // metadata bytes reserved, with wrap bit
+-  logic                  meta_short;               // metadata list ended short of the command
+ 
+   walker u_walker (
+     .clk             (core_clk),
+--- a/rtl/pi_engine.sv
++++ b/rtl/pi_engine.sv
+@@ -151,7 +151,7 @@
+   logic in_data;
+   logic skid_valid;
+   logic result_held;
+-  logic check_stop;                              // a check failed on a block before the last, and the command stops
++  logic poisoned;                                // a check failed earlier in the command
+   logic block_last;
+   logic [6:0] line_index;
+   logic line_last;                               // the next line to complete is the block's last
+@@ -164,7 +164,7 @@
+     if (engine_state == ENG_DISCARD) begin
+       item_ready = 1'b1;
+     end else if (in_data) begin
+-      item_ready = !skid_valid && !check_stop && !(result_held && (item_stop || (item_hi[5] && line_last && block_last && !cmd_build)));
++      item_ready = !skid_valid && !(result_held && (item_stop || (item_hi[5] && line_last && block_last && !cmd_build)));
+     end
+   end
+ 
+@@ -419,7 +419,7 @@
+ 
+   always_ff @(posedge clk) begin
+     if (fetch_state == FETCH_FIELDS) begin
+-      guard_mask <= cmd_insert ? guard_place : 32'h0;
++      guard_mask <= (cmd_insert | poisoned) ? guard_place : 32'h0;
+       guard_expect <= cmd_pi16 ? ~host_guard : host_guard;
+       apptag_bad <= |((host_apptag ^ cmd_apptag) & cmd_appmask);
+       reftag_bad <= cmd_pi16 ? (host_reftag != ref_tag) : (host_reftag[31:0] != ref_tag[31:0]);
+@@ -484,25 +484,25 @@
+   assign guard_ready = !cmd_guard | (!crc_busy & (!prefix_wanted | prefix_done));
+ 
+   // GUARD COMPARE AND METADATA BEAT
+-  // Every input here is a register. The compare drives only the beat's flags and the check
+-  // registers, so a block ends in the metadata step whatever the compare gives, and a failed
+-  // check stops the command in the cycle after.
++  // Every input here is a register, and the compare drives only the check registers. After a
++  // failed check the command goes on, and each later block takes the computed guard with its low
++  // bit inverted, so that a later read of the block fails its guard check.
+   logic [63:0]  guard_bytes;                     // computed guard, byte 0 first
+   logic [255:0] guard_line;
+   logic [255:0] meta_beat_line;
+   logic         guard_bad;
+   logic         check_fail;
+   logic         meta_step;
+-  logic         check_last_failed;               // the check of the command's last block failed
++  logic         check_last_failed;               // the first failed check of the command was in the cycle before
+   logic         check_guard_bad;
+   logic         check_apptag_bad;
+   logic [10:0]  check_status;
+ 
+   always_comb begin
+     if (cmd_pi16) begin
+-      guard_bytes = ~{crc64_state[7:0], crc64_state[15:8], crc64_state[23:16], crc64_state[31:24], crc64_state[39:32], crc64_state[47:40], crc64_state[55:48], crc64_state[63:56]};
++      guard_bytes = ~{crc64_state[7:1], crc64_state[0] ^ poisoned, crc64_state[15:8], crc64_state[23:16], crc64_state[31:24], crc64_state[39:32], crc64_state[47:40], crc64_state[55:48], crc64_state[63:56]};
+     end else begin
+-      guard_bytes = {48'h0, crc16_state[7:0], crc16_state[15:8]};
++      guard_bytes = {48'h0, crc16_state[7:1], crc16_state[0] ^ poisoned, crc16_state[15:8]};
+     end
+   end
+ 
+@@ -525,11 +525,15 @@
+   // CHECK REGISTERS
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      check_stop <= 1'b0;
+       check_last_failed <= 1'b0;
++      poisoned <= 1'b0;
+     end else begin
+-      check_stop <= meta_step & check_fail & !block_last;
+-      check_last_failed <= meta_step & check_fail & block_last;
++      check_last_failed <= meta_step & check_fail & !poisoned;
++      if (cmd_load) begin
++        poisoned <= 1'b0;
++      end else if (meta_step && check_fail) begin
++        poisoned <= 1'b1;
++      end
+     end
+   end
+ 
+@@ -554,13 +558,12 @@
+   logic [16:0] blocks_before;                    // blocks sent whole ahead of the current one
+   logic        result_beat_done;
+   logic        result_tail_done;
++  logic        result_load;
+   logic        end_accepted;
+ 
+   always_comb begin
+     stop_status = ST_XFER_ERROR;
+-    if (check_stop) begin
+-      stop_status = check_status;
+-    end else if (stop_take && !item_error) begin
++    if (stop_take && !item_error) begin
+       if (item_reason == STOP_META_SHORT) begin
+         stop_status = ST_META_SGL_SHORT;
+       end else begin
+@@ -569,11 +572,10 @@
+     end
+   end
+ 
+-  // A check stop comes with the step of the failing block still in advance_q, which is taken out.
+-  assign stop_now = stop_take | (meta_step & meta_error) | check_stop;
++  assign stop_now = stop_take | (meta_step & meta_error);
+   assign block_advance = (block_done & !cmd_build) | (meta_step & !meta_error);
+   assign normal_end = block_advance & block_last;
+-  assign blocks_before = {1'b0, block_index} + 17'(advance_q & !check_stop);
++  assign blocks_before = {1'b0, block_index} + 17'(advance_q);
+   assign fetch_stop = stop_now | block_advance;
+   assign end_accepted = media_valid & media_ready & media_end;
+   assign result_valid = result_held & result_beat_done & result_tail_done;
+@@ -584,7 +586,6 @@
+       result_beat_done <= 1'b0;
+       result_tail_done <= 1'b0;
+     end else begin
+-      // A check stop comes a cycle after its closing beat, which may be accepted in that cycle.
+       if (stop_now || normal_end) begin
+         result_held <= 1'b1;
+         result_beat_done <= end_accepted;
+@@ -603,10 +604,13 @@
+     end
+   end
+ 
+-  // A failed check on the last block ends the command as normal, with the next command loaded in
+-  // that cycle, and its result is corrected in the cycle after, before it can be passed.
++  // A check command loads the result at every metadata step as if the block were its last, so the
++  // first failed check is corrected into it in the cycle after. The result then holds to the end of
++  // the command, and a later stop does not change it.
++  assign result_load = (stop_now | normal_end | (meta_step & cmd_check)) & !poisoned;
++
+   always_ff @(posedge clk) begin
+-    if (stop_now || normal_end) begin
++    if (result_load) begin
+       result.cid <= cmd_id;
+       result.status <= stop_now ? stop_status : ST_SUCCESS;
+       result.blocks <= stop_now ? blocks_before : {1'b0, block_index} + 17'd1;
+@@ -618,7 +622,7 @@
+ 
+   always_ff @(posedge clk) begin
+     if (rst_n && check_last_failed) begin
+-      assert (!(stop_now || normal_end));
++      assert (!result_load);
+     end
+   end
+ 
+@@ -723,9 +727,7 @@
+         ENG_IDLE: begin
+         end
+         ENG_DATA: begin
+-          if (check_stop) begin
+-            engine_state <= last_seen ? ENG_TAIL : ENG_DISCARD;
+-          end else if (stop_take) begin
++          if (stop_take) begin
+             engine_state <= item_cmd_last ? ENG_TAIL : ENG_DISCARD;
+           end else if (block_done && cmd_build) begin
+             engine_state <= ENG_GUARD;
+@@ -829,8 +831,8 @@
+     end else if (meta_step && !meta_error) begin
+       push_beat.data = meta_beat_line;
+       push_beat.be = cmd_md_mask;
+-      push_beat.end_cmd = check_fail | block_last;
+-      push_beat.failed = check_fail;
++      push_beat.end_cmd = block_last;
++      push_beat.failed = 1'b0;
+     end
+   end
+ 
+--- a/rtl/regs.sv
++++ b/rtl/regs.sv
+@@ -28,7 +28,10 @@
+ 
+   // ERROR LOG
+   input  logic            log_push,
+-  input  cmd_result_t     log_entry
++  input  cmd_result_t     log_entry,
++
++  // STATUS
++  input  logic            meta_short
+ );
+ 
+   // ADDRESS MAP
+@@ -250,13 +253,13 @@
+   end
+ 
+   // STATUS
+-  // Bits 31:1 are flops that nothing sets yet, kept with their clear and read paths so that a
++  // Bits 31:2 are flops that nothing sets yet, kept with their clear and read paths so that a
+   // metal-only change can give one a set term from a spare gate. They sit on the ungated clock.
+   logic [31:0] status_q;
+   logic [31:0] status_set;
+   logic [31:0] status_clear;
+ 
+-  assign status_set = {31'd0, log_overflow};
++  assign status_set = {30'd0, meta_short, log_overflow};
+   assign status_clear = status_write ? write_bits : 32'd0;
+ 
+   always_ff @(posedge clk) begin
