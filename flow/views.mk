@@ -9,7 +9,8 @@ endif
 VIEWS_FROM ?= $(FINAL_DIR)
 VIEWS_DIR ?= build/views/base
 VIEWS_WORK ?= $(VIEWS_DIR).work
-VIEWS_STEPS = layout SS TT FF sdc-func sdc-shift readback-func readback-shift
+VIEWS_STEPS = layout SS TT FF sdc-func sdc-shift \
+  readback-func-SS readback-func-TT readback-func-FF readback-shift-SS readback-shift-TT readback-shift-FF
 VIEWS_CHECK = python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --config flow/config.tcl
 
 .PHONY: views views-check

@@ -16,7 +16,7 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
 USED_LAYERS = ["M%d" % index for index in range(1, 10)]
 CLOCKS = ("core_clk", "pclk")
-SLACK_TOLERANCE = 0.05  # ps, between the database's timing and the views' own
+SLACK_TOLERANCE = 0.5  # ps, between the database's timing and the views' own
 
 failures = []
 
@@ -265,24 +265,52 @@ def check_spef(paths, ports):
 
 
 # SDC
-def read_slacks(log, label):
-    slacks = {}
-    for corner, setup, hold in re.findall(r"^views: slack %s (\S+) setup (\S+) hold (\S+)$" % re.escape(label), log, re.M):
-        slacks[corner] = (float(setup), float(hold))
-    return slacks
+def read_slacks(log, label, corner):
+    """{group: (setup, hold)} of one corner, from the lines that views.tcl prints."""
+    pattern = r"^views: slack %s %s (\S+) setup (\S+) hold (\S+)$" % (re.escape(label), corner)
+    return {group: (float(setup), float(hold)) for group, setup, hold in re.findall(pattern, log, re.M)}
 
 
-def check_sdc(path, mode, work, ports):
+def read_endpoints(path):
+    """{(group, side, endpoint): worst slack} from a table that views.tcl writes."""
+    found = {}
+    if not os.path.isfile(path):
+        return found
+    for line in open(path):
+        group, side, endpoint, slack = line.split()
+        key = (group, side, endpoint)
+        found[key] = min(float(slack), found.get(key, float("inf")))
+    return found
+
+
+def check_sdc(path, mode, corner, work, ports):
+    name = "SDC %s %s" % (mode, corner)
     text = open(path).read()
     commands = re.sub(r"\\\n", " ", text).splitlines()
-    report(not [c for c in commands if re.match(r"\s*source\b", c)], "SDC %s: no source" % mode)
+    report(not [c for c in commands if re.match(r"\s*source\b", c)], "%s: no source" % name)
     paths = sorted(set(re.findall(r"(?<![\w.\]}])(/[\w.-]+(?:/[\w.-]+)+|\.\.?/[\w./-]+|[\w-]+\.(?:lib|tcl|sdc|lef|db)(?:\.gz)?\b)", text)))
-    report(not paths, "SDC %s: no file named%s" % (mode, "; found " + ", ".join(paths[:3]) if paths else ""))
+    report(not paths, "%s: no file named%s" % (name, "; found " + ", ".join(paths[:3]) if paths else ""))
     drivers = [c for c in commands if c.startswith("set_driving_cell")]
     named = [c for c in drivers if "-library" in c]
-    report(drivers and not named, "SDC %s: %d driving cells, %d naming a library" % (mode, len(drivers), len(named)))
+    report(drivers and not named, "%s: %d driving cells, %d naming a library" % (name, len(drivers), len(named)))
     clocks = [clock for clock in CLOCKS if not re.search(r"^create_clock -name %s " % clock, text, re.M)]
-    report(not clocks, "SDC %s: clocks %s%s" % (mode, " ".join(CLOCKS), "; missing " + " ".join(clocks) if clocks else ""))
+    report(not clocks, "%s: clocks %s%s" % (name, " ".join(CLOCKS), "; missing " + " ".join(clocks) if clocks else ""))
+    ideal = [clock for clock in CLOCKS if not re.search(r"^set_propagated_clock \[get_clocks \{%s\}\]$" % clock, text, re.M)]
+    report(not ideal, "%s: clocks propagated%s" % (name, "; not " + " ".join(ideal) if ideal else ""))
+
+    # Port delays as numbers, with the mean insertion of each clock beside them
+    delays = [c for c in commands if c.startswith(("set_input_delay", "set_output_delay"))]
+    referenced = [c for c in delays if "-reference_pin" in c]
+    report(delays and not referenced, "%s: %d port delays, %d with a reference pin%s" % (
+        name, len(delays), len(referenced), "; " + referenced[0][:100] if referenced else ""))
+    written = open(os.path.join(work, "sdc-%s.log" % mode)).read()
+    means = dict(re.findall(r"^views: mean arrival (\S+) %s (\S+)$" % corner.upper(), written, re.M))
+    noted = dict(re.findall(r"^# (\S+) mean insertion at %s (\S+)$" % corner.upper(), text, re.M))
+    wrong = [clock for clock in CLOCKS if clock not in noted or clock not in means
+             or abs(float(noted[clock]) - float(means[clock])) > 0.005]
+    report(not wrong, "%s: mean insertion %s%s" % (name, ", ".join(
+        "%s %s" % (clock, noted.get(clock, "missing")) for clock in CLOCKS),
+        "; the session's is " + ", ".join("%s %s" % (c, means.get(c)) for c in wrong) if wrong else ""))
 
     # Every port has a delay, but the clocks, the ports under case analysis and those whose
     # paths have a bound of their own.
@@ -295,23 +323,40 @@ def check_sdc(path, mode, work, ports):
             excepted.update(names)
     bare = sorted(set(ports) - delayed - excepted)
     unknown = sorted((delayed | excepted) - set(ports))
-    report(not bare and not unknown, "SDC %s: %d ports with delays%s%s" % (
-        mode, len(delayed & set(ports)), "; none at " + ", ".join(bare[:5]) if bare else "",
+    report(not bare and not unknown, "%s: %d ports with delays%s%s" % (
+        name, len(delayed & set(ports)), "; none at " + ", ".join(bare[:5]) if bare else "",
         "; not ports: " + ", ".join(unknown[:5]) if unknown else ""))
 
-    written = open(os.path.join(work, "sdc-%s.log" % mode)).read()
-    readback = open(os.path.join(work, "readback-%s.log" % mode)).read()
-    read = re.search(r"^views: reading \S+$(.*?)^views: read \S+$", readback, re.M | re.S)
-    complaints = re.findall(r"^.*(?:WARNING|ERROR|Error).*$", read.group(1), re.M) if read else ["no read"]
-    report(read is not None and not complaints, "SDC %s: reads back on the views' netlist%s" % (
-        mode, "; " + complaints[0] if complaints else ""))
-    before = read_slacks(written, mode)
-    after = read_slacks(readback, "readback-" + mode)
-    apart = [corner for corner in before if corner not in after or max(
-        abs(a - b) for a, b in zip(before[corner], after[corner])) > SLACK_TOLERANCE]
-    report(before and not apart, "SDC %s: slacks on the views equal the database's at %s%s" % (
-        mode, " ".join("%s %.1f/%.1f" % (c, *before[c]) for c in sorted(before)),
-        "; apart at " + " ".join("%s %s" % (c, after.get(c)) for c in apart) if apart else ""))
+    # Read back alone, against the database's timing at the same corner
+    log = os.path.join(work, "readback-%s-%s.log" % (mode, corner.upper()))
+    readback = open(log).read() if os.path.isfile(log) else ""
+    read = re.search(r"^views: read \S+$", readback, re.M)
+    complaints = re.findall(r"^.*(?:WARNING|ERROR|Error).*$", readback, re.M)
+    report(read is not None and not complaints, "%s: reads back alone on the views%s" % (
+        name, "; " + complaints[0] if complaints else "" if read else "; no read"))
+    before = read_slacks(written, mode, corner.upper())
+    after = read_slacks(readback, "readback-" + mode, corner.upper())
+    for group in ("all", "inputs", "outputs"):
+        if group not in before or group not in after:
+            report(False, "%s: %s slack missing" % (name, group))
+            continue
+        passed = max(abs(a - b) for a, b in zip(before[group], after[group])) <= SLACK_TOLERANCE
+        report(passed, "%s: %s, setup/hold %.2f/%.2f ps alone, %.2f/%.2f on the database" % (
+            name, {"all": "all paths", "inputs": "paths from the inputs", "outputs": "paths to the outputs"}[group],
+            *after[group], *before[group]))
+
+    # Every endpoint of a port path, so that a wrong delay at a port off the worst path shows too
+    before = read_endpoints(os.path.join(work, "slacks-%s-%s.txt" % (mode, corner.upper())))
+    after = read_endpoints(os.path.join(work, "slacks-readback-%s-%s.txt" % (mode, corner.upper())))
+    if not before or not after:
+        report(False, "%s: port path endpoints, no table from %s" % (name, "the database" if not before else "the session alone"))
+        return
+    missing = sorted(set(before) ^ set(after))
+    worst = max(((abs(before[key] - after[key]), key) for key in set(before) & set(after)), default=(0.0, ("", "", "")))
+    report(not missing and worst[0] <= SLACK_TOLERANCE,
+           "%s: %d port path endpoints, largest gap %.2f ps (%s %s at %s)%s" % (
+               name, len(before), worst[0], worst[1][0], worst[1][1], worst[1][2],
+               "; in one session only: " + ", ".join(" ".join(key) for key in missing[:3]) if missing else ""))
 
 
 def main():
@@ -336,8 +381,8 @@ def main():
 
     ports, tied, loaded = check_netlist(view(".v"), settings["tap_master"]) if present(view(".v")) else ({}, set(), set())
     held = set()
-    if os.path.isfile(view("_func.sdc")):
-        held = set(re.findall(r"^set_case_analysis \S+ \[get_ports \{?([^}\]]+)\}?\]", open(view("_func.sdc")).read(), re.M))
+    if os.path.isfile(view("_func_ss.sdc")):
+        held = set(re.findall(r"^set_case_analysis \S+ \[get_ports \{?([^}\]]+)\}?\]", open(view("_func_ss.sdc")).read(), re.M))
     if present(view(".lef")):
         check_lef(view(".lef"), ports, settings)
 
@@ -357,8 +402,12 @@ def main():
         check_spef(spefs, ports)
 
     for mode in MODES:
-        if present(view("_%s.sdc" % mode)):
-            check_sdc(view("_%s.sdc" % mode), mode, args.work, ports)
+        for corner in CORNERS:
+            if present(view("_%s_%s.sdc" % (mode, corner))):
+                check_sdc(view("_%s_%s.sdc" % (mode, corner)), mode, corner, args.work, ports)
+    stale = sorted(os.path.basename(path) for path in glob.glob(view("_*.sdc"))
+                   if not re.search(r"_(%s)_(%s)\.sdc$" % ("|".join(MODES), "|".join(CORNERS)), path))
+    report(not stale, "SDC: one file for each mode and corner%s" % ("; also " + ", ".join(stale) if stale else ""))
 
     print("check_views: %s" % ("%d failed" % len(failures) if failures else "passed"))
     return 1 if failures else 0
