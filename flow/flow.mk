@@ -175,5 +175,6 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 flow: $(FLOW_DIR)/placed.def check-floorplan
 
 include flow/views.mk
+include flow/respin.mk
 
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)
