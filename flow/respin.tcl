@@ -197,9 +197,11 @@ foreach {name pin} {_073600_ B _073607_ A _073625_ B3 _073642_ A2 _073642_ A3 _0
 }
 
 # The load enable's whole tree takes the new enable, but for result_held, which keeps the old.
+# The enable has a stop select of its own, since the one above drives ten result pins.
 set held_enable [pin_net _073569_ Y]
 set load_enable [take_loads _073569_ Y guard enable]
-gate guard [cell NAND2x1] _073569_ enable [list A $end_select_n B $stop_select_n] $load_enable
+set enable_stop_n [gate guard [cell NAND2x1] _073569_ enable_stop_n [list A $stop_now B $poisoned_n]]
+gate guard [cell NAND2x1] _073569_ enable [list A $end_select_n B $enable_stop_n] $load_enable
 move_pin _076331_ B2 $held_enable
 
 # STICKY META_SHORT
@@ -235,3 +237,16 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/eco.spef
 read_spef $flow_dir/eco.spef
 write_stage_metrics eco
+
+# TOUCHED PATHS
+# Worst setup slack at SS and hold slack at FF through each net that a change drives.
+set report [open $flow_dir/respin_paths.rpt w]
+foreach net [lsort [lmap net $touched {expr {[string match respin_* [$net getName]] ? [$net getName] : [continue]}}]] {
+  set slacks {}
+  foreach {corner kind} [list $slow_corner max $fast_corner min] {
+    set paths [find_timing_paths -through [get_nets $net] -path_delay $kind -corner $corner]
+    lappend slacks [expr {[llength $paths] ? [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]] : "none"}]
+  }
+  puts $report [format "%-36s setup %8s  hold %8s" $net {*}$slacks]
+}
+close $report
