@@ -42,10 +42,19 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal $(RTL_FILES) rtl/macro_models/*.sv --top-module pembroke_sgl
 
 # SIGN-OFF
-# The layout is rebuilt to GDS first (flow/flow.mk); the project's own scripts run before the
-# command, and a failing script stops the target unless its key stands in signoff/pending.
+# Both revisions are rebuilt to GDS first: the base by the flow (flow/flow.mk) and the respin by
+# its ECO on the base (flow/respin.mk). The project's own scripts and the hand-off views come
+# before the command, and a failing script stops the target unless its key stands in
+# signoff/pending. Both whole runs go one after the other, and the target fails if either fails.
+RESPIN_CONFIG = signoff/pembroke_sgl_respin.toml
+
 signoff:
 	$(MAKE) signoff-scripts trunk-layers
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/full
+	$(MAKE) respin-checks
+	$(MAKE) views
+	$(MAKE) views VIEWS_FROM=$(RESPIN_FINAL) VIEWS_DIR=build/views/respin
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/full; base=$$?; \
+	  signoff run $(RESPIN_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/respin; respin=$$?; \
+	  test $$base -eq 0 && test $$respin -eq 0
 
 .PHONY: layout-checks

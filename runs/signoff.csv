@@ -13,4 +13,4 @@ pembroke_sgl,power_mw,125.877
 pembroke_sgl,setup_slack_ns,0.032187
 pembroke_sgl,synth_cells,43183
 pembroke_sgl,timed_endpoints,52564
-pembroke_sgl,wire_length_um,471256
+pembroke_sgl,wire_length_um,461494
