@@ -1,7 +1,7 @@
 Pembroke-SGL design review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through it in three readings: ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-15 come from that review. A second review of the fixed plan gave rows R2-1 to R2-6, and three of its fixes replace parts of earlier ones (DR-2, DR-6 and DR-7). The fixes are in the specification and the interface note.
+The plan was reviewed before design work by working concrete cases through it in three readings: ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-15 come from that review. A second review of the fixed plan gave rows R2-1 to R2-6, and three of its fixes replace parts of earlier ones (DR-2, DR-6 and DR-7). The respin's plan (specification, Late changes, and interface note, Respin) had a review of its own, which gave rows R3-1 to R3-6. The fixes are in the specification and the interface note.
 
 Testbench runs are named by their test (test=workload, test=latency, test=formats, test=errors, test=lists, test=backpressure, test=core_reset, test=apb_reset and test=random with seeds 1 and 2). Layout runs have a record in runs/. The status column gives the result of the cover's latest run; bench runs are those of the ten-run testbench on the RTL.
 
@@ -133,11 +133,47 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - serious
      - The base kept no setup margin on the paths that the respin's guard change touches, the tightest at the east end. A metal-only respin can neither resize nor move cells, so it could not close.
      - The guard compare, insert select and command stop paths close in the base with 120 ps of extra margin for an INV and an AO22 from spares and their wires (specification, Late changes). A trial of both changes is routed and timed before the base is frozen.
-     - The project's own margin check on the placed design (scripts, respin margin), and a routed and timed trial of both changes on the base's database (planned).
-     - margin check passes: 188 ps on the compare and insert select, 222 ps on the stop, at placement; the routed trial of both changes is not yet run
+     - The project's own margin check (scripts, respin margin), and a routed and timed trial of both changes on the base's database (``make respin``, runs/ respin record).
+     - passes: margin check 178.2 ps on the compare and insert select and 121.2 ps on the stop on the routed base; in the routed trial every path through a changed net has 52 ps of setup or more at SS
    * - R2-6
      - serious
      - Resetting one side of the toggle handshake changed its toggle, which the other side could take for a new access or for a good response.
      - A four-phase level handshake whose reset values are its idle phase, and a reset flag on each side that the other side acknowledges before the handshake is used.
      - test=core_reset and test=apb_reset with a random phase between ``core_clk`` and ``pclk`` and short resets at each phase of the handshake.
      - passes (test=core_reset, test=apb_reset)
+   * - R3-1
+     - serious
+     - A tag mismatch alone on block k: the respin writes block k with the host's metadata, whose guard is valid, and without ``media_abort``. A later read of that LBA that checks the guard but not that tag passes, although the requirement wants every block that the base does not write to fail a later guard check.
+     - None in the respin. Both ways of giving block k a failing guard were routed and timed on the base: bit 0 inverted from the block's own compare missed setup by 146.4 ps at SS, and the computed guard selected from the block's tag compare by 179.4 ps. The base has no registered select term that a spare could drive. The deviation is written in the specification (Respin behaviour) and the interface note (Respin) for the customer to accept.
+     - Routed trials of both ways on the base (runs/ respin record).
+     - open: deviation awaiting the customer
+   * - R3-2
+     - minor
+     - The plan's timing took 2 to 6 fF on spares that drive 10 to 12 pins, and the load enable went through three spares in series, which leaves some 20 to 40 ps where the plan said 60 ps.
+     - The routed trial replaces the estimates. The load enable had 18.2 ps of setup with one NAND2 driving ten result pins and the enable, and takes a NAND2 of its own (G14), which gives 55.2 ps.
+     - ``make respin``: slack through each changed net (specification, Change plan); the respin's sign-off run.
+     - passes: 52.0 ps of setup or more at SS on every changed path
+   * - R3-3
+     - minor
+     - Moving A of ``_076636_`` onto the ``poisoned`` flop's output makes a new one-cell path into ``check_last_failed``, whose hold the base's figure does not bound.
+     - Hold measured on every changed net in the routed trial.
+     - ``make respin`` at FF; the respin's sign-off run.
+     - passes: 61.7 ps of hold or more at FF on every changed path
+   * - R3-4
+     - minor
+     - A guard-continue command pushes a log entry without being stopped, and the documents set LOG_OVERFLOW only for a stopped command that finds the log full.
+     - A command that pushes an entry and finds the log full sets LOG_OVERFLOW (interface note, Registers and Error log; specification, Error log).
+     - The respin's testbench.
+     - documents fixed
+   * - R3-5
+     - minor
+     - Both revisions read the same ID, so firmware cannot tell whether a mismatch aborts or continues.
+     - None in the block. The ID's read path is folded into constants by synthesis, and changing it would need a provision in the base. Telling the revisions apart is left to the chip, for example by a revision register of its own.
+     - None.
+     - not fixed
+   * - R3-6
+     - minor
+     - The base provisions promised a spare flop for the sticky bit, which uses ``status_q[1]``, and a sentence on ``_076368_`` stood under the wrong cut.
+     - Both corrected (specification, Late changes).
+     - None.
+     - documents fixed

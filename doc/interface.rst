@@ -372,7 +372,7 @@ Addresses are byte addresses on APB. Registers are 32 bits; unlisted bits read 0
      - STATUS
      - W1C
      - 0
-     - bit 0 LOG_OVERFLOW: a stopped command found the error log full; bit 1 META_SHORT, respin only and 0 in the base: a command's metadata list ended short (section Respin)
+     - bit 0 LOG_OVERFLOW: a command that pushes an error log entry found the log full; bit 1 META_SHORT, respin only and 0 in the base: a command's metadata list ended short (section Respin)
    * - 0x00C
      - BRIDGE_STATUS
      - bit 0 W1C, bit 1 RO
@@ -404,7 +404,7 @@ Addresses are byte addresses on APB. Registers are 32 bits; unlisted bits read 0
      - 0
      - bits 3:0 entries held, 0 to 8
 
-The error log holds 8 entries. A stopped command that finds it full sets LOG_OVERFLOW and its entry is lost. Reading the head does not remove it, so a pclk reset between the read and the pop loses nothing. A pop of an empty log does nothing.
+The error log holds 8 entries. Every stopped command pushes an entry, and so does a command with a PI mismatch in the respin. A command that finds the log full sets LOG_OVERFLOW and its entry is lost. Reading the head does not remove it, so a pclk reset between the read and the pop loses nothing. A pop of an empty log does nothing.
 
 Resets and the register access handshake
 ----------------------------------------

@@ -487,17 +487,17 @@ Each change must use 30 gates or fewer, all from spare cells. The respin adds, r
 The base provides for both changes as follows:
 
 - The guard compare, the PI insert select and the command stop are plain logic in ``pi_engine``, with spares around them.
-- The paths through them close in the base with extra setup margin for one INV and one AO22 from the spares and their wires. From the kit's SS Liberty at 5.8 fF of load, the INV takes about 38 ps and the AO22 about 56 ps. Two 25 um detours to the spares add about 4 ps of wire delay and about 15 ps on the drivers that now carry them. With the 5% derate that is 119 ps, and we reserve 120 ps as extra setup uncertainty on those endpoints. This is an estimate. Before the base is frozen, a trial of both changes is routed and timed on the base to confirm it (planned).
+- The paths through them close in the base with extra setup margin for one INV and one AO22 from the spares and their wires. From the kit's SS Liberty at 5.8 fF of load, the INV takes about 38 ps and the AO22 about 56 ps. Two 25 um detours to the spares add about 4 ps of wire delay and about 15 ps on the drivers that now carry them. With the 5% derate that is 119 ps, and we reserve 120 ps as extra setup uncertainty on those endpoints. This is an estimate, and the routed trial below measures the changed paths.
 - ``meta_short`` exists as a signal in the walker. It has no load in the base, and the base keeps its net through synthesis to give the respin a source. The routed base has lost the inverter that drives the net, since the layout removed it as unloaded, so the respin inverts the flop's output with a spare INV.
 - STATUS has free bits, and its read path to ``apb_prdata`` is kept live on every bit. The sticky bit then needs no new crossing. The inputs of that path are kept through synthesis rather than tied to constants, which synthesis would remove.
-- The spare flop for the sticky bit sits on an ungated ``core_clk`` leaf.
+- The flop of STATUS bit 1 (``status_q[1]``) sits on the ungated ``core_clk``, so the sticky bit needs no spare flop.
 
 Respin behaviour
 ~~~~~~~~~~~~~~~~
 
 What the respin does at the ports and registers is given in the interface note, section Respin. We chose it for what firmware needs from it and for the few gates and paths that it touches:
 
-- The failing block keeps the host's metadata and only loses ``media_abort``. Inverting its guard bit would put the compare into the data path of the metadata beat, which is the tightest path, and a block whose only fault lies in that bit would leave healed. A later read of the block still fails the check that failed.
+- The failing block keeps the host's metadata and only loses ``media_abort``. A later read of the block still fails the check that failed. This falls short of the requirement where the failing block's only fault is a tag: its guard stays valid, and a later read that checks the guard alone passes. We tried both ways of giving that block a failing guard on the routed base. Inverting bit 0 from the block's own compare puts the compare ahead of the whole insert path of the metadata beat and missed setup by 146.4 ps at SS. Selecting the computed guard for a block whose tags fail puts the tag compare ahead of ``guard_mask`` and missed by 179.4 ps. The base has no registered select term that a spare could drive instead, so this stands as a deviation for the customer to accept (design review, row R3-1).
 - Every later block takes the guard that it computes, with bit 0 of the last guard byte inverted. The PI insert select already writes the computed guard under the insert action, so the check action uses it as well once a check has failed, and one XOR on bit 0 of each CRC state gives the inversion. The inversion comes from a register, never from the compare, and a later block with a bad guard of its own still leaves with a guard that fails.
 - The completion and the error log give the first mismatch and the failing block's index, as in the base, so firmware finds the first bad LBA where it always has. The result register holds them to the end of the command. A later stop does not replace them, because the first failure in stream order names the status.
 - META_SHORT takes STATUS bit 1, next to LOG_OVERFLOW and under the same W1C rule, where a set wins over a clear in the same cycle. It uses the free ``status_q[1]`` flop, which is on the ungated clock, so the respin needs no spare flop for it.
@@ -509,7 +509,7 @@ Change plan
 
 Net and cell names below are those of the synthesized base netlist, which synthesis rebuilds bit for bit from the frozen RTL. Repair in the layout put buffers on several of these nets and remapped a few of the cells, so each cut is made at the same logical point of the routed base. The scan chain pins stay as they are, including those on the outputs of the reused flops.
 
-Guard-continue takes 14 spare cells and no spare flop. The ``check_stop`` flop becomes ``poisoned``, and its output ``_011500_`` then reads ``~poisoned``.
+Guard-continue takes 15 spare cells and no spare flop. The ``check_stop`` flop becomes ``poisoned``, and its output ``_011500_`` then reads ``~poisoned``.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +528,7 @@ Guard-continue takes 14 spare cells and no spare flop. The ``check_stop`` flop b
      - reset released and no command load
    * - G3 AO22
      - G2 with G4, G2 with ``_045144_`` (``meta_step & check_fail``)
-     - D of the ``check_stop`` flop (was ``_045145_``)
+     - D of the ``check_stop`` flop (was ``_045145_``, which AND3 ``_076368_`` drives and which is left without a load)
      - next value of ``poisoned``
    * - G4 INV
      - ``_011500_``
@@ -568,10 +568,14 @@ Guard-continue takes 14 spare cells and no spare flop. The ``check_stop`` flop b
      - the result's stop select
    * - G13 NAND2
      - ``_042309_``, ``_011500_``
-     - the ten result pins on ``_042308_`` listed below, G14
+     - the ten result pins on ``_042308_`` listed below
      - the complement of G12
    * - G14 NAND2
-     - G11, G13
+     - as G13
+     - G15
+     - the complement of G12, for the load enable alone
+   * - G15 NAND2
+     - G11, G14
      - every load of the result's load enable ``_042310_`` but B2 of AO32 ``_076331_`` (``result_held``)
      - the result's load enable
 
@@ -579,7 +583,7 @@ The other cuts and joins of guard-continue:
 
 - The ten ``~check_stop`` pins that G1 takes are B of AND3 ``_046990_``, C of OA211 ``_073567_``, A of INV ``_073602_``, A2 of AO32 ``_073633_``, ``_073638_``, ``_073649_``, B1 of AO32 ``_073756_``, A of AND2 ``_073763_``, C of OA211 ``_074159_`` and A2 of AO32 ``_074162_``. This takes the check stop out of ``stop_now``, the engine state, ``item_ready`` and the stop status.
 - B1 of AO32 ``_073754_`` stays on ``_011500_`` and so reads ``~poisoned``. It gates the stop reason's term of status bit 0, so that a stop in the cycle of the correction does not reach the held result.
-- A of AND3 ``_076636_``, the D logic of ``check_last_failed``, moves from ``_022271_`` to ``_011500_``. The correction then follows the first failed check on any block. AND3 ``_076368_`` is left without a load.
+- A of AND3 ``_076636_``, the D logic of ``check_last_failed``, moves from ``_022271_`` to ``_011500_``. The correction then follows the first failed check on any block.
 - The twelve pins that G12 takes from ``_042309_`` are B1 of ``_073608_`` and ``_073617_``, B2 of ``_073634_``, A2 of ``_073653_``, ``_073662_``, ``_073672_``, B of ``_073681_``, A of ``_073719_``, A1 and B1 of ``_073743_``, A2 of ``_073746_`` and B of ``_073763_``.
 - The ten pins that G13 takes from ``_042308_`` are B of ``_073600_``, A of ``_073607_``, B3 of ``_073625_``, A2 and A3 of ``_073642_``, B3 of ``_073693_``, C of ``_073700_``, ``_073708_``, ``_073725_`` and B1 of ``_073738_``.
 
@@ -601,63 +605,57 @@ META_SHORT takes 2 spare cells:
      - D of ``u_regs.status_q[1]`` (was ``_042619_``)
      - the set term of STATUS bit 1, held off in reset
 
-Both changes together take 16 spare cells: one TIEHI, six AO22, one AOI22, three NAND2, three NOR2 and two INV. An AO22 that serves as an AND2 (G2) can give way to a NOR2 where both inverted inputs are at hand.
+Both changes together take 17 spare cells: one TIEHI, six AO22, one AOI22, four NAND2, three NOR2 and two INV. An AO22 that serves as an AND2 (G2) can give way to a NOR2 where both inverted inputs are at hand.
 
-We estimate the timing of the touched paths at the SS corner. The slack of the routed base comes from its timing with extracted wires, and the added delays come from the kit's SS Liberty at 2 to 6 fF (INV 20 to 42 ps, NAND2, NOR2 and AOI22 21 to 46 ps, AO22 37 to 58 ps) with the 25 um detours above:
+The layout script ``flow/respin.tcl`` (``make respin``) makes each cut at the same logical point of the routed base, where repair has buffered nets and remapped cells. The pins of ``_046990_``, ``_057334_`` and ``_073719_`` are B of ``remap6352``, C of ``remap6368`` and A3 of ``remap6429`` there. The reset for G2 is taken at pin B of ``_076368_``, ``~cmd_load`` at A1 of ``_057268_`` and the reset for S2 at B of ``_073878_``, each a buffered copy of the net above. G15 drives the whole buffered tree of the load enable, which leaves the output of OR2 ``_073569_``, and B2 of ``_076331_`` moves back to that output. G14 is not in the first plan: with G13 alone driving its ten result pins and G15, the load enable had 18.2 ps of setup at SS in the routed trial.
+
+The routed trial of both changes on the base (``make respin`` on the base of commit 198c32f, run respin-1 in runs/) gives the worst slack through each net that a change drives, from the router's timing with extracted wires, setup at SS and hold at FF:
 
 .. list-table::
    :header-rows: 1
 
-   * - path
-     - slack in the routed base
-     - change
-     - slack, estimate
-   * - guard compare to ``poisoned``
-     - 240 ps
-     - AO22 G3 in place of AND3 ``_076368_``, detour
-     - 200 ps
-   * - guard compare to ``check_last_failed``
-     - 241 ps
-     - one AND3 input moves to a register
-     - 240 ps
-   * - guard compare to the beat's end and abort flags
-     - 178 ps
-     - the compare leaves these paths
-     - more
-   * - CRC bit 0 to the inserted guard bit of the media beat
-     - 444 ps (CRC-16), 451 ps (CRC-64)
-     - AO22 G7 or G8 and detour, about 75 ps
-     - 370 ps
-   * - ``cmd_insert`` to ``guard_mask``
-     - 400 ps
-     - NAND2 G5 or NOR2 G6 and detour, about 50 ps
-     - 350 ps
-   * - ``normal_end`` to the result register
-     - 112 ps
-     - AOI22 G11 and NAND2 G14 in place of INV ``_073565_`` and OR2 ``_073569_``, detour, about 50 ps
-     - 60 ps
-   * - ``stop_now`` to the result register
-     - 160 ps
-     - NOR2 G12 or NAND2 G13 and detour, up to 70 ps
-     - 90 ps
-   * - ``meta_step`` and ``cmd_check`` to the result register
-     - new
-     - G9, G11 and G14 from ``~meta_step`` at 585 ps
-     - 160 ps
-   * - ``meta_short`` to STATUS bit 1
-     - new
-     - INV S1, 72 um of wire, AO22 S2
-     - 600 ps
-   * - other paths into STATUS bit 1
-     - 466 ps
-     - AO22 S2, about 55 ps
-     - 410 ps
+   * - net
+     - path
+     - setup (ps)
+     - hold (ps)
+   * - G3
+     - guard compare to ``poisoned``
+     - 182.8
+     - 64.4
+   * - G7, G8
+     - CRC bit 0 to the inserted guard bit of the media beat
+     - 207.0, 252.3
+     - 94.8, 87.5
+   * - G5, G6
+     - ``cmd_insert`` and ``poisoned`` to ``guard_mask``
+     - 427.8, 350.5
+     - 72.7, 92.0
+   * - G9
+     - ``meta_step`` and ``cmd_check`` to the result
+     - 153.1
+     - 117.6
+   * - G10, G11
+     - ``normal_end`` to the result and its load enable
+     - 101.0, 55.2
+     - 111.5, 115.0
+   * - G12, G13
+     - ``stop_now`` to the result
+     - 233.4, 52.0
+     - 112.4, 117.8
+   * - G14, G15
+     - ``stop_now`` to the load enable, and the load enable
+     - 63.0, 55.2
+     - 124.9, 115.0
+   * - S1, S2
+     - ``meta_short`` and the clear to STATUS bit 1
+     - 629.8, 425.3
+     - 61.7, 61.7
 
-The paths from the guard compare and the PI insert select take at most one AO22 and a detour, within the 120 ps kept for them. The result's load enable comes closest, at about 60 ps, and is not among the reserved endpoints. Hold slack at the D pins of ``check_stop``, ``check_last_failed`` and ``status_q[1]`` was 37 ps or more in the routed base, and the plan only adds or replaces gates ahead of every touched D pin.
+The whole respin has +20.8 ps of setup at SS and +8.9 ps of hold at FF in the same timing, against +20.9 ps and +8.9 ps for the base, so no path that the changes touch comes near the worst. The sign-off run of the respin gives the final figures (runs/ respin record).
 
-The patched RTL lints without a new warning, and the base's warning on the unused ``meta_short`` is gone. It synthesizes with the project's script to 42,891 cells, against 43,195 for the base, with 11,752 registers in both. The plan was tried on the synthesized base netlist, with new cells standing for the spares. The equivalence checker proved that netlist equal to the synthesized patched RTL and the latter equal to the patched RTL (exit code 0 in both). A first trial that tied B1 of ``_073754_`` high failed that proof on status bit 0, which is why that pin keeps ``~poisoned``. The existing testbench passes on the patched RTL in test=workload, latency, lists, backpressure, core_reset and apb_reset. It fails in test=formats and errors, which expect the base's abort at a PI mismatch, and in both random runs, which expect STATUS to hold LOG_OVERFLOW alone where a short metadata list now sets META_SHORT. The testbench change for the respin, the routed and timed trial of the plan and the XOR of the front-end layers have not been run.
+The patched RTL lints without a new warning, and the base's warning on the unused ``meta_short`` is gone. It synthesizes with the project's script to 42,891 cells, against 43,195 for the base, with 11,752 registers in both. ``make respin-equiv`` proves the synthesized patched RTL equal to the patched RTL, and the respin's netlist equal to that synthesis, with the reused flop given the patched RTL's name ``poisoned`` for the proof. A first trial that tied B1 of ``_073754_`` high failed that proof on status bit 0, which is why that pin keeps ``~poisoned``. ``make respin-gates`` counts 15 and 2 spare cells, and ``make respin-xor`` finds the front-end layers of both GDS files equal. The testbench change and its runs are in runs/ respin record.
 
 Error log
 ---------
 
-A stopped command pushes an entry (command identifier, status and the failing block's index) into an eight-entry log in the core domain. Firmware reads the head and then pops it by writing ERRLOG_POP. Because the pop is a write and not a side effect of the read, a pclk reset between the read and the pop loses no entry. A stopped command that finds the log full sets LOG_OVERFLOW and its entry is lost. The registers are in the interface note, section Registers.
+A stopped command pushes an entry (command identifier, status and the failing block's index) into an eight-entry log in the core domain. Firmware reads the head and then pops it by writing ERRLOG_POP. Because the pop is a write and not a side effect of the read, a pclk reset between the read and the pop loses no entry. A command that pushes an entry and finds the log full sets LOG_OVERFLOW, and its entry is lost. In the respin a command with a PI mismatch pushes its entry at its end, without a stop. The registers are in the interface note, section Registers.
