@@ -13,3 +13,4 @@ final-1,final,47.5,0.0,10.0,0,0,9052.5,56780,fillers and GDS; cells without fill
 signoff-2,sign-off,32.2,0.0,8.1,0,0,9058.6,56865,whole sign-off run at the RTL freeze; electrical failed on 3 port buffers, IR open at 4.26%
 final-2,final,20.9,0.0,8.9,0,0,9030.7,56481,grid with M8 and M9 straps every 5.4 um and an own macro grid; port buffers kept out of repair; flow figures
 signoff-try1,sign-off (ir slack electrical clocks),27.8,0.0,7.7,0,0,9030.7,56481,static drop 1.58% VDD and 1.37% VSS; no port without its buffer
+respin-1,routed ECO (respin),20.8,0.0,8.9,0,0,9030.7,56481,both late changes from 17 spare cells on the base's final database; 56 nets routed again; flow timing
