@@ -46,15 +46,17 @@ lint:
 # its ECO on the base (flow/respin.mk). The project's own scripts and the hand-off views come
 # before the command, and a failing script stops the target unless its key stands in
 # signoff/pending. Both whole runs go one after the other, and the target fails if either fails.
+# SIGNOFF_ARGS passes options to both runs, such as --record after a change that moves figures.
 RESPIN_CONFIG = signoff/pembroke_sgl_respin.toml
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) signoff-scripts trunk-layers
 	$(MAKE) respin-checks
 	$(MAKE) views
 	$(MAKE) views VIEWS_FROM=$(RESPIN_FINAL) VIEWS_DIR=build/views/respin
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/full; base=$$?; \
-	  signoff run $(RESPIN_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/respin; respin=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full; base=$$?; \
+	  signoff run $(RESPIN_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/respin; respin=$$?; \
 	  test $$base -eq 0 && test $$respin -eq 0
 
 .PHONY: layout-checks
