@@ -53,6 +53,10 @@ endef
 # SIMULATION
 SIM_RUN = poppy sim
 
+# A bench run from a file list and a top, followed by its plusargs. Each run compiles the bench
+# again, which takes a few seconds, and simulates on one thread.
+BENCH_SIM_RUN = poppy sim --threads 1 --build-threads $(CHECK_THREADS) -f $(1) --top $(2) $(3)
+
 # PROJECT CHECKS
 # The project's own checks use at most CHECK_THREADS threads. A check's testbench is simulated
 # from a file list and a top, followed by options and plusargs. Netlists run without the cells'
