@@ -1,19 +1,75 @@
 ECO_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 ECO_DIR ?= build/eco
 ECO_PATCH ?= eco/rtl.patch
+ECO_TB_PATCH ?= eco/tb.patch
+ECO_DESIGN ?= eco/design.json
+ECO_BENCH_DIR ?= $(ECO_DIR)/bench
 
-.PHONY: eco-rtl
+.PHONY: eco-rtl eco-tb eco-bench
 
-# RESPIN RTL
-# The base RTL stays as it is, and the respin's RTL is a copy with the patch applied. A hunk placed
-# at an offset or with fuzz means that the patch no longer matches the frozen RTL, so it fails too.
+# Target name, patch, log file in ECO_DIR. A hunk placed at an offset or with fuzz means that the
+# patch no longer matches the frozen copy, so it fails too.
+define ECO_APPLY
+cd $(ECO_DIR) && patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < $(abspath $(2)) > $(3) 2>&1; \
+  status=$$?; cat $(3); \
+  test $$status -eq 0 || { echo "$(1): $(2) does not apply"; exit 1; }; \
+  ! grep -Eq '\(offset -?[0-9]+ lines?\)|with fuzz' $(3) || { echo "$(1): $(2) does not apply cleanly"; exit 1; }
+endef
+
+# RESPIN RTL AND TESTBENCH
+# The base RTL and testbench stay as they are, and the respin's are copies with the patches applied.
 eco-rtl:
 	rm -rf $(ECO_DIR)/rtl
 	mkdir -p $(ECO_DIR)
 	cp -r rtl $(ECO_DIR)/rtl
-	cd $(ECO_DIR) && patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < $(abspath $(ECO_PATCH)) > patch.log 2>&1; \
-	  status=$$?; cat patch.log; \
-	  test $$status -eq 0 || { echo "eco-rtl: $(ECO_PATCH) does not apply"; exit 1; }; \
-	  ! grep -Eq '\(offset -?[0-9]+ lines?\)|with fuzz' patch.log || { echo "eco-rtl: $(ECO_PATCH) does not apply cleanly"; exit 1; }
+	$(call ECO_APPLY,$@,$(ECO_PATCH),patch.log)
+
+eco-tb:
+	rm -rf $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)
+	cp -r tb $(ECO_DIR)/tb
+	$(call ECO_APPLY,$@,$(ECO_TB_PATCH),tb_patch.log)
+
+# RESPIN BENCH
+# Every bench run of the respin's design.json, on the patched RTL with the patched testbench, in
+# Verilator as the sign-off command runs it and in the simulator. The macros take the models in
+# the RTL copy. A run passes when it exits with 0 and prints BENCH PASS and no BENCH FAIL.
+ECO_DESIGN_GET = $(shell python3 -c 'import json; print(json.load(open("$(ECO_DESIGN)"))$(1))')
+ECO_BENCH_TOP = $(call ECO_DESIGN_GET,["bench"]["top"])
+ECO_BENCH_PERIOD = $(call ECO_DESIGN_GET,["clocks"][0]["period_ns"])
+ECO_BENCH_LIST = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+  print("\n".join(["+incdir+" + i for i in b["inc"]] + d["files"] + sys.argv[2:] + b["files"]))'
+ECO_BENCH_RUNS = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))'
+ECO_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  -Wno-ZERODLY -j $(CHECK_THREADS) -MAKEFLAGS OPT_FAST=-O1
+
+eco-bench: eco-rtl eco-tb
+	rm -rf $(ECO_BENCH_DIR)
+	mkdir -p $(ECO_BENCH_DIR)/verilator $(ECO_BENCH_DIR)/sim
+	$(ECO_BENCH_LIST) $(ECO_DESIGN) $(sort $(wildcard $(ECO_DIR)/rtl/macro_models/*.sv)) > $(ECO_BENCH_DIR)/files.f
+	$(ECO_VERILATOR) --top-module $(ECO_BENCH_TOP) -Mdir $(ECO_BENCH_DIR)/verilator/obj -f $(ECO_BENCH_DIR)/files.f \
+	  > $(ECO_BENCH_DIR)/verilator/build.log 2>&1 || { tail -20 $(ECO_BENCH_DIR)/verilator/build.log; exit 1; }
+	failed=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \
+	  $(ECO_BENCH_DIR)/verilator/obj/V$(ECO_BENCH_TOP) $$run +period_ns=$(ECO_BENCH_PERIOD) \
+	    > "$(ECO_BENCH_DIR)/verilator/$$name.log" 2>&1; \
+	  verilator_status=$$?; \
+	  $(call BENCH_SIM_RUN,$(ECO_BENCH_DIR)/files.f,$(ECO_BENCH_TOP),$$run +period_ns=$(ECO_BENCH_PERIOD)) \
+	    > "$(ECO_BENCH_DIR)/sim/$$name.log" 2>&1; \
+	  sim_status=$$?; \
+	  for tool in verilator sim; do \
+	    log="$(ECO_BENCH_DIR)/$$tool/$$name.log"; \
+	    status=$$verilator_status; \
+	    test $$tool = sim && status=$$sim_status; \
+	    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' "$$log" && ! grep -q 'BENCH FAIL' "$$log"; then \
+	      echo "$$tool $$name: pass"; \
+	    else \
+	      echo "$$tool $$name: FAIL (exit $$status, $$log)"; \
+	      failed=1; \
+	    fi; \
+	  done; \
+	done < <($(ECO_BENCH_RUNS) $(ECO_DESIGN)); \
+	test $$failed -eq 0 || { echo "eco-bench: a run failed"; exit 1; }
 
 .DEFAULT_GOAL := $(ECO_DEFAULT_GOAL)
