@@ -55,6 +55,7 @@ signoff:
 	$(MAKE) respin-checks
 	$(MAKE) views
 	$(MAKE) views VIEWS_FROM=$(RESPIN_FINAL) VIEWS_DIR=build/views/respin
+	$(MAKE) eco-rtl eco-tb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full; base=$$?; \
 	  signoff run $(RESPIN_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/respin; respin=$$?; \
 	  test $$base -eq 0 && test $$respin -eq 0
