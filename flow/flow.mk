@@ -16,7 +16,7 @@ FLOW_COMMON = flow/config.tcl flow/setup.tcl flow/checks.tcl constraints/pembrok
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) NETLIST=$(NETLIST)
 
 .PHONY: synth floorplan grid scan place flow picture check-floorplan equiv-synth equiv-placed synth-tags synth-units FORCE
-.PHONY: cts groute route eco final gds layout-pictures trunk-layers ir-estimate
+.PHONY: cts groute route eco final gds layout-pictures floorplan-picture trunk-layers ir-estimate
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -168,6 +168,11 @@ layout-pictures: $(FINAL_DIR)/pembroke_sgl.png
 
 $(FINAL_DIR)/pembroke_sgl.png: $(FINAL_DIR)/pembroke_sgl.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+floorplan-picture: $(FINAL_DIR)/pembroke_sgl_floorplan.png
+
+$(FINAL_DIR)/pembroke_sgl_floorplan.png: $(FINAL_DIR)/pembroke_sgl.def flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py $< $@ --lef $(GDS_LEFS)
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
