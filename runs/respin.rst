@@ -52,7 +52,7 @@ RTL equal to the patched RTL, and the respin's netlist equal to that synthesis (
 0). The proof pairs registers by name, so it reads a copy of the respin's netlist in which the
 reused ``check_stop`` flop carries the patched RTL's name ``poisoned``; without that copy the
 checker found no relation between the registers and gave no answer. ``make respin-checks-bad``
-shows both own checks fail on a bad input: a change given 32 gates, and a GDS with one cell
+shows both own checks fail on a bad input: a change given a 31st gate, and a GDS with one cell
 moved by a site (16 differing shapes on eight layers).
 
 The first trial had one NAND2 for the stop select of both the result and its load enable. That

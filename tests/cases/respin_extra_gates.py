@@ -6,7 +6,10 @@ import sys
 source, target, change, total = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
 text = open(source).read()
 used = set(re.findall(r"\( (spare_\d+_\d+) (?:Y|H|L) \)", text))
-taken = len(set(re.findall(rf"- respin_{change}_\S+ \( (spare_\d+_\d+) ", text)))
+taken = set()
+for net in re.findall(rf"^\s*- respin_{change}_\S+ (.*?);", text, re.M | re.S):
+    taken |= set(re.findall(r"\( (spare_\d+_\d+) (?:Y|H|L) \)", net))
+taken = len(taken)
 spares = re.findall(r"^\s*- (spare_\d+_[1-5]) (\w+)", text, re.M)
 nets = []
 for name, master in spares:
