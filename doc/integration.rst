@@ -152,16 +152,16 @@ The kit has one extraction rule file, without corners or temperature. The three 
 
 The SDC files are written from the mode's constraints read on the final database after the clock tree, one session for each mode with all three corners loaded. The constraints then pick the same reference registers as in the database's own timing, and each corner's file takes that corner's figures from the session. The files source nothing and name no file. Clock periods, uncertainties, derates, loads and port delays are numbers, and the clocks stay propagated, because the netlist carries the tree. The driving cells name their cell and pin but no library, because a library name belongs to one corner.
 
-The constraints count every port delay from a reference pin, the clock pin of the register whose arrival lies nearest the mean at all three corners (``u_read_issue.stg_head_q[11]$_SDFF_PP0_/CLK`` for ``core_clk`` and ``u_apb_bridge.rdata_q[15]$_DFF_P_/CLK`` for ``pclk`` in the base). The files have no reference pin. Each delay holds instead the clock arrival at that pin at its own corner, taken as OpenSTA applies it:
+The constraints count every port delay from a reference pin, the clock pin of the register whose arrival lies nearest the mean at all three corners (``u_read_issue.stg_head_q[11]$_SDFF_PP0_/CLK`` for ``core_clk`` and ``u_apb_bridge.reg_wdata[19]$_DFF_P_/CLK`` for ``pclk`` in the base). The files have no reference pin. Each delay holds instead the clock arrival at that pin at its own corner, taken as OpenSTA applies it:
 
 - The late arrival is added to the maximum input delays and taken off the minimum output delays.
 - The early arrival is added to the minimum input delays and taken off the maximum output delays.
 
-Against a reference pin, OpenSTA also credits an output path with the pessimism of the clock path that its launching register shares with the reference register. A number cannot follow the launching register, so each output delay carries the credit of its port's worst path. It is found as the port's worst slack less its worst slack with the credit turned off (``sta_crpr_enabled``), and it reached 30.6 ps at SS, 23.3 ps at TT and 19.5 ps at FF in the base. Without it the outputs lost as much slack alone, and at FF the worst setup slack of the ``func`` mode fell from 240.7 ps to 225.9 ps. The credit makes the worst slack at every port the database's. A path from an input to an output that is not its port's worst can still show up to the reference pin's spread of early and late arrival more slack alone (18.9 ps for ``pclk`` at SS).
+Against a reference pin, OpenSTA also credits an output path with the pessimism of the clock path that its launching register shares with the reference register. A number cannot follow the launching register, so each output delay carries the credit of its port's worst path. It is found as the port's worst slack less its worst slack with the credit turned off (``sta_crpr_enabled``), and on the layout of the RTL freeze (runs/ signoff_final) it reached 30.6 ps at SS, 23.3 ps at TT and 19.5 ps at FF. Without it the outputs lost as much slack alone, and at FF the worst setup slack of the ``func`` mode fell from 240.7 ps to 225.9 ps there. The credit makes the worst slack at every port the database's. A path from an input to an output that is not its port's worst can still show up to the reference pin's spread of early and late arrival more slack alone (19.5 ps for ``pclk`` at SS in the base).
 
 Each file notes, as comments, the mean clock insertion at the registers of both clocks at its corner, and the reference pins with their early and late arrivals.
 
-The worst slacks below come from ``make views`` on the layout of the whole sign-off run at the RTL freeze (runs/ signoff_final). In the sessions on the views alone, every endpoint of a port path also kept its worst slack within 0.001 ps.
+The worst slacks below come from ``make views`` on the base in the release run (runs/ signoff_release). In the sessions on the views alone, every endpoint of a port path also kept its worst slack within 0.001 ps.
 
 .. list-table::
    :header-rows: 1
@@ -174,51 +174,51 @@ The worst slacks below come from ``make views`` on the layout of the whole sign-
      - hold slack alone (ps)
    * - ``func``
      - SS
-     - 25.82
-     - 25.82
-     - 25.11
-     - 25.11
+     - 20.85
+     - 20.85
+     - 24.61
+     - 24.61
    * - ``func``
      - TT
-     - 167.44
-     - 167.44
-     - 16.89
-     - 16.89
+     - 163.74
+     - 163.74
+     - 17.02
+     - 17.02
    * - ``func``
      - FF
-     - 240.66
-     - 240.66
-     - 9.63
-     - 9.63
+     - 223.28
+     - 223.28
+     - 8.91
+     - 8.91
    * - ``shift``
      - SS
-     - 743.53
-     - 743.53
-     - 25.11
-     - 25.11
+     - 849.64
+     - 849.64
+     - 24.61
+     - 24.61
    * - ``shift``
      - TT
-     - 799.32
-     - 799.32
-     - 16.89
-     - 16.89
+     - 869.54
+     - 869.54
+     - 17.02
+     - 17.02
    * - ``shift``
      - FF
-     - 826.06
-     - 826.06
-     - 9.63
-     - 9.63
+     - 876.36
+     - 876.36
+     - 8.91
+     - 8.91
 
 The rule ends with ``scripts/check_views.py``, which fails the target when a view is missing or wrong. It checks that the GDS equals the final one, that every port of the netlist is a LEF pin on its edge and layer, that VDD and VSS are on M9 alone and M1 to M9 are obstructed, that each model has every port as a pin with the kit's voltage and temperature for its corner and a mean clock-to-output and a ``core_clk`` minimum period that fall from SS to TT to FF, and that the three SPEF files are one extraction listing every port. For each SDC it checks that there is one for every mode and corner, that it names no file, library or reference pin, that its clocks are propagated, that it notes each clock's mean insertion as the session measured it, and that it gives every port a delay. Each SDC is also read in a fresh session with the netlist and with the libraries and SPEF of its own corner alone. That session must raise no warning. Its worst setup and hold slack must equal those of the final database at that corner within 0.5 ps, over all paths, over the paths from the inputs and over the paths to the outputs, and so must the worst slack at every endpoint of a port path.
 
 Using the views at the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures in this part come from ``make views`` on the layout of the whole sign-off run at the RTL freeze (runs/ signoff_final), unless a sentence names another run.
+The figures in this part come from the release run (runs/ signoff_release): its ``make views`` on the base and its whole sign-off run of the base.
 
 - Port budgets. The budgets of the port timing table count from the mean clock arrival at the block's port registers, and the SDC files hold them with the reference registers' arrivals at each corner folded in. In the timing models every check and arc counts from the block's clock pin and includes the block's own tree, so the chip adds only its own arrival at ``core_clk`` and ``pclk``. The chip's side of each path must fit the outside share of its port.
-- ``core_clk`` insertion. The flash channel receives the media output, and the chip balances ``core_clk`` to the block's pin and the channel's pin alike. The channel's tree must therefore reach its capture registers with the block's mean arrival at each corner, given below, and what it misses by counts against the 320 ps of the media ports. The whole sign-off run itself read a mean arrival of 268.0 ps at SS, and the project's clock tree check in that run a latest arrival, derates included, of 305.2 ps at SS and 206.2 ps at FF.
-- IR drop. The block's share is 3% of the supply on each rail, counted from its M9 pins, and the chip holds its own grid to its limit less that share. The whole sign-off run measured 4.26% on VDD and 3.33% on VSS, an estimate that stands open. Until the block meets its share, the chip has 1.26 points less on VDD and 0.33 points less on VSS than planned.
+- ``core_clk`` insertion. The flash channel receives the media output, and the chip balances ``core_clk`` to the block's pin and the channel's pin alike. The channel's tree must therefore reach its capture registers with the block's mean arrival at each corner, given below, and what it misses by counts against the 320 ps of the media ports. The sign-off run itself read a mean arrival of 268.6 ps at SS at the port registers, and the project's clock tree check in that run a latest arrival, derates included, of 305.0 ps at SS and 205.9 ps at FF.
+- IR drop. The block's share is 3% of the supply on each rail, counted from its M9 pins, and the chip holds its own grid to its limit less that share. The sign-off run measured 1.58% on VDD and 1.37% on VSS, with each macro counted at its Liberty power at the workload plus the specification's figure. This is an estimate, since the macros' views are typical only.
 - Resets. ``core_rst_n`` and ``presetn`` are asserted asynchronously and released at any time, because the block synchronizes the release. The views bound each reset's path from the pin to its synchronizers by one ``core_clk`` period (909 ps), with clock latency ignored and no hold check. The timing models show that bound as a setup check of ``core_rst_n`` against ``core_clk`` and of ``presetn`` against ``pclk``. ``core_rst_n`` must stay common with the neighbours, as the section on clocks and resets requires.
 - Estimates. The macros have a typical view only, and the slow and fast models use it with the derates of the constraints. The paths of every port were listed once at the slow corner on the same database, and none starts or ends at a macro, so the ports' arcs and checks do not rest on the macro views. The figures that do are the timing of the block's internal paths to and from the macros, the arrivals at the macros' clock pins, the power and the IR drop. These are estimates.
 
@@ -227,19 +227,15 @@ The figures in this part come from ``make views`` on the layout of the whole sig
 
    * - corner
      - ``core_clk`` mean arrival at the registers (ps)
-     - earliest to latest arrival in the timing model, rising clock at 0 ps transition (ps)
      - ``pclk`` mean arrival (ps)
    * - SS
-     - 264.7
-     - 237.3 to 282.5
-     - 112.1
+     - 265.6
+     - 113.5
    * - TT
-     - 207.7
-     - 187.4 to 222.9
-     - 86.1
+     - 208.4
+     - 86.9
    * - FF
-     - 178.3
-     - 159.6 to 192.2
-     - 72.1
+     - 178.9
+     - 72.7
 
-The respin keeps the base's outline and pins. Its views are written by the same rule, with ``VIEWS_FROM`` and ``VIEWS_DIR`` set to its own folders.
+The respin keeps the base's outline, pins, placement and clock tree, and ``make signoff`` writes its views by the same rule into ``build/views/respin``. They passed the same checks in the release run. The late changes rewire cells inside the protection engine and the registers alone, and no port's buffer or net.
