@@ -152,13 +152,13 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - The plan's timing took 2 to 6 fF on spares that drive 10 to 12 pins, and the load enable went through three spares in series, which leaves some 20 to 40 ps where the plan said 60 ps.
      - The routed trial replaces the estimates. The load enable had 18.2 ps of setup with one NAND2 driving ten result pins and the enable, and takes a NAND2 of its own (G14), which gives 55.2 ps.
      - ``make respin``: slack through each changed net (specification, Change plan); the respin's sign-off run.
-     - passes: 52.0 ps of setup or more at SS on every changed path
+     - passes: 52.0 ps of setup or more at SS on every changed path; the respin's whole sign-off run passes slack (runs/ signoff_release)
    * - R3-3
      - minor
      - Moving A of ``_076636_`` onto the ``poisoned`` flop's output makes a new one-cell path into ``check_last_failed``, whose hold the base's figure does not bound.
      - Hold measured on every changed net in the routed trial.
      - ``make respin`` at FF; the respin's sign-off run.
-     - passes: 61.7 ps of hold or more at FF on every changed path
+     - passes: 61.7 ps of hold or more at FF on every changed path; the respin's whole sign-off run passes slack (runs/ signoff_release)
    * - R3-4
      - minor
      - A guard-continue command pushes a log entry without being stopped, and the documents set LOG_OVERFLOW only for a stopped command that finds the log full.

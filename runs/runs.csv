@@ -14,3 +14,5 @@ signoff-2,sign-off,32.2,0.0,8.1,0,0,9058.6,56865,whole sign-off run at the RTL f
 final-2,final,20.9,0.0,8.9,0,0,9030.7,56481,grid with M8 and M9 straps every 5.4 um and an own macro grid; port buffers kept out of repair; flow figures
 signoff-try1,sign-off (ir slack electrical clocks),27.8,0.0,7.7,0,0,9030.7,56481,static drop 1.58% VDD and 1.37% VSS; no port without its buffer
 respin-1,routed ECO (respin),20.8,0.0,8.9,0,0,9030.7,56481,both late changes from 17 spare cells on the base's final database; 56 nets routed again; flow timing
+signoff-3,sign-off (release; base),27.8,0.0,7.7,0,0,9044.4,56795,make signoff on a clean checkout of 9d9b43c; SIGNOFF PASS for the base
+signoff-respin-1,sign-off (release; respin),27.7,0.0,7.7,0,0,9044.4,56795,same run; SIGNOFF PASS for the respin; 17 spares; front-end XOR clean
