@@ -55,6 +55,11 @@ Figures
      -
      - 0, 0, 0; 58
 
+The respin's frozen check also reports ``cells_added = 1``, while its placement item finds no
+cell moved or removed, the netlist item no change beyond the 70 listed cells, and the netlists
+that it wrote of both layouts hold the same 318,771 instances, master by master. We have not
+found which cell the figure counts; the project's gate count also finds no instance added.
+
 Own scripts in the same run, on the base: scan shift through all 17 chains on the placed and
 the final netlist, reset X at RTL and on the placed netlist, ``core_clk`` insertion 305.0 ps and skew 30.3 ps at SS (205.9 ps
 and 24.9 ps at FF), SLVT 3.0% of cells, 1,242 spares (2.04% of instances, every 25 um square
