@@ -72,4 +72,53 @@ eco-bench: eco-rtl eco-tb
 	done < <($(ECO_BENCH_RUNS) $(ECO_DESIGN)); \
 	test $$failed -eq 0 || { echo "eco-bench: a run failed"; exit 1; }
 
+# RESPIN FORMAL
+# STATUS bit 1 of the patched regs module alone, proved by k-induction (task prove), with a cover run
+# from reset (task cover) that reaches a clearing write with and without meta_short. Each task must
+# leave a status file that reads PASS. A failed, undecided or timed-out task fails the target.
+.PHONY: eco-formal eco-formal-bad
+
+ECO_FORMAL_DIR ?= $(ECO_DIR)/formal
+ECO_FORMAL_RTL = pembroke_pkg.sv regs.sv lib/sync_2ff.sv lib/clock_gate.sv macro_models/ICGx1_ASAP7_75t_L.sv
+ECO_FORMAL_THREADS ?= 2
+
+# Run folder with its own copies
+define ECO_FORMAL_SETUP
+rm -rf $(1)
+mkdir -p $(1)/rtl/lib $(1)/rtl/macro_models
+for file in $(ECO_FORMAL_RTL); do cp $(ECO_DIR)/rtl/$$file $(1)/rtl/$$file || exit 1; done
+cp tests/formal/meta_short.sby tests/formal/meta_short_props.sv $(1)
+endef
+
+eco-formal: eco-rtl
+	$(call ECO_FORMAL_SETUP,$(ECO_FORMAL_DIR))
+	(cd $(ECO_FORMAL_DIR) && timeout 1500 sby -f -j $(ECO_FORMAL_THREADS) meta_short.sby) > $(ECO_FORMAL_DIR)/sby.log 2>&1; \
+	  status=$$?; \
+	  grep -E 'summary: +(failed|reached|successful)|DONE' $(ECO_FORMAL_DIR)/sby.log; \
+	  for task in prove cover; do \
+	    result=$$(cat $(ECO_FORMAL_DIR)/meta_short_$$task/status 2>/dev/null); \
+	    echo "$$task: $${result:-no status}"; \
+	    [[ "$$result" == PASS* ]] || status=1; \
+	  done; \
+	  test $$status -eq 0 || { echo "eco-formal: the META_SHORT proof did not pass ($(ECO_FORMAL_DIR)/sby.log)"; exit 1; }
+
+# The bad copy must fail the prove task on the set-wins assertion, and on nothing else.
+eco-formal-bad: eco-rtl
+	$(call ECO_FORMAL_SETUP,$(ECO_FORMAL_DIR)/bad)
+	sed -f tests/cases/meta_short_clear_wins.sed $(ECO_DIR)/rtl/regs.sv > $(ECO_FORMAL_DIR)/bad/rtl/regs.sv
+	! cmp -s $(ECO_DIR)/rtl/regs.sv $(ECO_FORMAL_DIR)/bad/rtl/regs.sv || { echo "eco-formal-bad: the sed script changed nothing"; exit 1; }
+	(cd $(ECO_FORMAL_DIR)/bad && timeout 1500 sby -f -j $(ECO_FORMAL_THREADS) meta_short.sby prove) > $(ECO_FORMAL_DIR)/bad/sby.log 2>&1; \
+	  status=$$?; \
+	  log=$(ECO_FORMAL_DIR)/bad/sby.log; \
+	  grep -E 'summary: +(failed|reached|successful)|DONE' $$log; \
+	  result=$$(cat $(ECO_FORMAL_DIR)/bad/meta_short_prove/status 2>/dev/null); \
+	  echo "prove: $${result:-no status}"; \
+	  if [ $$status -eq 2 ] && [[ "$$result" == FAIL* ]] && grep -q 'failed assertion .*\.set_wins ' $$log \
+	    && ! grep 'failed assertion' $$log | grep -qv '\.set_wins '; then \
+	    echo "eco-formal-bad: the proof fails on the clear-wins copy, as it must"; \
+	  else \
+	    echo "eco-formal-bad: the proof did not fail on set_wins for the clear-wins copy ($$log)"; \
+	    exit 1; \
+	  fi
+
 .DEFAULT_GOAL := $(ECO_DEFAULT_GOAL)
