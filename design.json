@@ -5,6 +5,7 @@
     "rtl/lib/reset_sync.sv",
     "rtl/lib/sync_2ff.sv",
     "rtl/lib/clock_gate.sv",
+    "rtl/lib/tie_cell.sv",
     "rtl/lib/sram_2p_128x64.sv",
     "rtl/lib/sram_2p_64x64.sv",
     "rtl/lib/sram_1p_64x256.sv",

@@ -5,6 +5,7 @@
     "build/eco/rtl/lib/reset_sync.sv",
     "build/eco/rtl/lib/sync_2ff.sv",
     "build/eco/rtl/lib/clock_gate.sv",
+    "build/eco/rtl/lib/tie_cell.sv",
     "build/eco/rtl/lib/sram_2p_128x64.sv",
     "build/eco/rtl/lib/sram_2p_64x64.sv",
     "build/eco/rtl/lib/sram_1p_64x256.sv",

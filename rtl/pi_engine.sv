@@ -498,11 +498,32 @@ module pi_engine
   logic         check_apptag_bad;
   logic [10:0]  check_status;
 
+  // RESPIN PROVISIONS
+  // The respin reconnects these nets in metal alone (specification, Late changes), so synthesis
+  // keeps each of them with gates of its own. guard_take is 0 here. It selects the computed guard
+  // and inverts its low bit, and the respin drives it from the registered tag flags.
+  (* keep *) logic            guard_take;
+  (* dont_touch *) logic      tag_bad;           // a tag of the block fails under the check action
+  (* dont_touch *) logic      check_step;        // a metadata step under the check action
+  (* dont_touch *) logic      step_fail;
+  (* dont_touch *) logic      load_clear;        // cmd_load, cut so that the respin can read it
+  (* dont_touch *) logic      check_stop_next;
+  (* dont_touch *) logic      check_last_next;
+  (* dont_touch *) logic      beat_fail;         // the metadata beat ends the command as failed
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      guard_take <= 1'b0;
+    end else begin
+      guard_take <= 1'b0;
+    end
+  end
+
   always_comb begin
     if (cmd_pi16) begin
-      guard_bytes = ~{crc64_state[7:0], crc64_state[15:8], crc64_state[23:16], crc64_state[31:24], crc64_state[39:32], crc64_state[47:40], crc64_state[55:48], crc64_state[63:56]};
+      guard_bytes = ~{crc64_state[7:1], crc64_state[0] ^ guard_take, crc64_state[15:8], crc64_state[23:16], crc64_state[31:24], crc64_state[39:32], crc64_state[47:40], crc64_state[55:48], crc64_state[63:56]};
     end else begin
-      guard_bytes = {48'h0, crc16_state[7:0], crc16_state[15:8]};
+      guard_bytes = {48'h0, crc16_state[7:1], crc16_state[0] ^ guard_take, crc16_state[15:8]};
     end
   end
 
@@ -510,7 +531,7 @@ module pi_engine
 
   always_comb begin
     for (int byte_index = 0; byte_index < 32; byte_index++) begin
-      if (guard_mask[byte_index]) begin
+      if (guard_mask[byte_index] | (guard_place[byte_index] & guard_take)) begin
         meta_beat_line[8*byte_index +: 8] = guard_line[8*byte_index +: 8];
       end else begin
         meta_beat_line[8*byte_index +: 8] = meta_line[8*byte_index +: 8];
@@ -519,7 +540,9 @@ module pi_engine
   end
 
   assign guard_bad = cmd_pi16 ? (crc64_state != guard_expect) : (crc16_state != guard_expect[15:0]);
-  assign check_fail = cmd_check & !meta_error & (guard_bad | apptag_bad | reftag_bad);
+  assign tag_bad = cmd_check & (apptag_bad | reftag_bad);
+  assign check_fail = !meta_error & (tag_bad | (cmd_check & guard_bad));
+  assign beat_fail = check_fail;
   assign meta_step = (engine_state == ENG_GUARD) & meta_ready & (meta_error | guard_ready) & !skid_valid & !(result_held & (block_last | cmd_check | meta_error));
 
   // CHECK REGISTERS
@@ -528,10 +551,18 @@ module pi_engine
       check_stop <= 1'b0;
       check_last_failed <= 1'b0;
     end else begin
-      check_stop <= meta_step & check_fail & !block_last;
-      check_last_failed <= meta_step & check_fail & block_last;
+      check_stop <= check_stop_next;
+      check_last_failed <= check_last_next;
     end
   end
+
+  assign check_step = meta_step & cmd_check;
+  assign step_fail = check_step & !meta_error & (tag_bad | guard_bad);
+  // A failed step on a block before the last never meets a command load, so load_clear changes
+  // nothing here. It gives the respin's poisoned flag its clear.
+  assign load_clear = cmd_load;
+  assign check_stop_next = step_fail & !block_last & !load_clear;
+  assign check_last_next = step_fail & block_last;
 
   always_ff @(posedge clk) begin
     if (meta_step) begin
@@ -554,6 +585,7 @@ module pi_engine
   logic [16:0] blocks_before;                    // blocks sent whole ahead of the current one
   logic        result_beat_done;
   logic        result_tail_done;
+  (* dont_touch *) logic result_load;            // kept for the respin, which loads the result at every check step
   logic        end_accepted;
 
   always_comb begin
@@ -604,21 +636,34 @@ module pi_engine
   end
 
   // A failed check on the last block ends the command as normal, with the next command loaded in
-  // that cycle, and its result is corrected in the cycle after, before it can be passed.
-  always_ff @(posedge clk) begin
-    if (stop_now || normal_end) begin
+  // that cycle, and its result is corrected in the cycle after, before it can be passed. A load
+  // and a correction never meet (assertion below), so the correction selects the data, and the
+  // load enable reaches only the clock gate.
+  logic result_clk;
+
+  assign result_load = stop_now | normal_end;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load | check_last_failed),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (check_last_failed) begin
+      result.status <= check_status;
+      result.blocks <= result.blocks - 17'd1;
+    end else begin
       result.cid <= cmd_id;
       result.status <= stop_now ? stop_status : ST_SUCCESS;
       result.blocks <= stop_now ? blocks_before : {1'b0, block_index} + 17'd1;
-    end else if (check_last_failed) begin
-      result.status <= check_status;
-      result.blocks <= result.blocks - 17'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n && check_last_failed) begin
-      assert (!(stop_now || normal_end));
+      assert (!result_load);
     end
   end
 
@@ -829,8 +874,8 @@ module pi_engine
     end else if (meta_step && !meta_error) begin
       push_beat.data = meta_beat_line;
       push_beat.be = cmd_md_mask;
-      push_beat.end_cmd = check_fail | block_last;
-      push_beat.failed = check_fail;
+      push_beat.end_cmd = beat_fail | block_last;
+      push_beat.failed = beat_fail;
     end
   end
 

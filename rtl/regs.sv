@@ -43,7 +43,7 @@ module regs
   localparam logic [11:0] ADDR_LOG_HEAD1 = 12'h024;
   localparam logic [11:0] ADDR_LOG_POP = 12'h028;
   localparam logic [11:0] ADDR_LOG_COUNT = 12'h02C;
-  localparam logic [31:0] ID_VALUE = 32'h5053_0001;
+  localparam logic [27:0] BLOCK_ID = 28'h5053_000;
 
   // SYNCHRONIZERS
   logic req_sync;
@@ -102,6 +102,13 @@ module regs
     end
   end
 
+  // ACCESS HANDSHAKE
+  // A request is taken in one cycle and done in the next (access), so that the flags stay off the
+  // paths into the write enables and clock gates. reg_ack rises with the read data.
+  logic access_open;
+  logic take;
+  logic access;
+
   // PCLK RESET FLAG
   // A pclk reset drops reg_req and raises the flag together, and either can be seen first. A request
   // seen first is still whole in the bridge's payload, which has no reset, so it is done once. A
@@ -117,13 +124,6 @@ module regs
       apb_flag_ack <= 1'b1;
     end
   end
-
-  // ACCESS HANDSHAKE
-  // A request is taken in one cycle and done in the next (access), so that the flags stay off the
-  // paths into the write enables and clock gates. reg_ack rises with the read data.
-  logic access_open;
-  logic take;
-  logic access;
 
   assign access_open = !core_flag & !flag_release & !apb_flag_sync & !apb_flag_ack;
   assign take = access_open & req_sync & !reg_ack & !access;
@@ -251,20 +251,35 @@ module regs
 
   // STATUS
   // Bits 31:1 are flops that nothing sets yet, kept with their clear and read paths so that a
-  // metal-only change can give one a set term from a spare gate. They sit on the ungated clock.
+  // metal-only change can give one a set term from a spare gate. They sit on the ungated clock,
+  // and each next value is a kept net ahead of the reset.
   logic [31:0] status_q;
   logic [31:0] status_set;
   logic [31:0] status_clear;
+  (* dont_touch *) logic [31:0] status_next;
 
   assign status_set = {31'd0, log_overflow};
   assign status_clear = status_write ? write_bits : 32'd0;
+  assign status_next = (status_q & ~status_clear) | status_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_q <= 32'd0;
     end else begin
-      status_q <= (status_q & ~status_clear) | status_set;
+      status_q <= status_next;
     end
+  end
+
+  // REVISION
+  // Each bit comes from a tie cell of its own, so that a metal-only revision changes it by moving
+  // the bit's read pin to a spare tie cell.
+  localparam logic [3:0] REVISION = 4'd1;
+  logic [3:0] revision;
+
+  for (genvar i = 0; i < 4; i++) begin : g_revision
+    tie_cell #(.VALUE(REVISION[i])) u_tie (
+      .y (revision[i])
+    );
   end
 
   // READ DATA
@@ -278,7 +293,7 @@ module regs
     read_value = 32'd0;
     mapped = 1'b1;
     case (reg_addr)
-      ADDR_ID:        read_value = ID_VALUE;
+      ADDR_ID:        read_value = {BLOCK_ID, revision};
       ADDR_CTRL:      read_value = {31'd0, enable_q};
       ADDR_STATUS:    read_value = status_q;
       ADDR_LBAF0:     read_value = {25'd0, lbaf_q[0]};
