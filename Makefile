@@ -9,6 +9,7 @@ include flow/flow.mk
 include scripts/checks.mk
 -include model/model.mk
 include eco/eco.mk
+include tb/bench.mk
 
 .PHONY: test function bench mutants early lint signoff lock
 

@@ -1,0 +1,79 @@
+Mutants, review draw
+====================
+
+The sign-off command draws its mutants from a seed. A review draw with seed 7 (``signoff run signoff/pembroke_sgl.toml --only mutants --seed 7``) on the RTL of release 1.0 caught 27 of 30 mutants over all modules and 16 of 20 in control logic, and left seven survivors. We gave the testbench a check for each survivor that the ports or registers can show, and ran the same draw again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - testbench
+     - all modules
+     - control logic
+   * - mut_rel10_base
+     - release 1.0
+     - release 1.0
+     - 27 of 30
+     - 16 of 20
+   * - mut_rel10_final
+     - release 1.0
+     - release 1.1
+     - 28 of 30
+     - 17 of 20
+   * - mut_cur_final
+     - release 1.1
+     - release 1.1
+     - 28 of 30
+     - 17 of 20
+
+The release 1.1 RTL drew the same mutants at new line numbers. In each group two more mutants were proved equivalent by the command itself.
+
+Two survivors are now caught:
+
+- Mutant 26 (``walker``, bit 17 of ``meta_left`` stuck at 0). test=lists sends 4,104 blocks with 32 bytes of metadata each (131,328 bytes) behind a data list that ends after block 9. The mutant hangs, and the bench's watchdog ends the run.
+- Mutant 97 (``pi_engine``, the next value of ``tail_reached`` inverted out of reset). test=errors stops a command while its own metadata read is 2,000 cycles out, and then fails that read. The commands behind it bring 1,344 bytes of metadata, so the ring comes round to the failed read's words. The mutant leaves a stale error mark there, and a later command stops with status 0x04.
+
+The five survivors below stay, because no stimulus at the ports or registers tells them from the design. The reasons are worked out from the RTL and were not proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no port or register shows it
+   * - 3
+     - ``read_issue``: bit 2 of ``tag_free_id`` stuck at 0 in its compare with NUM_TAGS
+     - The compare changes only for IDs 30 and 31, the metadata tags, which then pass as data
+       tags. The free-list write that follows them indexes bits 30 and 31 of a 30-bit vector. Those
+       bits do not exist, so the free list stays as it is.
+   * - 18
+     - ``staging``: read clock of the even macro of lane 3 inverted
+     - The macro then reads half a cycle early. The engine takes a different word only when the
+       even macro is read in two cycles in a row and the word changes in between. Lines drain in
+       ring order, so two reads of even lines in a row read the same line (the tail of one read and
+       the head of the next). The staging hold keeps every write to a line out of the cycle in which
+       that line is read, so both reads return the same word.
+   * - 91
+     - ``regs``: the core reset flag falls at the end of its 16-cycle hold without waiting for the
+       bridge's acknowledge
+     - The flag stays up for at least 16 core cycles after the core leaves reset. That is longer
+       than a pclk cycle, so the bridge still sees every reset and ends a pending access with
+       PSLVERR. The bridge drops its request at most three pclk cycles after the flag rises, and the
+       request has left the core's synchronizer two core cycles later. The core takes its first
+       request at least 19 core cycles after the flag rises, so it takes no request from before the
+       reset at the specified clock periods. Only the time at which accesses stop being refused
+       moves, by a few cycles, and the interface note does not define that time.
+   * - 93
+     - ``regs``: bit 3 of the flag hold count stuck at 1, which cuts the hold to 8 cycles
+     - The flag still waits for the acknowledge, except when a reset comes while the acknowledge
+       of the previous exchange is still up. The flag then stays up for 8 core cycles after the
+       reset, which is longer than a pclk cycle, so the bridge sees it. While that acknowledge is
+       up the bridge starts no access, so no request is pending. After a reset long enough for the
+       acknowledge to arrive before the core leaves reset, accesses stop being refused 8 core
+       cycles earlier, and the interface note does not define that time either.
+   * - 103
+     - ``walker``: ``data_update`` also true in the cycle after a stop request
+     - A stop request has length 0, so every count and address that the update moves stays as it
+       is. The one exception is the wrap of ``data_bound`` from 0 to 256. ``data_bound`` lies
+       between 1 and 256 once a data descriptor has been taken, and every stop comes after a take.
