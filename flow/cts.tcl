@@ -10,6 +10,7 @@ set db [ord::get_db]
 # Every switching port gets a buffer of its own, so that no port meets the logic directly.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 keep_port_buffers
+keep_respin_nets
 
 # CLOCK WIRE ESTIMATE
 # The platform's clock wire value (51 ohm/um) is that of the lowest layers; the tree runs
@@ -211,6 +212,7 @@ write_stage_metrics cts_tree
 set hold_margin 10
 unset_dont_use {HB*_ASAP7_75t_L}
 repair_design
+source flow/reserve.tcl
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

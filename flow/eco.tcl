@@ -5,6 +5,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 unset_dont_use {HB*_ASAP7_75t_L}
 keep_port_buffers
+keep_respin_nets
 source flow/metrics.tcl
 source flow/pin_access.tcl
 
@@ -20,6 +21,7 @@ write_stage_metrics eco_before
 set hold_margin 5
 global_route -start_incremental
 repair_design
+source flow/reserve.tcl
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -31,6 +31,8 @@ proc clock_root {iterm} {
 }
 
 # GLOBAL PLACEMENT
+# Timing-driven placement resizes and rebuffers too, so the respin's nets are kept from here on.
+keep_respin_nets
 global_placement -timing_driven -density $place_density
 
 # SPARES AND CHAINS
@@ -40,6 +42,7 @@ source flow/chains.tcl
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+source flow/reserve.tcl
 repair_timing -setup
 detailed_placement
 check_placement -verbose

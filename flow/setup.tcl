@@ -88,6 +88,49 @@ proc keep_port_buffers {} {
   puts "port buffers: [expr {[llength $kept] / 2}] buffers and their port nets kept out of repair"
 }
 
+# The respin reconnects named nets of the base (specification, Late changes). Each drives one or
+# two pins, and repair would otherwise merge them into their readers or rename them.
+proc keep_respin_nets {} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach name {tag_bad check_step step_fail load_clear check_stop_next check_last_next beat_fail result_load} {
+    lappend kept u_pi_engine.$name
+  }
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend kept "u_regs.status_next\[$bit\]"
+  }
+  foreach name $kept {
+    if {[$block findNet $name] eq "NULL"} {
+      error "respin nets: no net $name"
+    }
+  }
+
+  # Repair gives a tie net's extra pins tie cells of their own, and the respin would then miss
+  # them, so the revision field's ties and their nets stay whole.
+  set ties {}
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set tie NULL
+    foreach kind {high low} {
+      set found [$block findInst "u_regs.g_revision\\\[$bit\\\].u_tie.g_$kind.u_cell"]
+      if {$found ne "NULL"} {
+        set tie $found
+      }
+    }
+    if {$tie eq "NULL"} {
+      error "respin nets: no tie cell for revision bit $bit"
+    }
+    lappend ties [$tie getName]
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend kept [[$iterm getNet] getName]
+      }
+    }
+  }
+  set_dont_touch [get_nets $kept]
+  set_dont_touch [get_cells $ties]
+  puts "respin nets: [llength $kept] nets and [llength $ties] tie cells kept out of repair"
+}
+
 # A stage ends by saving its database and a DEF of it.
 proc save_stage {name} {
   global flow_dir

@@ -60,9 +60,12 @@ foreach cell [registers *] {
   }
 }
 
+# The kept select term is a register in the base, and the respin drives its net from the tag flags
+# and poisoned through one spare, so its paths keep the same reserve.
 set groups [list \
   "guard compare" [registers $compare_inputs] $outside_crc \
   "PI insert select" [registers $select_inputs] [registers $beat_registers] \
+  "guard take select" [registers guard_take*] [registers $beat_registers] \
   "command stop" [registers $stop_inputs] [registers $stop_registers]]
 
 # SLACK AT THE SLOW CORNER
