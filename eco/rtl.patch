@@ -46,16 +46,7 @@
      end
    end
  
-@@ -419,7 +419,7 @@
- 
-   always_ff @(posedge clk) begin
-     if (fetch_state == FETCH_FIELDS) begin
--      guard_mask <= cmd_insert ? guard_place : 32'h0;
-+      guard_mask <= (cmd_insert | poisoned) ? guard_place : 32'h0;
-       guard_expect <= cmd_pi16 ? ~host_guard : host_guard;
-       apptag_bad <= |((host_apptag ^ cmd_apptag) & cmd_appmask);
-       reftag_bad <= cmd_pi16 ? (host_reftag != ref_tag) : (host_reftag[31:0] != ref_tag[31:0]);
-@@ -484,25 +484,25 @@
+@@ -484,32 +484,31 @@
    assign guard_ready = !cmd_guard | (!crc_busy & (!prefix_wanted | prefix_done));
  
    // GUARD COMPARE AND METADATA BEAT
@@ -63,13 +54,15 @@
 -  // registers, so a block ends in the metadata step whatever the compare gives, and a failed
 -  // check stops the command in the cycle after.
 +  // Every input here is a register, and the compare drives only the check registers. After a
-+  // failed check the command goes on, and each later block takes the computed guard with its low
-+  // bit inverted, so that a later read of the block fails its guard check.
++  // failed check the command goes on. From the failing block on, each block whose tags fail and
++  // each later block take the computed guard with its low bit inverted, so that a later read of
++  // the block fails its guard check. The select comes from the tag flags and poisoned, never from
++  // the compare.
    logic [63:0]  guard_bytes;                     // computed guard, byte 0 first
    logic [255:0] guard_line;
    logic [255:0] meta_beat_line;
    logic         guard_bad;
-   logic         check_fail;
+-  logic         check_fail;
    logic         meta_step;
 -  logic         check_last_failed;               // the check of the command's last block failed
 +  logic         check_last_failed;               // the first failed check of the command was in the cycle before
@@ -77,40 +70,86 @@
    logic         check_apptag_bad;
    logic [10:0]  check_status;
  
+   // RESPIN PROVISIONS
+-  // The respin reconnects these nets in metal alone (specification, Late changes), so synthesis
+-  // keeps each of them with gates of its own. guard_take is 0 here. It selects the computed guard
+-  // and inverts its low bit, and the respin drives it from the registered tag flags.
++  // The base's guard_take register is left without loads, and guard_poison takes its place.
+   (* keep *) logic            guard_take;
++  logic                       guard_poison;      // take the computed guard and invert its low bit
+   (* dont_touch *) logic      tag_bad;           // a tag of the block fails under the check action
+   (* dont_touch *) logic      check_step;        // a metadata step under the check action
+   (* dont_touch *) logic      step_fail;
+-  (* dont_touch *) logic      load_clear;        // cmd_load, cut so that the respin can read it
+-  (* dont_touch *) logic      check_stop_next;
++  (* dont_touch *) logic      load_clear;        // cmd_load, cut for the clear of poisoned
++  (* dont_touch *) logic      poisoned_next;
+   (* dont_touch *) logic      check_last_next;
+-  (* dont_touch *) logic      beat_fail;         // the metadata beat ends the command as failed
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -521,9 +520,9 @@
+ 
    always_comb begin
      if (cmd_pi16) begin
--      guard_bytes = ~{crc64_state[7:0], crc64_state[15:8], crc64_state[23:16], crc64_state[31:24], crc64_state[39:32], crc64_state[47:40], crc64_state[55:48], crc64_state[63:56]};
-+      guard_bytes = ~{crc64_state[7:1], crc64_state[0] ^ poisoned, crc64_state[15:8], crc64_state[23:16], crc64_state[31:24], crc64_state[39:32], crc64_state[47:40], crc64_state[55:48], crc64_state[63:56]};
+-      guard_bytes = ~{crc64_state[7:1], crc64_state[0] ^ guard_take, crc64_state[15:8], crc64_state[23:16], crc64_state[31:24], crc64_state[39:32], crc64_state[47:40], crc64_state[55:48], crc64_state[63:56]};
++      guard_bytes = ~{crc64_state[7:1], crc64_state[0] ^ guard_poison, crc64_state[15:8], crc64_state[23:16], crc64_state[31:24], crc64_state[39:32], crc64_state[47:40], crc64_state[55:48], crc64_state[63:56]};
      end else begin
--      guard_bytes = {48'h0, crc16_state[7:0], crc16_state[15:8]};
-+      guard_bytes = {48'h0, crc16_state[7:1], crc16_state[0] ^ poisoned, crc16_state[15:8]};
+-      guard_bytes = {48'h0, crc16_state[7:1], crc16_state[0] ^ guard_take, crc16_state[15:8]};
++      guard_bytes = {48'h0, crc16_state[7:1], crc16_state[0] ^ guard_poison, crc16_state[15:8]};
      end
    end
  
-@@ -525,11 +525,15 @@
+@@ -531,7 +530,7 @@
+ 
+   always_comb begin
+     for (int byte_index = 0; byte_index < 32; byte_index++) begin
+-      if (guard_mask[byte_index] | (guard_place[byte_index] & guard_take)) begin
++      if (guard_mask[byte_index] | (guard_place[byte_index] & guard_poison)) begin
+         meta_beat_line[8*byte_index +: 8] = guard_line[8*byte_index +: 8];
+       end else begin
+         meta_beat_line[8*byte_index +: 8] = meta_line[8*byte_index +: 8];
+@@ -541,28 +540,25 @@
+ 
+   assign guard_bad = cmd_pi16 ? (crc64_state != guard_expect) : (crc16_state != guard_expect[15:0]);
+   assign tag_bad = cmd_check & (apptag_bad | reftag_bad);
+-  assign check_fail = !meta_error & (tag_bad | (cmd_check & guard_bad));
+-  assign beat_fail = check_fail;
++  assign guard_poison = poisoned | tag_bad;
+   assign meta_step = (engine_state == ENG_GUARD) & meta_ready & (meta_error | guard_ready) & !skid_valid & !(result_held & (block_last | cmd_check | meta_error));
+ 
    // CHECK REGISTERS
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 -      check_stop <= 1'b0;
-       check_last_failed <= 1'b0;
 +      poisoned <= 1'b0;
+       check_last_failed <= 1'b0;
      end else begin
--      check_stop <= meta_step & check_fail & !block_last;
--      check_last_failed <= meta_step & check_fail & block_last;
-+      check_last_failed <= meta_step & check_fail & !poisoned;
-+      if (cmd_load) begin
-+        poisoned <= 1'b0;
-+      end else if (meta_step && check_fail) begin
-+        poisoned <= 1'b1;
-+      end
+-      check_stop <= check_stop_next;
++      poisoned <= poisoned_next;
+       check_last_failed <= check_last_next;
      end
    end
  
-@@ -554,13 +558,12 @@
+   assign check_step = meta_step & cmd_check;
+   assign step_fail = check_step & !meta_error & (tag_bad | guard_bad);
+-  // A failed step on a block before the last never meets a command load, so load_clear changes
+-  // nothing here. It gives the respin's poisoned flag its clear.
+   assign load_clear = cmd_load;
+-  assign check_stop_next = step_fail & !block_last & !load_clear;
+-  assign check_last_next = step_fail & block_last;
++  assign poisoned_next = (step_fail | poisoned) & !load_clear;
++  assign check_last_next = step_fail & !poisoned;
+ 
+   always_ff @(posedge clk) begin
+     if (meta_step) begin
+@@ -585,14 +581,12 @@
    logic [16:0] blocks_before;                    // blocks sent whole ahead of the current one
    logic        result_beat_done;
    logic        result_tail_done;
-+  logic        result_load;
+-  (* dont_touch *) logic result_load;            // kept for the respin, which loads the result at every check step
++  (* dont_touch *) logic result_load;
    logic        end_accepted;
  
    always_comb begin
@@ -122,7 +161,7 @@
        if (item_reason == STOP_META_SHORT) begin
          stop_status = ST_META_SGL_SHORT;
        end else begin
-@@ -569,11 +572,10 @@
+@@ -601,11 +595,10 @@
      end
    end
  
@@ -136,7 +175,7 @@
    assign fetch_stop = stop_now | block_advance;
    assign end_accepted = media_valid & media_ready & media_end;
    assign result_valid = result_held & result_beat_done & result_tail_done;
-@@ -584,7 +586,6 @@
+@@ -616,7 +609,6 @@
        result_beat_done <= 1'b0;
        result_tail_done <= 1'b0;
      end else begin
@@ -144,33 +183,27 @@
        if (stop_now || normal_end) begin
          result_held <= 1'b1;
          result_beat_done <= end_accepted;
-@@ -603,10 +604,13 @@
+@@ -635,13 +627,14 @@
      end
    end
  
 -  // A failed check on the last block ends the command as normal, with the next command loaded in
--  // that cycle, and its result is corrected in the cycle after, before it can be passed.
+-  // that cycle, and its result is corrected in the cycle after, before it can be passed. A load
+-  // and a correction never meet (assertion below), so the correction selects the data, and the
+-  // load enable reaches only the clock gate.
 +  // A check command loads the result at every metadata step as if the block were its last, so the
 +  // first failed check is corrected into it in the cycle after. The result then holds to the end of
-+  // the command, and a later stop does not change it.
-+  assign result_load = (stop_now | normal_end | (meta_step & cmd_check)) & !poisoned;
-+
-   always_ff @(posedge clk) begin
--    if (stop_now || normal_end) begin
-+    if (result_load) begin
-       result.cid <= cmd_id;
-       result.status <= stop_now ? stop_status : ST_SUCCESS;
-       result.blocks <= stop_now ? blocks_before : {1'b0, block_index} + 17'd1;
-@@ -618,7 +622,7 @@
++  // the command, and a later stop does not change it. A load and a correction never meet
++  // (assertion below), so the correction selects the data, and the load enable reaches only the
++  // clock gate.
+   logic result_clk;
  
-   always_ff @(posedge clk) begin
-     if (rst_n && check_last_failed) begin
--      assert (!(stop_now || normal_end));
-+      assert (!result_load);
-     end
-   end
+-  assign result_load = stop_now | normal_end;
++  assign result_load = (stop_now | normal_end | check_step) & !poisoned;
  
-@@ -723,9 +727,7 @@
+   clock_gate u_result_gate (
+     .clk         (clk),
+@@ -768,9 +761,7 @@
          ENG_IDLE: begin
          end
          ENG_DATA: begin
@@ -181,12 +214,12 @@
              engine_state <= item_cmd_last ? ENG_TAIL : ENG_DISCARD;
            end else if (block_done && cmd_build) begin
              engine_state <= ENG_GUARD;
-@@ -829,8 +831,8 @@
+@@ -874,8 +865,8 @@
      end else if (meta_step && !meta_error) begin
        push_beat.data = meta_beat_line;
        push_beat.be = cmd_md_mask;
--      push_beat.end_cmd = check_fail | block_last;
--      push_beat.failed = check_fail;
+-      push_beat.end_cmd = beat_fail | block_last;
+-      push_beat.failed = beat_fail;
 +      push_beat.end_cmd = block_last;
 +      push_beat.failed = 1'b0;
      end
@@ -206,19 +239,30 @@
  );
  
    // ADDRESS MAP
-@@ -250,13 +253,13 @@
+@@ -250,7 +253,7 @@
    end
  
    // STATUS
 -  // Bits 31:1 are flops that nothing sets yet, kept with their clear and read paths so that a
 +  // Bits 31:2 are flops that nothing sets yet, kept with their clear and read paths so that a
-   // metal-only change can give one a set term from a spare gate. They sit on the ungated clock.
+   // metal-only change can give one a set term from a spare gate. They sit on the ungated clock,
+   // and each next value is a kept net ahead of the reset.
    logic [31:0] status_q;
-   logic [31:0] status_set;
+@@ -258,7 +261,7 @@
    logic [31:0] status_clear;
+   (* dont_touch *) logic [31:0] status_next;
  
 -  assign status_set = {31'd0, log_overflow};
 +  assign status_set = {30'd0, meta_short, log_overflow};
    assign status_clear = status_write ? write_bits : 32'd0;
+   assign status_next = (status_q & ~status_clear) | status_set;
  
-   always_ff @(posedge clk) begin
+@@ -273,7 +276,7 @@
+   // REVISION
+   // Each bit comes from a tie cell of its own, so that a metal-only revision changes it by moving
+   // the bit's read pin to a spare tie cell.
+-  localparam logic [3:0] REVISION = 4'd1;
++  localparam logic [3:0] REVISION = 4'd2;
+   logic [3:0] revision;
+ 
+   for (genvar i = 0; i < 4; i++) begin : g_revision

@@ -10,7 +10,7 @@ RESPIN_DIR ?= build/respin
 RESPIN_FINAL = $(RESPIN_DIR)/final
 RESPIN_RTL_DIR ?= build/eco
 RESPIN_SYNTH_DIR ?= build/eco/synth
-RESPIN_CHANGES = guard,status
+RESPIN_CHANGES = guard,status,revision
 LAYERMAP = $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 RESPIN_ENV = $(LATE_ENV) FLOW_DIR=$(RESPIN_DIR) RESPIN_BASE=$(FINAL_DIR)/pembroke_sgl.odb
 
@@ -58,8 +58,8 @@ RESPIN_NAMED = $(RESPIN_DIR)/pembroke_sgl_named.v
 
 respin-equiv: $(RESPIN_FINAL)/pembroke_sgl.def respin-synth
 	$(call EQUIV_SYNTH,$(EQUIV_DIR)/respin_synth,$(RESPIN_SYNTH_DIR))
-	sed 's/u_pi_engine\.check_stop\$$_SDFF_PP0_ /u_pi_engine.poisoned$$_SDFFE_PP0P_ /' $(RESPIN_FINAL)/pembroke_sgl.v > $(RESPIN_NAMED)
-	test $$(grep -c 'u_pi_engine.poisoned\$$_SDFFE_PP0P_ ' $(RESPIN_NAMED)) -eq 1
+	sed 's/u_pi_engine\.check_stop\$$_SDFF_PP0_ /u_pi_engine.poisoned$$_SDFF_PP0_ /' $(RESPIN_FINAL)/pembroke_sgl.v > $(RESPIN_NAMED)
+	test $$(grep -c 'u_pi_engine.poisoned\$$_SDFF_PP0_ ' $(RESPIN_NAMED)) -eq 1
 	$(call EQUIV_LAYOUT,$(EQUIV_DIR)/respin,$(RESPIN_SYNTH_DIR)/pembroke_sgl.v,$(RESPIN_NAMED))
 
 # Both own checks must fail on a bad input: a change that takes more than 30 gates, and a GDS

@@ -35,7 +35,8 @@ proc touch {net} {
   }
 }
 
-# A spare's inputs leave its group's tie net, which the base keeps out of repair.
+# A spare's inputs leave its group's tie net, and the respin's nets, both of which the base keeps
+# out of repair, take new pins.
 proc attach {inst pin net} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
@@ -44,6 +45,9 @@ proc attach {inst pin net} {
     $old setDoNotTouch 0
   }
   $iterm disconnect
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
   $iterm connect $net
   touch $net
 }
@@ -108,14 +112,88 @@ proc gate {change master near output inputs {net ""}} {
   return $net
 }
 
-# Every load of the named driver's net moves to a new net, which a spare then drives.
-proc take_loads {name pin change output} {
-  set new [new_net ${change}_$output]
-  foreach iterm [[pin_net $name $pin] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      attach [$iterm getInst] [[$iterm getMTerm] getName] $new
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "respin: no net $name in the base"
+  }
+  return $net
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
+  error "respin: net [$net getName] has no driver"
+}
+
+# Every load of a kept net, repair buffers included, moves to a new net that a spare then drives.
+# The kept net keeps its driver and so stays a source for the spares.
+proc take_loads {name change output} {
+  set net [find_net $name]
+  set new [new_net ${change}_$output]
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      attach [$iterm getInst] [[$iterm getMTerm] getName] $new
+      incr moved
+    }
+  }
+  if {!$moved} {
+    error "respin: net $name has no load to take"
+  }
+  puts "respin: $change takes $moved loads of $name"
+  return $new
+}
+
+proc driver_name {name} {
+  return [[[net_driver [find_net $name]] getInst] getName]
+}
+
+# The register that RTL name NAME became; its output is QN.
+proc flop_of {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "$name\$*" [$inst getName]] && [string match *DF* [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "respin: [llength $found] registers named $name"
+  }
+  return [lindex $found 0]
+}
+
+# A chain's last flop reaches its scan_out port through a buffer, which stays on the chain.
+proc drives_port {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Every load of a register's QN moves to a new net that a spare then drives, but for the scan
+# chain's pin, which stays. Repair buffers and inverters behind QN move with the rest, so the
+# whole tree takes the new value.
+proc take_flop_loads {flop change output} {
+  set net [pin_net $flop QN]
+  set new [new_net ${change}_$output]
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI" || [drives_port [$iterm getInst]]} {
+      continue
+    }
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $new
+    incr moved
+  }
+  if {!$moved} {
+    error "respin: $flop drives no logic"
+  }
+  puts "respin: $change takes $moved loads of $flop"
   return $new
 }
 
@@ -126,94 +204,66 @@ proc cell {kind} {
 global_route -start_incremental
 
 # GUARD-CONTINUE
-# The check stop flop becomes the poisoned flag, so its output reads ~poisoned. Its old loads
-# see no stop, and the check result no longer ends the metadata beat. While poisoned the guard
-# takes its computed value with bit 0 inverted. The result register loads at every check step
-# until the first failure and holds from there.
-set poisoned_n [pin_net {u_pi_engine.check_stop$_SDFF_PP0_} QN]
-set reset_engine [pin_net _076368_ B]
-set no_load [pin_net _057268_ A1]
-set step_fail [pin_net _076367_ Y]
-set insert_n [pin_net {u_pi_engine.cmd_insert$_DFFE_PP_} QN]
-set check_n [pin_net {u_pi_engine.cmd_check$_DFFE_PP_} QN]
-set step_n [pin_net _069922_ Y]
-set crc16_n [pin_net {u_pi_engine.u_crc16.crc[0]$_DFFE_PP_} QN]
-set crc16 [pin_net _055441_ Y]
-set crc64_n [pin_net {u_pi_engine.u_crc64.crc[0]$_DFFE_PP_} QN]
-set crc64 [pin_net _055354_ Y]
-set insert [pin_net _048211_ Y]
+# The check stop flop becomes the poisoned flag, and its QN reads ~poisoned. Everything that read
+# the check stop now reads 0, and the beat's failed flag reads 0. The result loads at every check
+# step until the first failure, and the correction follows the first failure on any block.
+set engine u_pi_engine
+set poisoned_flop [flop_of $engine.check_stop]
+set poisoned_n [pin_net $poisoned_flop QN]
+set step_fail [find_net $engine.step_fail]
+set check_step [find_net $engine.check_step]
+set tag_bad [find_net $engine.tag_bad]
+set load_clear [find_net $engine.load_clear]
 
-set high [gate guard [cell TIEHIx1] _055470_ high {}]
-move_pin _055470_ A2 $high
-foreach {name pin} {remap6352 B _073567_ C _073602_ A _073633_ A2 _073638_ A2 _073649_ A2 _073756_ B1
-                    _073763_ A _074159_ C _074162_ A2} {
-  move_pin $name $pin $high
-}
+set stop_high [take_flop_loads $poisoned_flop guard stop_high]
+gate guard [cell TIEHIx1] $poisoned_flop stop_high {} $stop_high
+# Every spare TIELO ties its own group's inputs, so a low comes from an inverter on the TIEHI.
+set beat_low [take_loads $engine.beat_fail guard beat_low]
+gate guard [cell INVx1] [driver_name $engine.beat_fail] beat_low [list A $stop_high] $beat_low
 
-set poisoned [gate guard [cell INVx1] {u_pi_engine.check_stop$_SDFF_PP0_} poisoned [list A $poisoned_n]]
-set keep [gate guard [cell AO22x1] {u_pi_engine.check_stop$_SDFF_PP0_} keep \
-  [list A1 $reset_engine A2 $no_load B1 $reset_engine B2 $no_load]]
-set poisoned_next [gate guard [cell AO22x1] {u_pi_engine.check_stop$_SDFF_PP0_} poisoned_next \
-  [list A1 $keep A2 $poisoned B1 $keep B2 $step_fail]]
-move_pin {u_pi_engine.check_stop$_SDFF_PP0_} D $poisoned_next
-move_pin _076636_ A $poisoned_n
+set poisoned [gate guard [cell INVx1] $poisoned_flop poisoned [list A $poisoned_n]]
+set keep_n [gate guard [cell NOR2x1] $poisoned_flop keep_n [list A $step_fail B $poisoned]]
+set poisoned_next [take_loads $engine.check_stop_next guard poisoned_next]
+gate guard [cell NOR2x1] $poisoned_flop poisoned_next [list A $keep_n B $load_clear] $poisoned_next
 
-# While poisoned the guard takes its computed value, with bit 0 inverted.
-set guard_select [gate guard [cell NAND2x1] _057304_ guard_select [list A $insert_n B $poisoned_n]]
-foreach {name pin} {_057304_ A3 _057305_ A3 _057306_ C _057313_ A3 _057314_ A3 _057315_ C _057322_ A3
-                    _057323_ A3 _057332_ A3 _057333_ A3 remap6368 C} {
-  move_pin $name $pin $guard_select
-}
-set guard_select_n [gate guard [cell NOR2x1] _057324_ guard_select_n [list A $insert B $poisoned]]
-move_pin _057324_ D $guard_select_n
+set last_next [take_loads $engine.check_last_next guard last_next]
+gate guard [cell AO22x1] [driver_name $engine.check_last_next] last_next [list A1 $step_fail A2 $poisoned_n] $last_next
 
-set crc16_bit [gate guard [cell AO22x1] _055848_ crc16_bit [list A1 $crc16_n A2 $poisoned_n B1 $crc16 B2 $poisoned]]
-move_pin _055848_ B1 $crc16_bit
-set crc64_bit [gate guard [cell AO22x1] _056497_ crc64_bit [list A1 $crc64_n A2 $poisoned_n B1 $crc64 B2 $poisoned]]
-foreach name {_056140_ _056497_ _056836_ _057188_} {
-  move_pin $name B3 $crc64_bit
-}
+set result_load [find_net $engine.result_load]
+set load_next [take_loads $engine.result_load guard result_load]
+gate guard [cell AO22x1] [driver_name $engine.result_load] result_load \
+  [list A1 $result_load A2 $poisoned_n B1 $check_step B2 $poisoned_n] $load_next
 
-set normal_end [pin_net _073565_ Y]
-set stop_now_n [pin_net _073567_ Y]
-set stop_now [pin_net _073568_ Y]
-set check_step [gate guard [cell NOR2x1] _073607_ check_step [list A $step_n B $check_n]]
-set end_select [gate guard [cell AO22x1] _073607_ end_select \
-  [list A1 $normal_end A2 $poisoned_n B1 $check_step B2 $poisoned_n]]
-move_pin _073607_ B $end_select
-set end_select_n [gate guard [cell AOI22x1] _073600_ end_select_n \
-  [list A1 $normal_end A2 $poisoned_n B1 $check_step B2 $poisoned_n]]
-move_pin _073600_ C $end_select_n
-
-set stop_select [gate guard [cell NOR2x1] _073743_ stop_select [list A $stop_now_n B $poisoned]]
-foreach {name pin} {_073608_ B1 _073617_ B1 _073634_ B2 _073653_ A2 _073662_ A2 _073672_ A2 _073681_ B
-                    remap6429 A3 _073743_ A1 _073743_ B1 _073746_ A2 _073763_ B} {
-  move_pin $name $pin $stop_select
-}
-set stop_select_n [gate guard [cell NAND2x1] _073642_ stop_select_n [list A $stop_now B $poisoned_n]]
-foreach {name pin} {_073600_ B _073607_ A _073625_ B3 _073642_ A2 _073642_ A3 _073693_ B3 _073700_ C
-                    _073708_ C _073725_ C _073738_ B1} {
-  move_pin $name $pin $stop_select_n
-}
-
-# The load enable's whole tree takes the new enable, but for result_held, which keeps the old.
-# The enable has a stop select of its own, since the one above drives ten result pins.
-set held_enable [pin_net _073569_ Y]
-set load_enable [take_loads _073569_ Y guard enable]
-set enable_stop_n [gate guard [cell NAND2x1] _073569_ enable_stop_n [list A $stop_now B $poisoned_n]]
-gate guard [cell NAND2x1] _073569_ enable [list A $end_select_n B $enable_stop_n] $load_enable
-move_pin _076331_ B2 $held_enable
+# The kept select term's register gives way to ~(poisoned | tag_bad), which then drives the
+# register's whole buffer tree, so every select pin and both inversions take it.
+set take_flop [flop_of $engine.guard_take]
+set take_n [take_flop_loads $take_flop guard take_n]
+gate guard [cell AOI22x1] $take_flop take_n [list A1 $tag_bad A2 $tag_bad B1 $poisoned B2 $poisoned] $take_n
 
 # STICKY META_SHORT
-# STATUS bit 1 takes the walker's meta_short as its set term, held off in reset. The routed
+# STATUS bit 1 takes the walker's meta_short as its set term, ahead of the reset. The routed
 # base has no inverter on the walker flop's output, so a spare gives one.
 set short_n [pin_net {u_walker.meta_short$_SDFF_PP0_} QN]
-set reset_regs [pin_net _073878_ B]
-set status_next [pin_net _073878_ Y]
 set short [gate status [cell INVx1] {u_walker.meta_short$_SDFF_PP0_} short [list A $short_n]]
-set status_set [gate status [cell AO22x1] {u_regs.status_q[1]$_SDFF_PP0_} next \
-  [list A1 $status_next A2 $reset_regs B1 $short B2 $reset_regs]]
-move_pin {u_regs.status_q[1]$_SDFF_PP0_} D $status_set
+set status_hold [find_net {u_regs.status_next[1]}]
+set status_set [take_loads {u_regs.status_next[1]} status next]
+gate status [cell AO22x1] {u_regs.status_q[1]$_SDFF_PP0_} next \
+  [list A1 $status_hold A2 $status_hold B1 $short B2 $short] $status_set
+
+# REVISION
+# Bits 0 and 1 of the ID register's revision field move from their kept tie cells to spares of
+# the other value, which reads REVISION 2.
+# Every spare TIELO ties its own group's inputs, so bit 0's low comes from an inverter on bit 1's
+# TIEHI.
+proc tie_loads {bit} {
+  set tie [find_inst u_regs.g_revision\[$bit\].u_tie.g_[expr {$bit ? "low" : "high"}].u_cell]
+  set tie_net [[lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  return [list [$tie getName] [take_loads [$tie_net getName] revision bit$bit]]
+}
+lassign [tie_loads 1] tie_1 bit_1
+gate revision [cell TIEHIx1] $tie_1 bit1 {} $bit_1
+lassign [tie_loads 0] tie_0 bit_0
+gate revision [cell INVx1] $tie_0 bit0 [list A $bit_1] $bit_0
 
 # ROUTING
 # Only the nets whose pins changed lose their wires and are routed again.
