@@ -14,7 +14,7 @@ RESPIN_CHANGES = guard,status,revision
 LAYERMAP = $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 RESPIN_ENV = $(LATE_ENV) FLOW_DIR=$(RESPIN_DIR) RESPIN_BASE=$(FINAL_DIR)/pembroke_sgl.odb
 
-.PHONY: respin respin-synth respin-checks respin-gates respin-xor respin-equiv respin-checks-bad
+.PHONY: respin respin-synth respin-checks respin-gates respin-xor respin-equiv respin-scan respin-checks-bad
 
 $(eval $(call content_stamp,$(RESPIN_DIR)/eco.inputs,$(FINAL_DIR)/pembroke_sgl.def flow/respin.tcl flow/pin_access.tcl $(LATE_COMMON)))
 $(eval $(call content_stamp,$(RESPIN_FINAL)/final.inputs,$(RESPIN_DIR)/eco.def flow/finish.tcl $(LATE_COMMON)))
@@ -44,7 +44,8 @@ respin-synth: eco-rtl
 # Each change takes 30 spare gates or fewer, the front-end layers of both GDS files are equal,
 # and the respin's netlist equals the patched RTL: the synthesized netlist is proved against the
 # patched RTL, and the respin's netlist against that.
-respin-checks: respin-gates respin-xor respin-equiv
+# respin-scan, the scan shift through the respin's chains, is in scripts/checks.mk.
+respin-checks: respin-gates respin-xor respin-equiv respin-scan
 
 respin-gates: $(RESPIN_FINAL)/pembroke_sgl.def
 	python3 scripts/count_respin_gates.py --changes $(RESPIN_CHANGES) $(FINAL_DIR)/pembroke_sgl.def $<

@@ -166,30 +166,75 @@ proc flop_of {name} {
   return [lindex $found 0]
 }
 
-# A chain's last flop reaches its scan_out port through a buffer, which stays on the chain.
-proc drives_port {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+# A pin of the scan chain, or a cell that drives a port: both stay where they are.
+proc scan_pin {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [llength [[$other getNet] getBTerms]]} {
       return 1
     }
   }
   return 0
 }
 
-# Every load of a register's QN moves to a new net that a spare then drives, but for the scan
-# chain's pin, which stays. Repair buffers and inverters behind QN move with the rest, so the
-# whole tree takes the new value.
-proc take_flop_loads {flop change output} {
-  set net [pin_net $flop QN]
-  set new [new_net ${change}_$output]
+proc buffer_output {inst} {
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Whether a load reaches the scan chain through the buffers and inverters behind it.
+proc serves_scan {iterm} {
+  if {[scan_pin $iterm]} {
+    return 1
+  }
+  set net [buffer_output [$iterm getInst]]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && [serves_scan $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Every logic load of NET moves to NEW, and with it the tree of buffers and inverters behind the
+# load. A buffer that also feeds the scan chain stays, and its own logic loads move instead.
+proc take_tree {net new} {
   set moved 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI" || [drives_port [$iterm getInst]]} {
+    if {[$iterm isOutputSignal] || [scan_pin $iterm]} {
       continue
     }
-    attach [$iterm getInst] [[$iterm getMTerm] getName] $new
-    incr moved
+    set inst [$iterm getInst]
+    if {![serves_scan $iterm]} {
+      attach $inst [[$iterm getMTerm] getName] $new
+      incr moved
+    } elseif {[string match INV* [[$inst getMaster] getName]]} {
+      error "respin: inverter [$inst getName] serves both the scan chain and the logic"
+    } else {
+      incr moved [take_tree [buffer_output $inst] $new]
+    }
   }
+  return $moved
+}
+
+# Every logic load of a register's QN moves to a new net that a spare then drives, with the
+# buffers and inverters that repair put behind it, so the whole tree takes the new value. The
+# scan chain keeps its path from QN.
+proc take_flop_loads {flop change output} {
+  set new [new_net ${change}_$output]
+  set moved [take_tree [pin_net $flop QN] $new]
   if {!$moved} {
     error "respin: $flop drives no logic"
   }

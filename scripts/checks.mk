@@ -9,7 +9,7 @@ CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 CHECKS_DIR ?= build/checks
 
 .PHONY: signoff-scripts scripts-ci scan-shift scan-shift-routed reset-x-rtl reset-x-placed
-.PHONY: clock-tree check-layout-end respin-margin respin-margin-routed
+.PHONY: clock-tree check-layout-end respin-margin respin-margin-routed respin-scan
 
 # Both lists run in order and stop at the first failure. The second needs only the placed design.
 signoff-scripts: scan-shift scan-shift-routed reset-x-rtl reset-x-placed clock-tree check-floorplan \
@@ -59,6 +59,10 @@ scan-shift: $(FLOW_DIR)/placed.def $(CELL_MODELS)
 
 scan-shift-routed: $(FINAL_DIR)/pembroke_sgl.def $(CELL_MODELS)
 	$(call scan_shift,$(SCAN_ROUTED_NETLIST),$(CHECKS_DIR)/scan/routed)
+
+# The respin moves trees of buffers that can also feed the scan chain, so its chains shift again.
+respin-scan: $(RESPIN_FINAL)/pembroke_sgl.def $(CELL_MODELS)
+	$(call scan_shift,$(RESPIN_FINAL)/pembroke_sgl.v,$(CHECKS_DIR)/scan/respin)
 
 # RESET
 # No control output may be unknown from the synchronizers' assertion on.
