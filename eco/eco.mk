@@ -37,8 +37,10 @@ eco-tb:
 ECO_DESIGN_GET = $(shell python3 -c 'import json; print(json.load(open("$(ECO_DESIGN)"))$(1))')
 ECO_BENCH_TOP = $(call ECO_DESIGN_GET,["bench"]["top"])
 ECO_BENCH_PERIOD = $(call ECO_DESIGN_GET,["clocks"][0]["period_ns"])
+# The design's paths name build/eco, which moves with ECO_DIR.
 ECO_BENCH_LIST = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
-  print("\n".join(["+incdir+" + i for i in b["inc"]] + d["files"] + sys.argv[2:] + b["files"]))'
+  move = lambda path: path.replace("build/eco/", "$(ECO_DIR)/", 1); \
+  print("\n".join(["+incdir+" + move(i) for i in b["inc"]] + [move(f) for f in d["files"]] + sys.argv[2:] + [move(f) for f in b["files"]]))'
 ECO_BENCH_RUNS = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))'
 ECO_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   -Wno-ZERODLY -j $(CHECK_THREADS) -MAKEFLAGS OPT_FAST=-O1

@@ -8,7 +8,12 @@
      bit cancelled;                // cut by a core reset
      bit media_done;
      longint media_done_cycle;
-@@ -131,6 +132,7 @@
+@@ -131,10 +132,12 @@
+     int media_line;
+     logic [31:0] media_covered;
+     logic [255:0] media_expected;
++    logic [63:0] media_crc;       // over the current block's data as sent
+ 
      function new();
        serial = 0;
        accepted = 0;
@@ -16,7 +21,15 @@
        cancelled = 0;
        media_done = 0;
        media_done_cycle = 0;
-@@ -154,9 +156,10 @@
+@@ -150,6 +153,7 @@
+       media_line = 0;
+       media_covered = '0;
+       media_expected = '0;
++      media_crc = '0;
+       described = 0;
+     endfunction
+ 
+@@ -160,9 +164,10 @@
        if (described)
          return;
        described = 1;
@@ -29,7 +42,21 @@
        foreach (data_list[i])
          $display("    data %0d: stream byte %0d, addr %h, length %0d", i, data_start[i], data_list[i].addr,
                   data_list[i].length);
-@@ -464,9 +467,17 @@
+@@ -459,10 +464,9 @@
+         digest(c.data_error_addr[i]);
+       foreach (c.meta_error_addr[i])
+         digest(~c.meta_error_addr[i]);
+-      for (int b = 0; b < c.nblocks && b <= c.stop_block; b++)
+-        if (b < c.stop_block || c.stop_is_pi())
+-          for (int w = 0; w < 4; w++)
+-            digest(c.meta_beat[b][64*w +: 64]);
++      for (int b = 0; b < c.stop_block; b++)
++        for (int w = 0; w < 4; w++)
++          digest(c.meta_beat[b][64*w +: 64]);
+     endfunction
+ 
+     static function bench_command quick_command(int index, int nblocks, int action_code);
+@@ -537,9 +541,17 @@
        return c;
      endfunction
  
@@ -50,20 +77,24 @@
  
 --- a/tb/pembroke_sgl_tb.sv
 +++ b/tb/pembroke_sgl_tb.sv
-@@ -18,6 +18,8 @@
+@@ -17,7 +17,9 @@
+   localparam logic [11:0] REG_HEAD1    = 12'h024;
    localparam logic [11:0] REG_POP      = 12'h028;
    localparam logic [11:0] REG_COUNT    = 12'h02C;
-   localparam logic [31:0] ID_VALUE     = 32'h50530001;
+-  localparam logic [31:0] ID_VALUE     = 32'h50530001;
++  localparam logic [31:0] ID_VALUE     = 32'h50530002;
 +  localparam logic [31:0] LOG_OVERFLOW = 32'h1;          // STATUS bits
 +  localparam logic [31:0] META_SHORT   = 32'h2;
  
    localparam int ERROR_LIMIT = 20;
  
-@@ -293,12 +295,14 @@
+@@ -293,12 +295,16 @@
    bench_command cpl_queue[$];     // accepted, completion not seen
    int commands_completed;
    int commands_stopped;
 +  int commands_mismatched;        // check commands sent on past a PI mismatch
++  int blocks_guard_failed;        // blocks from a first mismatch on, whose guard as sent fails
++  int failing_block_cases[string];  // failing blocks checked as sent, by PI, field and place
    int short_data_status;          // both lists short in one block, status 0x0F given
    int short_meta_status;          // the same, status 0x10 given
  
@@ -74,7 +105,7 @@
  
    host_read reads_out[$];         // outstanding, in issue order
    host_read id_table [32];
-@@ -338,6 +342,7 @@
+@@ -338,6 +344,7 @@
    longint media_beats_total;
    int apb_reset_count;
    real apb_setup_time;
@@ -82,7 +113,7 @@
    real core_reset_time;
    real apb_release_time;
    bit reset_seen_due;             // CORE_RESET_SEEN must read 1 once the flag has crossed
-@@ -417,6 +422,7 @@
+@@ -417,6 +424,7 @@
      log_head0_model.delete();
      log_head1_model.delete();
      log_overflow_model = 0;
@@ -90,15 +121,103 @@
      enable_written = 0;
    endfunction
  
-@@ -445,6 +451,7 @@
+@@ -445,6 +453,8 @@
            bench_env::fail("command accepted with none on the port");
          end else begin
            accepted.accepted = 1;
 +          accepted.accept_cycle = cycle;
++          sent_crc_start(accepted);
            media_queue.push_back(accepted);
            cpl_queue.push_back(accepted);
          end
-@@ -1005,8 +1012,8 @@
+@@ -896,6 +906,67 @@
+       end
+   endfunction
+ 
++  // GUARD AS SENT
++  // A later read's guard check of each block, from the data and metadata beats as they leave.
++
++  function automatic logic [63:0] sent_crc(bench_command c, logic [63:0] crc, logic [7:0] value);
++    if (c.format.pi_bytes == 8)
++      return {48'h0, crc16_update(crc[15:0], value)};
++    return crc64_update(crc, value);
++  endfunction
++
++  function automatic string failing_case(int pi_bytes, bit pi_first, stop_t kind, int place);
++    string places [3] = '{"first", "middle", "last"};
++    string pi_place;
++    pi_place = places[pi_first ? 0 : 2];
++    return $sformatf("%0d-byte PI %s, %s on the %s block", pi_bytes, pi_place, kind.name(), places[place]);
++  endfunction
++
++  function automatic void sent_crc_start(bench_command c);
++    c.media_crc = (c.format.pi_bytes == 8) ? 64'h0 : '1;
++  endfunction
++
++  // Under the check action every block from the first mismatch on must fail the check, and the
++  // failing block's tags must fail as the host's did. Every other block of a check or insert
++  // command must pass it.
++  function automatic void sent_guard_check(bench_command c, int block, string where);
++    logic [63:0] crc;
++    logic [63:0] sent_guard;
++    logic [15:0] sent_tag;
++    logic [47:0] sent_ref;
++    bit must_fail;
++    stop_t tags;
++    crc = c.media_crc;
++    if (!c.format.pi_first)
++      for (int k = 0; k < c.format.md_bytes - c.format.pi_bytes; k++)
++        crc = sent_crc(c, crc, media_data[8*k +: 8]);
++    if (c.format.pi_bytes == 16)
++      crc = ~crc;
++    c.split_pi(media_data, sent_guard, sent_tag, sent_ref);
++    must_fail = (c.action == ACTION_CHECK && block >= c.mismatch_block);
++    if (must_fail && sent_guard == crc) begin
++      bench_env::fail($sformatf("%s: guard %h sent matches the data sent, after the first mismatch (%s at block %0d)",
++                                where, sent_guard, c.mismatch_kind.name(), c.mismatch_block));
++      c.describe();
++    end else if (!must_fail && sent_guard != crc) begin
++      bench_env::fail($sformatf("%s: guard %h sent, the data sent gives %h", where, sent_guard, crc));
++      c.describe();
++    end
++    if (must_fail)
++      blocks_guard_failed++;
++    if (must_fail && block == c.mismatch_block)
++      failing_block_cases[failing_case(c.format.pi_bytes, c.format.pi_first, c.mismatch_kind,
++                                       block == 0 ? 0 : block == c.nblocks - 1 ? 2 : 1)]++;
++    if (must_fail && block == c.mismatch_block && c.mismatch_kind != STOP_GUARD) begin
++      tags = c.check_tags(block, media_data);
++      if (tags != c.mismatch_kind) begin
++        bench_env::fail($sformatf("%s: a later check of the tags sent gives %s, expected %s", where, tags.name(),
++                                  c.mismatch_kind.name()));
++        c.describe();
++      end
++    end
++  endfunction
++
+   // One data beat of the current line: disjoint from the bytes already sent, above them, and
+   // below `limit` bytes into the block. Returns 1 when the line is complete.
+   function automatic bit data_piece(bench_command c, int limit, string where);
+@@ -928,6 +999,10 @@
+         break;
+       end
+     end
++    if (c.action != ACTION_PASS)
++      for (int k = 0; k < 32; k++)
++        if (media_be[k])
++          c.media_crc = sent_crc(c, c.media_crc, media_data[8*k +: 8]);
+     c.media_covered = c.media_covered | media_be;
+     if (c.media_covered == 32'hFFFF_FFFF) begin
+       c.media_line++;
+@@ -960,6 +1035,7 @@
+     block_end_r_idle.push_back(r_idle_cycles);
+     c.media_block++;
+     c.media_line = 0;
++    sent_crc_start(c);
+     if (c.media_block == c.nblocks)
+       finish_media(c);
+   endfunction
+@@ -1005,8 +1081,8 @@
          hol_start.delete(i);
        end
  
@@ -109,7 +228,7 @@
        if (media_be == 0) begin
          void'(check_flags(c, {where, " closing beat"}, 1, 1, 1));
          finish_media(c);
-@@ -1029,18 +1036,27 @@
+@@ -1029,18 +1105,17 @@
      end
  
      // metadata beat
@@ -127,23 +246,13 @@
 -    else
 -      block_done(c);
 +
-+    // a later read checks the block as sent: the failing block fails as it did, every later one on its guard
-+    if (c.mismatch_kind != STOP_NONE && block >= c.mismatch_block) begin
-+      stop_t reread;
-+      stop_t expected;
-+      reread = c.check_pi(block, media_data);
-+      expected = (block == c.mismatch_block) ? c.mismatch_kind : STOP_GUARD;
-+      if (reread != expected) begin
-+        bench_env::fail($sformatf("%s: a later check of the metadata sent gives %s, expected %s", where, reread.name(),
-+                                  expected.name()));
-+        c.describe();
-+      end
-+    end
++    if (c.action != ACTION_PASS)
++      sent_guard_check(c, block, where);
 +    block_done(c);
    endfunction
  
    function automatic void completion();
-@@ -1060,21 +1076,30 @@
+@@ -1060,21 +1135,30 @@
        short_data_status++;
      end
      if (cpl_data !== c.completion_word()) begin
@@ -178,20 +287,20 @@
        if (c.data_next_low > c.data_needed() || c.data_next_high < c.data_needed())
          bench_env::fail($sformatf("command %0d: data reads reach stream byte %0d to %0d, the command needs %0d", c.serial,
                         c.data_next_low, c.data_next_high, c.data_needed()));
-@@ -1168,9 +1193,9 @@
-     int total;
+@@ -1169,9 +1253,9 @@
      run_done = 1;
      total = bench_env::errors + port_violations;
+     $display("stimulus digest %016h, test stream at %016h", bench_env::stimulus_digest, rng::main.state);
 -    $display("summary: test %s seed %0d, %0d commands completed (%0d stopped), %0d media beats, %0d host reads, %0d core resets, %0d pclk resets, %0d errors",
 -             test_name, seed, commands_completed, commands_stopped, media_beats_total, host_reads_done,
 -             core_reset_count, apb_reset_count, total);
-+    $display("summary: test %s seed %0d, %0d commands completed (%0d stopped, %0d past a PI mismatch), %0d media beats, %0d host reads, %0d core resets, %0d pclk resets, %0d errors",
-+             test_name, seed, commands_completed, commands_stopped, commands_mismatched, media_beats_total,
-+             host_reads_done, core_reset_count, apb_reset_count, total);
++    $display("summary: test %s seed %0d, %0d commands completed (%0d stopped, %0d past a PI mismatch), %0d blocks sent with a failing guard, %0d media beats, %0d host reads, %0d core resets, %0d pclk resets, %0d errors",
++             test_name, seed, commands_completed, commands_stopped, commands_mismatched, blocks_guard_failed,
++             media_beats_total, host_reads_done, core_reset_count, apb_reset_count, total);
      if (total == 0) begin
        $display("BENCH PASS");
        $finish;
-@@ -1246,6 +1271,7 @@
+@@ -1250,6 +1334,7 @@
          apb_result_aborted = 1;
        end else begin
          apb_setup_time = $realtime;
@@ -199,7 +308,7 @@
          #(DRIVE_DELAY);
          apb_psel = 1;
          apb_penable = 0;
-@@ -1434,8 +1460,9 @@
+@@ -1438,8 +1523,9 @@
      if (count !== 32'(log_head0_model.size()))
        bench_env::fail($sformatf("%s: ERRLOG_COUNT %0d, expected %0d", what, count, log_head0_model.size()));
      reg_read(REG_STATUS, status);
@@ -211,7 +320,7 @@
      if (log_head0_model.size() == 0) begin
        reg_expect(REG_HEAD0, 32'h0, {what, ", empty log head"});
        reg_expect(REG_HEAD1, 32'h0, {what, ", empty log head"});
-@@ -1468,9 +1495,14 @@
+@@ -1472,16 +1558,21 @@
        reg_read(REG_COUNT, count);
      end
      if (log_overflow_model) begin
@@ -228,7 +337,15 @@
      end
    endtask
  
-@@ -1831,10 +1863,10 @@
+   // START OF EVERY RUN
+ 
+   localparam logic [27:0] ID_BLOCK = 28'h5053000;       // ID bits 31:4
+-  localparam logic [3:0] ID_REVISION = 4'd1;            // ID bits 3:0
++  localparam logic [3:0] ID_REVISION = 4'd2;            // ID bits 3:0
+ 
+   task automatic bench_start();
+     logic [31:0] status;
+@@ -1845,10 +1936,10 @@
      if (c.guard[0][15:0] !== GUARD16_DATA_AHEAD)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0][15:0], GUARD16_DATA_AHEAD));
      c = bench_env::vector_command(0, 1, {48'h0, GUARD16_DATA_AHEAD});
@@ -241,7 +358,7 @@
        bench_env::fail("reference model: a guard over the data alone checks");
  
      // 16-byte PI last in 32 bytes of metadata
-@@ -1842,10 +1874,10 @@
+@@ -1856,10 +1947,10 @@
      if (c.guard[0] !== GUARD64_DATA_AHEAD)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0], GUARD64_DATA_AHEAD));
      c = bench_env::vector_command(1, 1, GUARD64_DATA_AHEAD);
@@ -254,7 +371,7 @@
        bench_env::fail("reference model: a 64-bit guard over the data alone checks");
  
      // PI first: the guard covers the data alone
-@@ -1853,7 +1885,7 @@
+@@ -1867,7 +1958,7 @@
      if (c.guard[0][15:0] !== GUARD16_DATA)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0][15:0], GUARD16_DATA));
      c = bench_env::vector_command(3, 1, GUARD64_DATA);
@@ -263,21 +380,7 @@
        bench_env::fail("reference model: the independent 64-bit guard with PI first does not check");
    endtask
  
-@@ -2365,7 +2397,12 @@
-     traffic_defaults();
-     host_latency_min = 20;
-     host_latency_max = 100;
--    plan = '{encode_lbaf(0, 1, 1, 0), encode_lbaf(0, 2, 2, 1), encode_lbaf(1, 1, 1, 0), encode_lbaf(0, 4, 2, 0)};
-+    // Element by element, since Verilator leaves every element but the first at 0 when an
-+    // assignment pattern holds function calls.
-+    plan[0] = encode_lbaf(0, 1, 1, 0);
-+    plan[1] = encode_lbaf(0, 2, 2, 1);
-+    plan[2] = encode_lbaf(1, 1, 1, 0);
-+    plan[3] = encode_lbaf(0, 4, 2, 0);
-     set_formats(plan[0], plan[1], plan[2], plan[3]);
-     enable_commands();
- 
-@@ -2548,6 +2585,47 @@
+@@ -2627,6 +2718,47 @@
        void'(bench_env::quick_command(i % 4, 3, rng::below(3)));
      wait_idle("after reset under media back-pressure");
      reg_write(REG_BRIDGE, 32'h1);
@@ -325,21 +428,7 @@
    endtask
  
    // TEST: APB RESET
-@@ -2573,7 +2651,12 @@
-     traffic_defaults();
-     host_latency_min = 20;
-     host_latency_max = 100;
--    plan = '{encode_lbaf(0, 1, 1, 0), encode_lbaf(0, 2, 2, 1), encode_lbaf(1, 1, 1, 0), encode_lbaf(0, 4, 2, 0)};
-+    // Element by element, since Verilator leaves every element but the first at 0 when an
-+    // assignment pattern holds function calls.
-+    plan[0] = encode_lbaf(0, 1, 1, 0);
-+    plan[1] = encode_lbaf(0, 2, 2, 1);
-+    plan[2] = encode_lbaf(1, 1, 1, 0);
-+    plan[3] = encode_lbaf(0, 4, 2, 0);
-     set_formats(plan[0], plan[1], plan[2], plan[3]);
-     enable_commands();
- 
-@@ -2595,6 +2678,35 @@
+@@ -2680,6 +2812,35 @@
      end
      wait_idle("traffic across pclk resets");
  
@@ -375,20 +464,24 @@
      // an access in the first cycle after a pclk reset waits, and is done once
      for (int i = 0; i < 8; i++) begin
        logic [31:0] value;
-@@ -2834,6 +2946,428 @@
+@@ -2919,6 +3080,455 @@
      end
    endtask
  
 +  // TEST: GUARD CONTINUE
 +
++  int mismatch_followers;         // clean commands sent behind finish_mismatch
++
 +  // A check command whose first mismatch is `kind` at `block`, and whose stream stops with `stop`
-+  // at `stop_block` (nblocks when it runs to the end). A command that checks clean follows it.
++  // at `stop_block` (nblocks when it runs to the end). A clean command follows it, a check and an
++  // insert in turn.
 +  task automatic finish_mismatch(bench_command c, stop_t kind, int block, stop_t stop, int stop_block);
 +    bench_env::commit_command(c);
 +    bench_env::expect_stop(c, kind, block);
 +    bench_env::expect_stream(c, stop, stop_block);
 +    bench_env::send_command(c);
-+    void'(bench_env::quick_command(c.lbaf_index, 2, 1));
++    void'(bench_env::quick_command(c.lbaf_index, 2, 1 + mismatch_followers % 2));
++    mismatch_followers++;
 +  endtask
 +
 +  task automatic run_guard_continue();
@@ -470,6 +563,19 @@
 +    c.corrupt_pi(1, 2);
 +    c.corrupt_pi(1, 0);
 +    finish_mismatch(c, STOP_GUARD, 1, STOP_NONE, 4);
++
++    // a guard that fails with a tag takes the computed guard, and one that fails alone stays the host's
++    c = bench_env::error_command(2, 3, 1);
++    c.corrupt_pi(2, 1);
++    c.corrupt_pi(2, 0);
++    finish_mismatch(c, STOP_GUARD, 2, STOP_NONE, 3);
++    c = bench_env::error_command(3, 3, 1);
++    c.corrupt_pi(0, 0);
++    c.corrupt_pi(0, 2);
++    finish_mismatch(c, STOP_GUARD, 0, STOP_NONE, 3);
++    c = bench_env::error_command(0, 3, 1);
++    c.corrupt_pi(1, 0);
++    finish_mismatch(c, STOP_GUARD, 1, STOP_NONE, 3);
 +    wait_idle("guard-continue, later mismatches");
 +    drain_error_log("guard-continue, later mismatches");
 +
@@ -614,6 +720,16 @@
 +        drain_error_log("guard-continue, back-pressure");
 +      end
 +    end
++
++    // every field on the first, a middle and the last block, with both PI sizes and places
++    for (int size = 8; size <= 16; size += 8)
++      for (int first = 0; first < 2; first++)
++        foreach (fields[f])
++          for (int place = 0; place < 3; place++)
++            if (!failing_block_cases.exists(failing_case(size, first, fields[f], place)))
++              bench_env::fail($sformatf("guard-continue: no failing block with %s was checked as sent",
++                                        failing_case(size, first, fields[f], place)));
++    bench_env::note($sformatf("guard-continue: %0d cases of failing blocks checked as sent", failing_block_cases.size()));
 +  endtask
 +
 +  // TEST: META SHORT
@@ -804,15 +920,17 @@
    // RUN
  
    initial begin
-@@ -2847,6 +3381,7 @@
+@@ -2932,6 +3542,9 @@
      bench_env::command_serial = 0;
      commands_completed = 0;
      commands_stopped = 0;
 +    commands_mismatched = 0;
++    blocks_guard_failed = 0;
++    mismatch_followers = 0;
      short_data_status = 0;
      short_meta_status = 0;
      core_reset_count = 0;
-@@ -2869,6 +3404,7 @@
+@@ -2954,6 +3567,7 @@
      r_idle_cycles = 0;
      enable_written = 0;
      log_overflow_model = 0;
@@ -820,7 +938,7 @@
      r_on_bus = null;
      r_last_chosen = null;
      for (int i = 0; i < 4; i++)
-@@ -2940,6 +3476,8 @@
+@@ -3025,6 +3639,8 @@
        "core_reset":   run_core_reset();
        "apb_reset":    run_apb_reset();
        "random":       run_random();
@@ -847,10 +965,23 @@
      logic [255:0] meta_beat[];    // metadata beat of each block, lanes 0 up
      logic [63:0] guard[];         // guard computed over each block
  
-@@ -515,6 +517,29 @@
+@@ -515,6 +517,38 @@
        end
      endfunction
  
++    // The tags of one block's metadata alone: the first that fails, application tag first.
++    function stop_t check_tags(int block, logic [255:0] metadata);
++      logic [63:0] host_guard;
++      logic [15:0] host_tag;
++      logic [47:0] host_ref;
++      split_pi(metadata, host_guard, host_tag, host_ref);
++      if (((host_tag ^ apptag) & appmask) != 0)
++        return STOP_APPTAG;
++      if (host_ref != reference_tag(block))
++        return STOP_REFTAG;
++      return STOP_NONE;
++    endfunction
++
 +    // The check of one block's metadata: the first field that fails, guard first.
 +    function stop_t check_pi(int block, logic [255:0] metadata);
 +      logic [63:0] host_guard;
@@ -859,11 +990,7 @@
 +      split_pi(metadata, host_guard, host_tag, host_ref);
 +      if (host_guard != guard[block])
 +        return STOP_GUARD;
-+      if (((host_tag ^ apptag) & appmask) != 0)
-+        return STOP_APPTAG;
-+      if (host_ref != reference_tag(block))
-+        return STOP_REFTAG;
-+      return STOP_NONE;
++      return check_tags(block, metadata);
 +    endfunction
 +
 +    function logic [255:0] with_guard(logic [255:0] metadata, logic [63:0] guard_value);
@@ -877,7 +1004,7 @@
      // Expected media stream, stop and status of the command.
      function void evaluate();
        longint unsigned data_needed;
-@@ -567,15 +592,14 @@
+@@ -567,15 +601,14 @@
        guard = new[nblocks];
        stop_kind = STOP_NONE;
        stop_block = nblocks;
@@ -895,7 +1022,7 @@
          logic [127:0] pi;
  
          // Data precedes its metadata in the stream, so a data failure in the same block names the stop.
-@@ -601,24 +625,24 @@
+@@ -601,24 +634,28 @@
            for (int k = 0; k < format.pi_bytes; k++)
              metadata[8*(pi_offset() + k) +: 8] = pi[8*k +: 8];
          end
@@ -914,13 +1041,17 @@
 -            break;
 -          end
 +        // Blocks after the first mismatch carry their computed guard with bit 0 of its last byte
-+        // inverted, which is bit 0 of the guard value for both PI sizes.
++        // inverted, which is bit 0 of the guard value for both PI sizes. The failing block
++        // carries it too where a tag fails, whether or not its guard fails as well, and keeps the
++        // host's guard where the guard alone fails.
 +        if (action == ACTION_CHECK && mismatch_kind != STOP_NONE) begin
 +          metadata = with_guard(metadata, guard[b] ^ 64'h1);
 +        end else if (action == ACTION_CHECK) begin
 +          mismatch_kind = check_pi(b, metadata);
 +          if (mismatch_kind != STOP_NONE)
 +            mismatch_block = b;
++          if (check_tags(b, metadata) != STOP_NONE)
++            metadata = with_guard(metadata, guard[b] ^ 64'h1);
          end
 +        meta_beat[b] = metadata;
        end
@@ -934,7 +1065,7 @@
          STOP_NONE:       {sct, sc} = {3'd0, 8'h00};
          STOP_GUARD:      {sct, sc} = {3'd2, 8'h82};
          STOP_APPTAG:     {sct, sc} = {3'd2, 8'h83};
-@@ -630,12 +654,22 @@
+@@ -630,12 +667,22 @@
        endcase
      endfunction
  
@@ -960,7 +1091,7 @@
      endfunction
  
      function logic [31:0] log_head0();
-@@ -643,7 +677,7 @@
+@@ -643,7 +690,7 @@
      endfunction
  
      function logic [31:0] log_head1();
