@@ -12,7 +12,7 @@ TAGS_DIR ?= build/synth_tags
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST = $(SYNTH_DIR)/pembroke_sgl.v
-FLOW_COMMON = flow/config.tcl flow/setup.tcl flow/checks.tcl constraints/pembroke_sgl_func.sdc $(PNR_HOOKS) tools/tools.mk
+FLOW_COMMON = flow/config.tcl flow/setup.tcl flow/reserve.tcl flow/checks.tcl constraints/pembroke_sgl_func.sdc $(PNR_HOOKS) tools/tools.mk
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) NETLIST=$(NETLIST)
 
 .PHONY: synth floorplan grid scan place flow picture check-floorplan equiv-synth equiv-placed synth-tags synth-units FORCE

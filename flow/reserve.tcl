@@ -30,7 +30,7 @@ proc reserve_registers {patterns} {
 }
 
 set compare_inputs {u_crc16.crc* u_crc64.crc* guard_expect* apptag_bad* reftag_bad*}
-set select_inputs {u_crc16.crc* u_crc64.crc* guard_mask* meta_line* cmd_pi_word* cmd_pi16* guard_take*}
+set select_inputs {u_crc16.crc* u_crc64.crc* guard_mask* meta_line* cmd_pi_word* cmd_pi16*}
 set stop_inputs [concat $compare_inputs {meta_error* cmd_check*}]
 set outside_crc {}
 foreach cell $engine_registers {
@@ -41,6 +41,11 @@ foreach cell $engine_registers {
 set limit [expr {[get_property [get_clocks core_clk] period] - $reserve}]
 set_max_delay $limit -from [reserve_registers $compare_inputs] -to $outside_crc
 set_max_delay $limit -from [reserve_registers $select_inputs] -to [reserve_registers {media_beat* skid_beat*}]
+
+# The respin's two spares on the kept select term drive the first level of its tree.
+set select_reserve 200.0
+set_max_delay [expr {[get_property [get_clocks core_clk] period] - $select_reserve}] \
+  -from [reserve_registers guard_take*] -to [reserve_registers {media_beat* skid_beat*}]
 set_max_delay $limit -from [reserve_registers $stop_inputs] -to [reserve_registers {
   engine_state* result* line_index* line_last* block_index* block_last* ref_tag* meta_head*
   prefix_loaded* prefix_done* last_seen* cmd_*

@@ -60,19 +60,21 @@ foreach cell [registers *] {
   }
 }
 
-# The kept select term is a register in the base, and the respin drives its net from the tag flags
-# and poisoned through one spare, so its paths keep the same reserve.
+# The kept select term is a register in the base. The respin puts a spare INV and AOI22, or
+# tag_bad and the AOI22, in its place, and the AOI22 drives the first level of the register's
+# tree, some 26 pins, so those paths keep a larger reserve (specification, Late changes).
+set select_margin 200.0
 set groups [list \
-  "guard compare" [registers $compare_inputs] $outside_crc \
-  "PI insert select" [registers $select_inputs] [registers $beat_registers] \
-  "guard take select" [registers guard_take*] [registers $beat_registers] \
-  "command stop" [registers $stop_inputs] [registers $stop_registers]]
+  "guard compare" $margin [registers $compare_inputs] $outside_crc \
+  "PI insert select" $margin [registers $select_inputs] [registers $beat_registers] \
+  "guard take select" $select_margin [registers guard_take*] [registers $beat_registers] \
+  "command stop" $margin [registers $stop_inputs] [registers $stop_registers]]
 
 # SLACK AT THE SLOW CORNER
 set report [open $::env(MARGIN_REPORT) w]
 set failed 0
 puts $report [format "design setup WNS at %s: %.1f ps" $slow_corner [worst_slack -max -corner $slow_corner]]
-foreach {name from to} $groups {
+foreach {name group_margin from to} $groups {
   set ends [find_timing_paths -path_delay max -corner $slow_corner -from $from -to $to \
     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
   if {![llength $ends]} {
@@ -80,7 +82,7 @@ foreach {name from to} $groups {
   }
   set short 0
   foreach end $ends {
-    if {[get_property $end slack] < $margin} {
+    if {[get_property $end slack] < $group_margin} {
       incr short
     }
   }
@@ -91,7 +93,7 @@ foreach {name from to} $groups {
   }
   puts $report [format "%s %s: worst %.1f ps to %s from %s; %d of %d endpoints below %.0f ps" $verdict $name \
     [get_property $worst slack] [get_full_name [get_property $worst endpoint]] \
-    [get_full_name [get_property $worst startpoint]] $short [llength $ends] $margin]
+    [get_full_name [get_property $worst startpoint]] $short [llength $ends] $group_margin]
   foreach end [lrange $ends 0 9] {
     puts $report [format "    %7.1f  %s" [get_property $end slack] [get_full_name [get_property $end endpoint]]]
   }
@@ -102,6 +104,6 @@ set report [open $::env(MARGIN_REPORT)]
 puts [read $report]
 close $report
 if {$failed} {
-  error "margin: $failed of [expr {[llength $groups] / 3}] groups below $margin ps"
+  error "margin: $failed of [expr {[llength $groups] / 4}] groups below their reserve"
 }
-puts "margin: every group keeps $margin ps"
+puts "margin: every group keeps its reserve"
