@@ -12,25 +12,24 @@ gds = "build/respin/final/pembroke_sgl.gds"
 [frozen]
 start = "build/flow/final/pembroke_sgl.def"
 keep = ["ports", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline", "netlist"]
-# The cells whose connections the late changes alter: the 17 spare cells that they take, and the
+# The cells whose connections the late changes alter: the 12 spare cells that they take, and the
 # base's cells whose inputs they rewire (flow/respin.tcl).
 except = [
-  "spare_101_4", "spare_113_1", "spare_115_4", "spare_16_1", "spare_16_2", "spare_46_2",
-  "spare_55_1", "spare_55_2", "spare_55_4", "spare_55_6", "spare_55_7", "spare_6_1", "spare_6_3", "spare_6_4",
-  "spare_76_4", "spare_39_4", "spare_86_5",
-  "_055470_", "_055848_", "_056140_", "_056497_", "_056836_", "_057188_", "_057304_", "_057305_",
-  "_057306_", "_057313_", "_057314_", "_057315_", "_057322_", "_057323_", "_057324_", "_057332_",
-  "_057333_", "_073567_", "_073570_", "_073600_", "_073602_", "_073607_", "_073608_", "_073617_",
-  "_073625_", "_073633_", "_073634_", "_073638_", "_073642_", "_073649_", "_073653_", "_073662_",
-  "_073672_", "_073681_", "_073693_", "_073700_", "_073708_", "_073725_", "_073738_", "_073743_",
-  "_073746_", "_073756_", "_073763_", "_074159_", "_074162_", "_076331_", "_076636_",
-  "rebuffer1388", "remap6352", "remap6368", "remap6429", "u_pi_engine.check_stop$_SDFF_PP0_",
-  "u_regs.status_q[1]$_SDFF_PP0_"
+  "spare_104_2", "spare_104_4", "spare_104_5", "spare_104_7", "spare_25_2", "spare_25_3",
+  "spare_25_4", "spare_25_5", "spare_75_6", "spare_78_4", "spare_78_5", "spare_78_7",
+  "_048370_", "_048374_", "_055158_", "_055456_", "_055458_", "_055461_", "_055525_", "_055528_",
+  "_055530_", "_055593_", "_055595_", "_055813_", "_056216_", "_056268_", "_056584_", "_056587_",
+  "_056636_", "_056638_", "_073861_", "_074003_", "_074009_", "_074011_", "_074122_", "_074426_",
+  "_074438_", "_075651_", "_075674_", "_076828_", "_076988_", "remap6346"
 ]
-reason = "a metal-only change: the base's cells stay where they are, and only the spares and the cells whose inputs the two late changes rewire change their connections"
+reason = "a metal-only change: the base's cells stay where they are, and only the spares and the cells whose inputs the late changes rewire change their connections"
 
 # RESPIN TARGETS
-# A metal-only change removes, moves and resizes no cell.
+# A metal-only change adds, removes, moves and resizes no cell.
+[[goal]]
+figure = "cells_added"
+max = 0
+
 [[goal]]
 figure = "cells_removed"
 max = 0
