@@ -1,7 +1,7 @@
 Pembroke-SGL design review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through it in three readings: ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-15 come from that review. A second review of the fixed plan gave rows R2-1 to R2-6, and three of its fixes replace parts of earlier ones (DR-2, DR-6 and DR-7). The respin's plan (specification, Late changes, and interface note, Respin) had a review of its own, which gave rows R3-1 to R3-6. The fixes are in the specification and the interface note.
+The plan was reviewed before design work by working concrete cases through it in three readings: ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-15 come from that review. A second review of the fixed plan gave rows R2-1 to R2-6, and three of its fixes replace parts of earlier ones (DR-2, DR-6 and DR-7). The respin's plan (specification, Late changes, and interface note, Respin) had a review of its own, which gave rows R3-1 to R3-6. Release 1.1 reopened the base for the provision that row R3-1 asked for and for the revision field of row R3-5, and the provision and the new respin plan had one more review, by a reviewer who had no part in them and worked cases through the requirements and the plan. It gave rows R4-1 to R4-7. The fixes are in the specification and the interface note.
 
 Testbench runs are named by their test (test=workload, test=latency, test=formats, test=errors, test=lists, test=backpressure, test=core_reset, test=apb_reset and test=random with seeds 1 and 2). Layout runs have a record in runs/. The status column gives the result of the cover's latest run; bench runs are those of the ten-run testbench on the RTL.
 
@@ -176,4 +176,46 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - The base provisions promised a spare flop for the sticky bit, which uses ``status_q[1]``, and a sentence on ``_076368_`` stood under the wrong cut.
      - Both corrected (specification, Late changes).
      - None.
+     - documents fixed
+   * - R4-1
+     - serious
+     - The plan cut ``guard_take`` at the net of that name. In the routed base that name sat on a net of the opposite polarity behind repair's buffers, or was gone. With the cut there, a tag-only failing block kept the host's valid guard, and every good block of a check or pass command lost its guard.
+     - The respin cuts registers at their QN pin and moves every load of the tree that repair put behind it, so each pin keeps its polarity (specification, Change plan). ``guard_take`` is driven by an AOI22 giving ``~(poisoned | tag_bad)`` on QN's loads.
+     - ``make respin-equiv``: the respin's netlist against the synthesis of the patched RTL (run respin-2); the respin's testbench.
+     - passes: proved equal in run respin-2
+   * - R4-2
+     - serious
+     - The plan tied the net ``check_stop`` alone, but the flop's QN also drove ``item_ready`` directly, so a command hung at the block after its first fault. In another build the named net carried ``~check_stop``.
+     - A TIEHI takes every load of the QN tree, so ``check_stop`` reads 0 everywhere, and a spare INV on QN gives ``poisoned``.
+     - ``make respin-equiv`` (run respin-2); the respin's testbench, test=guard_continue.
+     - passes: proved equal in run respin-2
+   * - R4-3
+     - serious
+     - Moving a whole buffer tree moved a buffer that fed a scan input as well as the guard select, which put the scan chain behind the respin's spare.
+     - A buffer that also feeds the scan chain stays on the register and its logic loads move instead; an inverter that feeds both stops the script. ``make respin-checks`` shifts every chain of the respin's netlist.
+     - ``make respin-scan`` (run respin-2).
+     - passes: all 17 chains shift in run respin-2
+   * - R4-4
+     - serious
+     - Kept names did not survive the layout: remapping merged ``check_last_next`` into the reset gate of its register, and the plan still named nets that the RTL no longer kept.
+     - The layout keeps the respin's nets and the revision field's tie cells out of repair from global placement on (``keep_respin_nets``), and the respin script stops on a missing net. The plan lists the nets of the RTL.
+     - ``make respin`` on every base build; the respin's whole sign-off run.
+     - passes: every net found in run respin-2
+   * - R4-5
+     - minor
+     - The spare TIELO cells tie their own groups' inputs, so none is free for the respin.
+     - Each low comes from a spare INV on a spare TIEHI, and the counts are redone (12 spares).
+     - ``make respin-gates`` (run respin-2).
+     - passes: 8, 2 and 2 spares
+   * - R4-6
+     - minor
+     - The plan said the tag flags load well before the guard byte leaves. A metadata step can come in the first cycle in which they are valid.
+     - The plan now says that the select gains its time from depth alone, and that no path here is a multicycle path.
+     - The respin margin check and the routed trial.
+     - documents fixed
+   * - R4-7
+     - minor
+     - The ID register's reset value was given for the base alone, so a check of the respin against the reset column fails.
+     - The Registers table gives both values.
+     - The respin's testbench reads 0x50530002.
      - documents fixed

@@ -361,8 +361,8 @@ Addresses are byte addresses on APB. Registers are 32 bits; unlisted bits read 0
    * - 0x000
      - ID
      - RO
-     - 0x50530001
-     - block identifier and version
+     - 0x50530001 in the base, 0x50530002 in the respin
+     - bits 31:4 block identifier 0x5053000; bits 3:0 REVISION, 1 in the base and 2 in the respin
    * - 0x004
      - CTRL
      - RW
@@ -442,9 +442,9 @@ The respin is the base with two late changes made in metal. This section holds f
 Guard-continue
 ~~~~~~~~~~~~~~
 
-Under the check action, a guard, application tag or reference tag mismatch no longer stops the command. Every block of the command is sent, and each block after the first failing one carries a guard that fails a later read's guard check.
+Under the check action, a guard, application tag or reference tag mismatch no longer stops the command. Every block of the command is sent, and the failing block and every block after it carry a guard that fails a later read's guard check.
 
-- The failing block leaves whole with the host's metadata unchanged and without ``media_abort``. Its metadata beat carries ``media_end`` only when it is the command's last block. A later read of the block fails the check that failed here, provided that the reader checks the same field.
+- The failing block leaves whole and without ``media_abort``. Its metadata beat carries ``media_end`` only when it is the command's last block. Where one of its tags fails, its metadata beat carries the host's metadata with the guard replaced by the guard that the block computes, with its low bit inverted. Where only its guard fails, the beat carries the host's metadata unchanged, whose guard already fails. Its tags are the host's in either case, so a later read that checks a tag fails it too.
 - The metadata beat of every later block carries the host's metadata with the guard replaced by the guard that the block computes, with its low bit inverted. The low bit is bit 0 of the guard's last byte in stream order, which is byte 1 of an 8-byte PI (CRC-16) and byte 7 of a 16-byte PI (CRC-64). A block that would pass its own check therefore differs from the host's metadata in that bit alone, and a block with a bad guard of its own still leaves with a guard that fails.
 - Only the first mismatch of a command counts. A later mismatch changes neither the stream nor the completion.
 - The completion comes after the command's last media beat, as for every command. Its status is that of the first mismatch, with the guard ahead of the application tag and the application tag ahead of the reference tag within the failing block. Its count of blocks sent whole and good is the index of the failing block. The command pushes one error log entry with the same status and index.
@@ -459,7 +459,7 @@ Under the check action, a guard, application tag or reference tag mismatch no lo
      - completion status
      - blocks in the completion and HEAD1
    * - first mismatch on block k, not the last
-     - every block without ``media_abort``, and blocks k+1 up with the guard inverted
+     - every block without ``media_abort``, blocks k+1 up with the guard inverted, and block k with the guard inverted where a tag fails
      - that of the mismatch
      - k
    * - first mismatch on block 0
@@ -467,7 +467,7 @@ Under the check action, a guard, application tag or reference tag mismatch no lo
      - that of the mismatch
      - 0
    * - first mismatch on the last block
-     - every block without ``media_abort`` and with no guard inverted
+     - every block without ``media_abort``, and the last block with the guard inverted where a tag fails
      - that of the mismatch
      - index of the last block
    * - a second mismatch on a later block j
@@ -475,7 +475,7 @@ Under the check action, a guard, application tag or reference tag mismatch no lo
      - that of the first mismatch
      - k
    * - a read error or a short list in a later block j
-     - blocks up to j - 1 whole, k+1 to j - 1 inverted, then the closing beat of that stop in block j
+     - blocks up to j - 1 whole, k+1 to j - 1 inverted and block k as above, then the closing beat of that stop in block j
      - that of the first mismatch
      - k
 
@@ -503,6 +503,11 @@ META_SHORT
 - A write with bit 1 set clears the bit. A set in the same cycle as the clearing write wins, so the bit stays set, as LOG_OVERFLOW does.
 - A core reset clears the bit, and a pclk reset alone keeps it. After a core reset every core access is refused until the handshake has recovered (section Resets and the register access handshake), and the bit then reads 0. The first access after a pclk reset waits for the handshake and then reads the bit as kept.
 - LOG_OVERFLOW keeps its bit and bits 31:2 read 0, so firmware that tests or clears only LOG_OVERFLOW works as before. Firmware that clears STATUS by writing all ones also clears META_SHORT.
+
+Revision
+~~~~~~~~
+
+The respin's ID register reads 0x50530002, with REVISION 2 in bits 3:0, and the base's reads 0x50530001. Firmware reads REVISION to learn whether a PI mismatch stops the command (1) or continues it (2), and whether STATUS bit 1 exists. A core reset does not change the field.
 
 Scan
 ----

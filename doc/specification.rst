@@ -196,10 +196,11 @@ The walker's decision compares the remaining bytes of both current descriptors a
 Size
 ~~~~
 
-The plan counted about 50,000 cells. Synthesis of the frozen RTL (commit 28d966c) at
-NUM_TAGS = 30 gives 43,195 cells with the 12 macros, and the planned size is corrected to that
-count. The split below is from a build of the same RTL that keeps the units as modules and
-still optimises across their borders (``make synth-units``), with the same total.
+The plan counted about 50,000 cells. Synthesis of the frozen RTL of release 1.0 (commit 28d966c) at
+NUM_TAGS = 30 gave 43,195 cells with the 12 macros, and the planned size was corrected to that
+count. The RTL of release 1.1 (commit a8242be), with the respin's provisions, gives 43,456. The
+split below is from a build of that RTL that keeps the units as modules and still optimises
+across their borders (``make synth-units``), with the same total.
 
 .. list-table::
    :header-rows: 1
@@ -209,37 +210,37 @@ still optimises across their borders (``make synth-units``), with the same total
      - synthesized cells
    * - ``pi_engine`` (CRC-16, CRC-64, PI check and insert)
      - 12,000
-     - 14,895
+     - 14,886
    * - ``reseq``
      -
-     - 7,339
+     - 7,317
    * - ``read_return`` with the rotator
      - 6,000
-     - 5,131
+     - 5,195
    * - ``desc_queue``
      -
-     - 4,892
+     - 4,899
    * - ``walker``
      -
-     - 3,567
+     - 3,638
    * - ``read_issue`` with the tag table
      - 8,000
-     - 1,861
+     - 1,863
    * - ``cmd_intake``
      -
-     - 1,575
+     - 1,569
    * - ``regs``
      -
-     - 1,003
+     - 1,048
    * - ``meta_staging``, ``staging``, ``cpl_gen``, ``apb_bridge``, synchronizers
      -
-     - 1,564
+     - 1,630
    * - top level (ports, ties, macros)
      -
-     - 1,368
+     - 1,411
    * - total
      - 50,000
-     - 43,195
+     - 43,456
 
 The parts without a planned figure were planned together at 24,000 cells. Nothing is padded
 or cut to reach the planned count.
@@ -484,32 +485,45 @@ Two changes wait on firmware qualification at the customer. The base tapes out w
 
 Each change must use 30 gates or fewer, all from spare cells. The respin adds, removes and moves no instance, the clock tree stays frozen, and the front-end layers of both GDS files must XOR clean. The respin is done when it closes on the base's placed cells alone, and it is proved equivalent to the patched RTL. The base's RTL and scripts stay as they are, and make still rebuilds the base. The respin is a script on the base's database, with its RTL change as a patch.
 
-The base provides for both changes as follows:
+Since release 1.1 the respin also changes the revision field of the ID register, so that firmware can tell the two revisions apart (interface note, Revision). It is a third change of its own.
+
+Base provisions
+~~~~~~~~~~~~~~~
+
+The base provides for the changes as follows:
 
 - The guard compare, the PI insert select and the command stop are plain logic in ``pi_engine``, with spares around them.
-- The paths through them close in the base with extra setup margin for one INV and one AO22 from the spares and their wires. From the kit's SS Liberty at 5.8 fF of load, the INV takes about 38 ps and the AO22 about 56 ps. Two 25 um detours to the spares add about 4 ps of wire delay and about 15 ps on the drivers that now carry them. With the 5% derate that is 119 ps, and we reserve 120 ps as extra setup uncertainty on those endpoints. This is an estimate, and the routed trial below measures the changed paths.
-- ``meta_short`` exists as a signal in the walker. It has no load in the base, and the base keeps its net through synthesis to give the respin a source. The routed base has lost the inverter that drives the net, since the layout removed it as unloaded, so the respin inverts the flop's output with a spare INV.
-- STATUS has free bits, and its read path to ``apb_prdata`` is kept live on every bit. The sticky bit then needs no new crossing. The inputs of that path are kept through synthesis rather than tied to constants, which synthesis would remove.
-- The flop of STATUS bit 1 (``status_q[1]``) sits on the ungated ``core_clk``, so the sticky bit needs no spare flop.
+- The guard byte select has a kept term. Each byte of the metadata beat takes the computed guard where ``guard_mask | (guard_place & guard_take)`` holds, and ``guard_take`` is also XORed into bit 0 of both CRC states on their way into the guard bytes. ``guard_take`` is a register that holds 0 in the base. It gives the respin a select term for the failing block that comes from registers: the respin drives it from the registered tag flags (``tag_bad``, below) and ``poisoned``, never from the compare. The tag flags load on the same edge as the compare's inputs, and a metadata step can come in the first cycle in which they are valid. The select gains its time from depth alone: ``tag_bad`` is one gate on three registers, where the guard compare is a 64-bit compare followed by the check logic. No path here is a multicycle path.
+- The combinational nets that the respin reconnects carry the ``dont_touch`` attribute in the RTL, so synthesis gives each of them gates of its own and keeps its name: ``tag_bad`` (``cmd_check & (apptag_bad | reftag_bad)``), ``check_step`` (a metadata step under the check action), ``step_fail`` (a failed check in the metadata step), ``load_clear`` (``cmd_load``), ``check_stop_next`` and ``check_last_next`` (the D terms of the two check registers), ``beat_fail`` (the beat's failed flag), ``result_load`` (the result register's load enable) and ``status_next`` (each STATUS bit's next value ahead of the reset). The layout keeps them out of repair, since remapping would merge them into their readers. Each drives one or two pins. ``load_clear`` enters ``check_stop_next`` although a failed step on a block before the last never meets a command load, so that the respin can read it there.
+- The result register sits behind a clock gate. A load and a correction never meet, so the correction selects the register's data and ``result_load`` reaches only the gate's enable. Before this, ``result_load`` was a select into all 44 bits and held the command stop paths to 101.2 ps of slack against the 120 ps reserve below.
+- The two registers that the respin reuses or overrides, ``check_stop`` and ``guard_take``, are cut at their QN pin. Repair may put buffers and inverters behind them, and the respin moves that whole tree.
+- The paths through the changes close in the base with extra setup margin for the spares and their wires. For one spare gate the reserve is that of release 1.0: an AO22 takes about 56 ps at 5.8 fF from the kit's SS Liberty, two 25 um detours add about 4 ps of wire delay and about 15 ps on the drivers that now carry them, and with the 5% derate that is 119 ps, so we reserve 120 ps on the guard compare, insert select and command stop endpoints. On the ``guard_take`` select the respin puts two spares in place of the register's clock-to-output: a spare INV on the ``check_stop`` register's QN and then the AOI22, or ``tag_bad``'s own gate and the AOI22. The AOI22 drives the first level of the register's tree, some 26 pins and 20 fF once the buffer that feeds the scan chain stays behind, and takes about 90 ps there. With the INV's 38 ps and three detours (57 ps) the INV branch comes to 185 ps, or 194 ps with the derate, so the ``guard_take`` paths keep 200 ps. Repair sees each reserve as a maximum delay of the period less the reserve on exactly those paths (``flow/reserve.tcl``), and the own respin margin check holds the routed base to them. The routed trial below measures the changed paths.
+- ``meta_short`` exists as a signal in the walker. It has no load in the base, and the base keeps its net through synthesis to give the respin a source. The layout removes the unloaded inverter that drives the net, so the respin inverts the flop's output with a spare INV.
+- STATUS has free bits, and its read path to ``apb_prdata`` is kept live on every bit. The sticky bit then needs no new crossing. The flop of STATUS bit 1 (``status_q[1]``) sits on the ungated ``core_clk``, so the sticky bit needs no spare flop.
+- Each bit of the ID register's revision field comes from a kept tie cell of its own (``g_revision[i].u_tie``). Repair would give a second pin of a tie net a tie cell of its own, which the respin would miss, so the layout keeps these cells and nets whole. The respin moves the read pins of bits 0 and 1 to spare cells of the other value.
 
 Respin behaviour
 ~~~~~~~~~~~~~~~~
 
 What the respin does at the ports and registers is given in the interface note, section Respin. We chose it for what firmware needs from it and for the few gates and paths that it touches:
 
-- The failing block keeps the host's metadata and only loses ``media_abort``. A later read of the block still fails the check that failed. This falls short of the requirement where the failing block's only fault is a tag: its guard stays valid, and a later read that checks the guard alone passes. We tried both ways of giving that block a failing guard on the routed base. Inverting bit 0 from the block's own compare puts the compare ahead of the whole insert path of the metadata beat and missed setup by 146.4 ps at SS. Selecting the computed guard for a block whose tags fail puts the tag compare ahead of ``guard_mask`` and missed by 179.4 ps. The base has no registered select term that a spare could drive instead, so this stands as a deviation for the customer to accept (design review, row R3-1).
-- Every later block takes the guard that it computes, with bit 0 of the last guard byte inverted. The PI insert select already writes the computed guard under the insert action, so the check action uses it as well once a check has failed, and one XOR on bit 0 of each CRC state gives the inversion. The inversion comes from a register, never from the compare, and a later block with a bad guard of its own still leaves with a guard that fails.
+- The failing block and every later block leave with a guard that fails a later guard check. Where a tag of the failing block fails, ``guard_take`` selects its computed guard with the low bit inverted. Where only its guard fails, the block keeps the host's metadata, whose guard fails already. Selecting on the guard compare as well would put the compare ahead of the select, which missed setup by 146.4 ps in release 1.0's routed trial, and it is not needed.
+- Every later block takes the guard that it computes, with bit 0 of the last guard byte inverted, through the same term, since ``poisoned`` drives it too. The inversion comes from registers, never from the compare, and a later block with a bad guard of its own still leaves with a guard that fails.
 - The completion and the error log give the first mismatch and the failing block's index, as in the base, so firmware finds the first bad LBA where it always has. The result register holds them to the end of the command. A later stop does not replace them, because the first failure in stream order names the status.
-- META_SHORT takes STATUS bit 1, next to LOG_OVERFLOW and under the same W1C rule, where a set wins over a clear in the same cycle. It uses the free ``status_q[1]`` flop, which is on the ungated clock, so the respin needs no spare flop for it.
+- META_SHORT takes STATUS bit 1, next to LOG_OVERFLOW and under the same W1C rule, where a set wins over a clear in the same cycle.
+- The ID register reads REVISION 2.
 
-The respin's RTL is the base's with the patch ``eco/rtl.patch``, which ``make eco-rtl`` applies to a copy in ``build/eco/rtl``. In ``pi_engine`` the check stop is gone. A new flag ``poisoned`` is set by a failed check and cleared by reset and by the next command's load, and in the layout it takes the flop of ``check_stop``. A check command loads the result at each metadata step as if the block were its last. The first failed check then corrects the result in the next cycle, in the way the base corrects a failure on the last block, and ``poisoned`` holds it from there. While ``poisoned`` is set, ``guard_mask`` takes the guard's place as under the insert action, and bit 0 of the CRC state is inverted on its way into the inserted guard.
+The respin's RTL is the base's with the patch ``eco/rtl.patch``, which ``make eco-rtl`` applies to a copy in ``build/eco/rtl``. In ``pi_engine`` the check stop is gone. A new flag ``poisoned`` is set by a failed check and cleared by reset and by the next command's load, and in the layout it takes the flop of ``check_stop``. A check command loads the result at each metadata step as if the block were its last. The first failed check then corrects the result in the next cycle, in the way the base corrects a failure on the last block, and ``poisoned`` holds it from there. The base's ``guard_take`` register is left without loads, and ``guard_poison`` (``poisoned | tag_bad``) takes its place in the guard select and the inversion.
 
 Change plan
 ~~~~~~~~~~~
 
-Net and cell names below are those of the synthesized base netlist, which synthesis rebuilds bit for bit from the frozen RTL. Repair in the layout put buffers on several of these nets and remapped a few of the cells, so each cut is made at the same logical point of the routed base. The scan chain pins stay as they are, including those on the outputs of the reused flops.
+The respin's layout script ``flow/respin.tcl`` (``make respin``) makes each cut by name, so it serves any build of this RTL. Two kinds of cut are used:
 
-Guard-continue takes 15 spare cells and no spare flop. The ``check_stop`` flop becomes ``poisoned``, and its output ``_011500_`` then reads ``~poisoned``.
+- A register's output. Every pin that the register's QN reaches, through the buffers and inverters that repair put behind it, moves to the spare, but for the scan chain's pin. The whole tree then carries the spare's value in the polarity that each pin had.
+- A kept net. The net drives one or two pins and is kept out of repair in the base (``keep_respin_nets`` in the flow), so its name and its pins are those of the RTL. "Takes the loads" means that those pins move to the spare's output, and the net keeps its driver as a source for the spares.
+
+Guard-continue takes 8 spare cells and no spare flop. The ``check_stop`` flop becomes ``poisoned``, so its QN reads ``~poisoned``.
 
 .. list-table::
    :header-rows: 1
@@ -520,72 +534,36 @@ Guard-continue takes 15 spare cells and no spare flop. The ``check_stop`` flop b
      - function
    * - G1 TIEHI
      -
-     - the ten ``~check_stop`` pins listed below, A2 of AOI21 ``_055470_`` (was ``_022267_``)
-     - ``check_stop`` reads 0, and ``check_fail`` no longer reaches the beat's ``failed`` and ``end_cmd``
-   * - G2 AO22
-     - reset ``_014892_`` and ``~cmd_load`` ``_024044_`` on both pairs
-     - G3
-     - reset released and no command load
-   * - G3 AO22
-     - G2 with G4, G2 with ``_045144_`` (``meta_step & check_fail``)
-     - D of the ``check_stop`` flop (was ``_045145_``, which AND3 ``_076368_`` drives and which is left without a load)
-     - next value of ``poisoned``
-   * - G4 INV
-     - ``_011500_``
-     - G3, G6, G7, G8, G12
+     - every load of QN of ``check_stop``
+     - ``check_stop`` reads 0 in ``stop_now``, the engine state, ``item_ready``, the stop status and ``blocks_before``
+   * - G2 INV
+     - G1
+     - the loads of ``beat_fail``
+     - a failed check no longer sets the beat's ``failed`` or ``end_cmd``; every spare TIELO ties its own group's inputs, so the low comes from G1
+   * - G3 INV
+     - QN of ``check_stop``
+     - G4, G8
      - ``poisoned``
-   * - G5 NAND2
-     - ``~cmd_insert`` ``_011510_``, ``_011500_``
-     - the eleven ``guard_mask`` pins on ``cmd_insert`` ``_014945_``: A3 of AO32 ``_057304_``, ``_057305_``, ``_057313_``, ``_057314_``, ``_057322_``, ``_057323_``, ``_057332_``, ``_057333_`` and C of ``_057306_``, ``_057315_``, ``_057334_``
-     - ``cmd_insert | poisoned``
-   * - G6 NOR2
-     - ``_014945_``, G4
-     - D of OR4 ``_057324_`` (was ``_011510_``)
-     - the complement of G5
+   * - G4 NOR2
+     - ``step_fail``, G3
+     - G5
+     - ``~(step_fail | poisoned)``
+   * - G5 NOR2
+     - G4, ``load_clear``
+     - the loads of ``check_stop_next``
+     - next value of ``poisoned``, ahead of the reset
+   * - G6 AO22
+     - ``step_fail`` with QN of ``check_stop``; the other pair on the spare's tie
+     - the loads of ``check_last_next``
+     - the result correction follows the first failed check on any block
    * - G7 AO22
-     - ``_003473_`` (QN of ``u_crc16.crc[0]``) with ``_011500_``, its inverse ``_022239_`` with G4
-     - B1 of AO32 ``_055848_`` (was ``_003473_``)
-     - CRC-16 bit 0 into the inserted guard, inverted while poisoned
-   * - G8 AO22
-     - ``_003409_`` (QN of ``u_crc64.crc[0]``) with ``_011500_``, its inverse ``_022152_`` with G4
-     - B3 of AO332 ``_056140_``, ``_056497_``, ``_056836_``, ``_057188_`` (was ``_003409_``)
-     - the same for CRC-64 bit 0
-   * - G9 NOR2
-     - ``~meta_step`` ``_038636_``, ``~cmd_check`` ``_011502_``
-     - G10, G11
-     - ``meta_step & cmd_check``
-   * - G10 AO22
-     - ``normal_end`` ``_042306_`` with ``_011500_``, G9 with ``_011500_``
-     - B of AND2 ``_073607_`` (was ``_042306_``)
-     - the result's normal-end select
-   * - G11 AOI22
-     - as G10
-     - C of AND3 ``_073600_`` (was ``_024036_``), G14
-     - the complement of G10
-   * - G12 NOR2
-     - ``~stop_now`` ``_042308_``, G4
-     - the twelve result pins on ``stop_now`` ``_042309_`` listed below
-     - the result's stop select
-   * - G13 NAND2
-     - ``_042309_``, ``_011500_``
-     - the ten result pins on ``_042308_`` listed below
-     - the complement of G12
-   * - G14 NAND2
-     - as G13
-     - G15
-     - the complement of G12, for the load enable alone
-   * - G15 NAND2
-     - G11, G14
-     - every load of the result's load enable ``_042310_`` but B2 of AO32 ``_076331_`` (``result_held``)
-     - the result's load enable
-
-The other cuts and joins of guard-continue:
-
-- The ten ``~check_stop`` pins that G1 takes are B of AND3 ``_046990_``, C of OA211 ``_073567_``, A of INV ``_073602_``, A2 of AO32 ``_073633_``, ``_073638_``, ``_073649_``, B1 of AO32 ``_073756_``, A of AND2 ``_073763_``, C of OA211 ``_074159_`` and A2 of AO32 ``_074162_``. This takes the check stop out of ``stop_now``, the engine state, ``item_ready`` and the stop status.
-- B1 of AO32 ``_073754_`` stays on ``_011500_`` and so reads ``~poisoned``. It gates the stop reason's term of status bit 0, so that a stop in the cycle of the correction does not reach the held result.
-- A of AND3 ``_076636_``, the D logic of ``check_last_failed``, moves from ``_022271_`` to ``_011500_``. The correction then follows the first failed check on any block.
-- The twelve pins that G12 takes from ``_042309_`` are B1 of ``_073608_`` and ``_073617_``, B2 of ``_073634_``, A2 of ``_073653_``, ``_073662_``, ``_073672_``, B of ``_073681_``, A of ``_073719_``, A1 and B1 of ``_073743_``, A2 of ``_073746_`` and B of ``_073763_``.
-- The ten pins that G13 takes from ``_042308_`` are B of ``_073600_``, A of ``_073607_``, B3 of ``_073625_``, A2 and A3 of ``_073642_``, B3 of ``_073693_``, C of ``_073700_``, ``_073708_``, ``_073725_`` and B1 of ``_073738_``.
+     - ``result_load`` with QN of ``check_stop``, ``check_step`` with QN of ``check_stop``
+     - the loads of ``result_load`` (the result clock gate's enable)
+     - the result loads at every check step until the first failure, and holds from there
+   * - G8 AOI22
+     - ``tag_bad`` on both inputs of one pair, G3 on both of the other
+     - every load of QN of ``guard_take``
+     - ``~(poisoned | tag_bad)``, so that the whole tree behind the register selects the computed guard and inverts its low bit
 
 META_SHORT takes 2 spare cells:
 
@@ -597,63 +575,49 @@ META_SHORT takes 2 spare cells:
      - drives
      - function
    * - S1 INV, near the walker
-     - QN of ``u_walker.meta_short`` (``_011750_``)
+     - QN of ``u_walker.meta_short``
      - S2
-     - ``meta_short``, which INV ``_077064_`` gives in the synthesized netlist only
+     - ``meta_short``
    * - S2 AO22, near ``status_q[1]``
-     - ``_042619_`` with reset ``_014892_``, S1 with reset ``_014892_``
-     - D of ``u_regs.status_q[1]`` (was ``_042619_``)
-     - the set term of STATUS bit 1, held off in reset
+     - ``status_next[1]`` on one pair, S1 on the other
+     - the loads of ``u_regs.status_next[1]``
+     - the set term of STATUS bit 1, ahead of the reset
 
-Both changes together take 17 spare cells: one TIEHI, six AO22, one AOI22, four NAND2, three NOR2 and two INV. An AO22 that serves as an AND2 (G2) can give way to a NOR2 where both inverted inputs are at hand.
+The revision field takes 2 spare cells. R1, a TIEHI, takes the loads of bit 1's tie cell, and R2, an INV on R1, those of bit 0's. The three changes together take 12 spare cells: two TIEHI, one AOI22, three AO22, two NOR2 and four INV.
 
-The layout script ``flow/respin.tcl`` (``make respin``) makes each cut at the same logical point of the routed base, where repair has buffered nets and remapped cells. The pins of ``_046990_``, ``_057334_`` and ``_073719_`` are B of ``remap6352``, C of ``remap6368`` and A3 of ``remap6429`` there. The reset for G2 is taken at pin B of ``_076368_``, ``~cmd_load`` at A1 of ``_057268_`` and the reset for S2 at B of ``_073878_``, each a buffered copy of the net above. G15 drives the whole buffered tree of the load enable, which leaves the output of OR2 ``_073569_``, and B2 of ``_076331_`` moves back to that output. G14 is not in the first plan: with G13 alone driving its ten result pins and G15, the load enable had 18.2 ps of setup at SS in the routed trial.
-
-The routed trial of both changes on the base (``make respin`` on the base of commit 198c32f, run respin-1 in runs/) gives the worst slack through each net that a change drives, from the router's timing with extracted wires, setup at SS and hold at FF:
+The routed trial of the three changes (``make respin`` on the base of release 1.1, run respin-2 in runs/) gives the worst slack through each net that a spare drives, from the router's timing with extracted wires, setup at SS and hold at FF. G1, G2, R1 and R2 drive constants.
 
 .. list-table::
    :header-rows: 1
 
-   * - net
+   * - spare
      - path
      - setup (ps)
      - hold (ps)
-   * - G3
-     - guard compare to ``poisoned``
-     - 182.8
-     - 64.4
-   * - G7, G8
-     - CRC bit 0 to the inserted guard bit of the media beat
-     - 207.0, 252.3
-     - 94.8, 87.5
-   * - G5, G6
-     - ``cmd_insert`` and ``poisoned`` to ``guard_mask``
-     - 427.8, 350.5
-     - 72.7, 92.0
-   * - G9
-     - ``meta_step`` and ``cmd_check`` to the result
-     - 153.1
-     - 117.6
-   * - G10, G11
-     - ``normal_end`` to the result and its load enable
-     - 101.0, 55.2
-     - 111.5, 115.0
-   * - G12, G13
-     - ``stop_now`` to the result
-     - 233.4, 52.0
-     - 112.4, 117.8
-   * - G14, G15
-     - ``stop_now`` to the load enable, and the load enable
-     - 63.0, 55.2
-     - 124.9, 115.0
+   * - G3, G8
+     - ``poisoned`` and ``tag_bad`` into the ``guard_take`` tree, to the media beat
+     - 152.2
+     - 92.6, 80.5
+   * - G4, G5
+     - ``step_fail``, ``poisoned`` and ``load_clear`` to ``poisoned``
+     - 195.6, 189.8
+     - 92.6
+   * - G6
+     - ``step_fail`` to ``check_last_failed``
+     - 221.3
+     - 59.7
+   * - G7
+     - ``result_load`` and ``check_step`` to the result clock gate
+     - 219.1
+     - 103.9
    * - S1, S2
-     - ``meta_short`` and the clear to STATUS bit 1
-     - 629.8, 425.3
-     - 61.7, 61.7
+     - ``meta_short`` and STATUS bit 1's next value to ``status_q[1]``
+     - 625.1, 290.4
+     - 46.4
 
-The whole respin has +20.8 ps of setup at SS and +8.9 ps of hold at FF in the same timing, against +20.9 ps and +8.9 ps for the base, so no path that the changes touch comes near the worst. The sign-off run of the respin gives the final figures (runs/ respin record).
+The ``guard_take`` paths have 303.9 ps in the base, so the respin's two spares there take 151.7 ps of the 200 ps reserve. The whole respin has +36.6 ps of setup at SS and +10.0 ps of hold at FF in the same timing, the same as the base, so no path that the changes touch comes near the worst. The sign-off run of the respin gives the final figures (runs/ release 1.1 record).
 
-The patched RTL lints without a new warning, and the base's warning on the unused ``meta_short`` is gone. It synthesizes with the project's script to 42,891 cells, against 43,195 for the base, with 11,752 registers in both. ``make respin-equiv`` proves the synthesized patched RTL equal to the patched RTL, and the respin's netlist equal to that synthesis, with the reused flop given the patched RTL's name ``poisoned`` for the proof. A first trial that tied B1 of ``_073754_`` high failed that proof on status bit 0, which is why that pin keeps ``~poisoned``. ``make respin-gates`` counts 15 and 2 spare cells, and ``make respin-xor`` finds the front-end layers of both GDS files equal. The testbench change and its runs are in runs/ respin record.
+``make respin-checks`` counts 8, 2 and 2 spare cells and no instance added, removed, moved or resized, finds the front-end layers of both GDS files equal, proves the synthesized patched RTL equal to the patched RTL and the respin's netlist equal to that synthesis (with the reused flop given the patched RTL's name ``poisoned``), and shifts all 17 scan chains of the respin's netlist.
 
 Error log
 ---------
