@@ -81,7 +81,8 @@ eco-bench: eco-rtl eco-tb
 .PHONY: eco-formal eco-formal-bad
 
 ECO_FORMAL_DIR ?= $(ECO_DIR)/formal
-ECO_FORMAL_RTL = pembroke_pkg.sv regs.sv lib/sync_2ff.sv lib/clock_gate.sv macro_models/ICGx1_ASAP7_75t_L.sv
+ECO_FORMAL_RTL = pembroke_pkg.sv regs.sv lib/sync_2ff.sv lib/clock_gate.sv lib/tie_cell.sv macro_models/ICGx1_ASAP7_75t_L.sv \
+  macro_models/TIEHIx1_ASAP7_75t_L.sv macro_models/TIELOx1_ASAP7_75t_L.sv
 ECO_FORMAL_THREADS ?= 2
 
 # Run folder with its own copies

@@ -66,7 +66,8 @@ respin-scan: $(RESPIN_FINAL)/pembroke_sgl.def $(CELL_MODELS)
 
 # RESET
 # No control output may be unknown from the synchronizers' assertion on.
-RESET_RTL ?= $(DESIGN_FILES) rtl/macro_models/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS)
+RESET_RTL ?= $(DESIGN_FILES) rtl/macro_models/ICGx1_ASAP7_75t_L.sv rtl/macro_models/TIEHIx1_ASAP7_75t_L.sv \
+  rtl/macro_models/TIELOx1_ASAP7_75t_L.sv $(MACRO_MODELS)
 RESET_NETLIST ?= $(FLOW_DIR)/placed.v
 
 # Design files, simulation options, run folder.
