@@ -144,9 +144,9 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
    * - R3-1
      - serious
      - A tag mismatch alone on block k: the respin writes block k with the host's metadata, whose guard is valid, and without ``media_abort``. A later read of that LBA that checks the guard but not that tag passes, although the requirement wants every block that the base does not write to fail a later guard check.
-     - None in the respin. Both ways of giving block k a failing guard were routed and timed on the base: bit 0 inverted from the block's own compare missed setup by 146.4 ps at SS, and the computed guard selected from the block's tag compare by 179.4 ps. The base has no registered select term that a spare could drive. The deviation is written in the specification (Respin behaviour) and the interface note (Respin) for the customer to accept.
-     - Routed trials of both ways on the base (runs/ respin record).
-     - open: deviation awaiting the customer
+     - Release 1.0 had none: both ways of giving block k a failing guard on that base missed setup, by 146.4 ps and 179.4 ps at SS (runs/ respin record), since the base had no registered select term that a spare could drive. Release 1.1 gives the base one, ``guard_take``, into the guard byte select and bit 0 of the guard, and the respin drives it from the registered tag flags and ``poisoned`` with two spares (specification, Base provisions and Change plan). Block k then leaves with its computed guard, low bit inverted.
+     - The respin's testbench: test=guard_continue checks at the ports that every block from the failing one on fails a later guard check, over all 36 failing-block cases, in both simulators; ``make respin-checks`` and the routed trial respin-2 (runs/ release 1.1 record); the respin's whole sign-off run in the release run of 1.1.
+     - closed: all 12 runs of the respin's testbench pass in both simulators; respin-2 proves the respin equal to its RTL with 152.2 ps of setup on every changed path
    * - R3-2
      - minor
      - The plan's timing took 2 to 6 fF on spares that drive 10 to 12 pins, and the load enable went through three spares in series, which leaves some 20 to 40 ps where the plan said 60 ps.
@@ -168,9 +168,9 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
    * - R3-5
      - minor
      - Both revisions read the same ID, so firmware cannot tell whether a mismatch aborts or continues.
-     - None in the block. The ID's read path is folded into constants by synthesis, and changing it would need a provision in the base. Telling the revisions apart is left to the chip, for example by a revision register of its own.
-     - None.
-     - not fixed
+     - ID bits 3:0 are a revision field, each bit from a kept tie cell of its own, which the layout keeps whole. The respin moves the read pins of bits 0 and 1 to two spares, so the base reads 0x50530001 and the respin 0x50530002 (interface note, Registers and Revision).
+     - Both testbenches check the field at the start of every run (REVISION 1 in the base, 2 in the respin); ``make respin-equiv`` proves the respin's field equal to the patched RTL's.
+     - closed: every run of both testbenches passes in both simulators, and the respin is proved equal in run respin-2
    * - R3-6
      - minor
      - The base provisions promised a spare flop for the sticky bit, which uses ``status_q[1]``, and a sentence on ``_076368_`` stood under the wrong cut.

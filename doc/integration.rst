@@ -161,7 +161,7 @@ Against a reference pin, OpenSTA also credits an output path with the pessimism 
 
 Each file notes, as comments, the mean clock insertion at the registers of both clocks at its corner, and the reference pins with their early and late arrivals.
 
-The worst slacks below come from ``make views`` on the base in the release run (runs/ signoff_release). In the sessions on the views alone, every endpoint of a port path also kept its worst slack within 0.001 ps.
+The worst slacks below come from ``make views`` on the base in the release run of release 1.1 (runs/ release 1.1 record). In the sessions on the views alone, every endpoint of a port path also kept its worst slack within 0.001 ps.
 
 .. list-table::
    :header-rows: 1
@@ -174,51 +174,51 @@ The worst slacks below come from ``make views`` on the base in the release run (
      - hold slack alone (ps)
    * - ``func``
      - SS
-     - 20.85
-     - 20.85
-     - 24.61
-     - 24.61
+     - 36.61
+     - 36.61
+     - 24.91
+     - 24.92
    * - ``func``
      - TT
-     - 163.74
-     - 163.74
-     - 17.02
-     - 17.02
+     - 188.81
+     - 188.81
+     - 15.61
+     - 15.61
    * - ``func``
      - FF
-     - 223.28
-     - 223.28
-     - 8.91
-     - 8.91
+     - 259.62
+     - 259.62
+     - 10.01
+     - 10.01
    * - ``shift``
      - SS
-     - 849.64
-     - 849.64
-     - 24.61
-     - 24.61
+     - 885.04
+     - 885.04
+     - 24.91
+     - 24.92
    * - ``shift``
      - TT
-     - 869.54
-     - 869.54
-     - 17.02
-     - 17.02
+     - 891.62
+     - 891.62
+     - 15.61
+     - 15.61
    * - ``shift``
      - FF
-     - 876.36
-     - 876.36
-     - 8.91
-     - 8.91
+     - 893.15
+     - 893.15
+     - 10.01
+     - 10.01
 
 The rule ends with ``scripts/check_views.py``, which fails the target when a view is missing or wrong. It checks that the GDS equals the final one, that every port of the netlist is a LEF pin on its edge and layer, that VDD and VSS are on M9 alone and M1 to M9 are obstructed, that each model has every port as a pin with the kit's voltage and temperature for its corner and a mean clock-to-output and a ``core_clk`` minimum period that fall from SS to TT to FF, and that the three SPEF files are one extraction listing every port. For each SDC it checks that there is one for every mode and corner, that it names no file, library or reference pin, that its clocks are propagated, that it notes each clock's mean insertion as the session measured it, and that it gives every port a delay. Each SDC is also read in a fresh session with the netlist and with the libraries and SPEF of its own corner alone. That session must raise no warning. Its worst setup and hold slack must equal those of the final database at that corner within 0.5 ps, over all paths, over the paths from the inputs and over the paths to the outputs, and so must the worst slack at every endpoint of a port path.
 
 Using the views at the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures in this part come from the release run (runs/ signoff_release): its ``make views`` on the base and its whole sign-off run of the base.
+The figures in this part come from the release run of release 1.1 (runs/ release 1.1 record): its ``make views`` on the base and its whole sign-off run of the base.
 
 - Port budgets. The budgets of the port timing table count from the mean clock arrival at the block's port registers, and the SDC files hold them with the reference registers' arrivals at each corner folded in. In the timing models every check and arc counts from the block's clock pin and includes the block's own tree, so the chip adds only its own arrival at ``core_clk`` and ``pclk``. The chip's side of each path must fit the outside share of its port.
-- ``core_clk`` insertion. The flash channel receives the media output, and the chip balances ``core_clk`` to the block's pin and the channel's pin alike. The channel's tree must therefore reach its capture registers with the block's mean arrival at each corner, given below, and what it misses by counts against the 320 ps of the media ports. The sign-off run itself read a mean arrival of 268.6 ps at SS at the port registers, and the project's clock tree check in that run a latest arrival, derates included, of 305.0 ps at SS and 205.9 ps at FF.
-- IR drop. The block's share is 3% of the supply on each rail, counted from its M9 pins, and the chip holds its own grid to its limit less that share. The sign-off run measured 1.58% on VDD and 1.37% on VSS, with each macro counted at its Liberty power at the workload plus the specification's figure. This is an estimate, since the macros' views are typical only.
+- ``core_clk`` insertion. The flash channel receives the media output, and the chip balances ``core_clk`` to the block's pin and the channel's pin alike. The channel's tree must therefore reach its capture registers with the block's mean arrival at each corner, given below, and what it misses by counts against the 320 ps of the media ports. The sign-off run itself read a mean arrival of 272.3 ps at SS at the port registers, and the project's clock tree check in that run a latest arrival, derates included, of 302.3 ps at SS and 206.0 ps at FF.
+- IR drop. The block's share is 3% of the supply on each rail, counted from its M9 pins, and the chip holds its own grid to its limit less that share. The sign-off run measured 1.16% on VDD and 1.01% on VSS, with each macro counted at its Liberty power at the workload plus the specification's figure. This is an estimate, since the macros' views are typical only.
 - Resets. ``core_rst_n`` and ``presetn`` are asserted asynchronously and released at any time, because the block synchronizes the release. The views bound each reset's path from the pin to its synchronizers by one ``core_clk`` period (909 ps), with clock latency ignored and no hold check. The timing models show that bound as a setup check of ``core_rst_n`` against ``core_clk`` and of ``presetn`` against ``pclk``. ``core_rst_n`` must stay common with the neighbours, as the section on clocks and resets requires.
 - Estimates. The macros have a typical view only, and the slow and fast models use it with the derates of the constraints. The paths of every port were listed once at the slow corner on the same database, and none starts or ends at a macro, so the ports' arcs and checks do not rest on the macro views. The figures that do are the timing of the block's internal paths to and from the macros, the arrivals at the macros' clock pins, the power and the IR drop. These are estimates.
 
@@ -229,13 +229,13 @@ The figures in this part come from the release run (runs/ signoff_release): its 
      - ``core_clk`` mean arrival at the registers (ps)
      - ``pclk`` mean arrival (ps)
    * - SS
-     - 265.6
-     - 113.5
+     - 270.1
+     - 79.7
    * - TT
-     - 208.4
-     - 86.9
+     - 211.8
+     - 59.9
    * - FF
-     - 178.9
-     - 72.7
+     - 181.5
+     - 49.2
 
 The respin keeps the base's outline, pins, placement and clock tree, and ``make signoff`` writes its views by the same rule into ``build/views/respin``. They passed the same checks in the release run. The late changes rewire cells inside the protection engine and the registers alone, and no port's buffer or net.

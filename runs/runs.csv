@@ -16,3 +16,10 @@ signoff-try1,sign-off (ir slack electrical clocks),27.8,0.0,7.7,0,0,9030.7,56481
 respin-1,routed ECO (respin),20.8,0.0,8.9,0,0,9030.7,56481,both late changes from 17 spare cells on the base's final database; 56 nets routed again; flow timing
 signoff-3,sign-off (release; base),27.8,0.0,7.7,0,0,9044.4,56795,make signoff on a clean checkout of 9d9b43c; SIGNOFF PASS for the base
 signoff-respin-1,sign-off (release; respin),27.7,0.0,7.7,0,0,9044.4,56795,same run; SIGNOFF PASS for the respin; 17 spares; front-end XOR clean
+final-3,final,57.6,0.0,10.1,0,0,9170.2,57618,release 1.1 RTL with the guard_take provision; flow figures; the respin found check_last_next merged by remapping
+final-4,final,27.3,0.0,not recorded,0,0,not recorded,not recorded,respin nets kept out of repair after global placement; respin margin check FAIL on the command stop (101.2 ps against 120 ps)
+final-5,final,53.8,0.0,not recorded,0,0,not recorded,not recorded,result register gated; nets kept from before global placement; respin margin check FAIL on the guard compare (118.2 ps)
+final-6,final,42.1,0.0,10.0,0,0,not recorded,57207,120 ps reserve given to repair; revision tie cells kept whole; the respin proved equal to its RTL
+final-7,final,43.2,0.0,10.3,0,0,not recorded,57304,guard_take paths held to 160 ps; the respin then took 184.5 ps of their 322.0 ps
+final-8,final,36.6,0.0,10.0,0,0,9103.5,56879,guard_take paths held to 200 ps; margin groups 172.1 303.9 264.8 ps; release candidate
+respin-2,routed ECO (respin),36.6,0.0,10.0,0,0,9103.5,56879,the three late changes from 12 spare cells on final-8; every changed path 152.2 ps setup and 46.4 ps hold or more; flow timing
