@@ -485,7 +485,7 @@ Two changes wait on firmware qualification at the customer. The base tapes out w
 
 Each change must use 30 gates or fewer, all from spare cells. The respin adds, removes and moves no instance, the clock tree stays frozen, and the front-end layers of both GDS files must XOR clean. The respin is done when it closes on the base's placed cells alone, and it is proved equivalent to the patched RTL. The base's RTL and scripts stay as they are, and make still rebuilds the base. The respin is a script on the base's database, with its RTL change as a patch.
 
-Since release 1.1 the respin also changes the revision field of the ID register, so that firmware can tell the two revisions apart (interface note, Revision). It is a third change of its own.
+Release 1.1 reopened the base's RTL once, for the provisions below that let the respin give the failing block a failing guard (design review, row R3-1), and froze it again at commit a8242be. Since then the respin also changes the revision field of the ID register, so that firmware can tell the two revisions apart (interface note, Revision). It is a third change of its own.
 
 Base provisions
 ~~~~~~~~~~~~~~~

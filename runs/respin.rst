@@ -1,6 +1,8 @@
 Respin trial and ECO
 ====================
 
+This record is release 1.0's respin. Release 1.1 redid the respin on a new base, and its trial is in runs/ release 1.1 record.
+
 The respin is the ECO stage ``make respin`` (``flow/respin.tcl``) on the base's final database.
 It reconnects spare cells and routes again only the nets whose pins change; no instance is
 added, removed, moved or resized, and the clock tree is not touched. The run below (respin-1)

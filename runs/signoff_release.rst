@@ -1,6 +1,8 @@
 Release run
 ===========
 
+This record is release 1.0's release run. Release 1.1's is in runs/ release 1.1 record.
+
 The release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of
 commit 9d9b43c, with an empty build folder. It rebuilt the base from synthesis to GDS and the
 respin from the base's final database, ran the project's own scripts and the respin's checks,
