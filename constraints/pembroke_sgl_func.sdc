@@ -1,5 +1,14 @@
+# GRADE
+# The core_clk period in ps of the speed grade being built or signed off: 909 for the 1.1 GHz grade
+# and 833 for the 1.2 GHz grade. Make exports it to synthesis and layout, and each sign-off
+# configuration gives it to its modes; without it, reading stops.
+if {![info exists ::env(CORE_CLK_PERIOD)]} {
+  error "constraints: CORE_CLK_PERIOD is not set"
+}
+set core_period $::env(CORE_CLK_PERIOD)
+
 # CLOCKS
-create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -88,15 +97,15 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[16]}]
 # Both resets are asynchronous at the pins and reach only their synchronizers, whose outputs also
 # pull the interface valids and readies low. One core_clk period bounds that path across the die;
 # a hold check means nothing for an asynchronous edge.
-set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n presetn}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n presetn}]
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
 # CROSSINGS BETWEEN PCLK AND CORE_CLK
 # The register access handshake and the reset flags pass through two-flop synchronizers, and the
 # payload is held until the request or acknowledge has been synchronized. One core_clk period keeps
 # the payload wires shorter than the synchronizer delay; hold is meaningless between these clocks.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks pclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
 # The same holds in the other direction.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks core_clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]

@@ -1,3 +1,12 @@
+# GRADE
+# The core_clk period in ps of the speed grade being built or signed off: 909 for the 1.1 GHz grade
+# and 833 for the 1.2 GHz grade. Make exports it to synthesis and layout, and each sign-off
+# configuration gives it to its modes; without it, reading stops.
+if {![info exists ::env(CORE_CLK_PERIOD)]} {
+  error "constraints: CORE_CLK_PERIOD is not set"
+}
+set core_period $::env(CORE_CLK_PERIOD)
+
 # CLOCKS
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -58,7 +67,7 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # Both resets are asynchronous at the pins and reach only their synchronizers, whose outputs also
 # pull the interface valids and readies low. One core_clk functional period bounds that path, as in
 # functional mode; a hold check means nothing for an asynchronous edge.
-set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n presetn}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n presetn}]
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
 # CROSSINGS BETWEEN PCLK AND CORE_CLK

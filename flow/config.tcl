@@ -40,6 +40,9 @@ set synth_dont_use [concat $dont_use_cells SDF*]
 set slvt_share_limit 0.25
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze: 53% starting utilization of the frozen netlist, at 1.6:1.
+# Every grade keeps it, with its pins.
+set die_size {198.72 124.2}
 set utilization 0.53
 set aspect_ratio 1.6
 set site asap7sc7p5t
@@ -82,3 +85,9 @@ set spare_square 25.0
 # TIMING
 set slow_corner slow
 set fast_corner fast
+
+# SPEED GRADE
+# A grade other than the 1.1 GHz one changes some of the settings above, by stage.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne "base"} {
+  source flow/grade_$::env(GRADE).tcl
+}

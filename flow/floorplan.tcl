@@ -9,8 +9,8 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the starting utilization. The die is
-# 1.6 times as wide as it is high, with a margin of whole rows and sites round the core.
+# The die is the one fixed at RTL freeze, 1.6 times as wide as it is high, with a margin of
+# whole rows and sites round the core.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,20 +22,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
 set row_height 0.27
 set site_width 0.054
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
-
-# Core height h solves (1.6 (h + 2 my) - 2 mx) h = area.
-set b [expr {2 * $aspect_ratio * $margin_y - 2 * $margin_x}]
-set core_height [expr {(-$b + sqrt($b * $b + 4 * $aspect_ratio * $core_target)) / (2 * $aspect_ratio)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_width [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
+lassign $die_size die_width die_height
 set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

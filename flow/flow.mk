@@ -29,7 +29,13 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_stamp,$(SYNTH_DIR)/synth.inputs,$(DESIGN_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/config.tcl constraints/pembroke_sgl_func.sdc))
+# The grade's period is not in any file that synthesis reads, so it has a stamp of its own.
+$(SYNTH_DIR)/grade.period: FORCE
+	@mkdir -p $(@D)
+	@echo "core_clk $(CORE_CLK_PERIOD) ps" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call content_stamp,$(SYNTH_DIR)/synth.inputs,$(DESIGN_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/config.tcl constraints/pembroke_sgl_func.sdc $(SYNTH_DIR)/grade.period))
 $(eval $(call content_stamp,$(FLOW_DIR)/floorplan.inputs,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,$(FLOW_DIR)/grid.inputs,$(FLOW_DIR)/floorplan.def flow/grid.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,$(FLOW_DIR)/scan.inputs,$(FLOW_DIR)/grid.def flow/scan.tcl $(FLOW_COMMON)))

@@ -6,3 +6,15 @@ patience = 3
 synth = "build/synth/pembroke_sgl.v"
 def = "build/flow/final/pembroke_sgl.def"
 gds = "build/flow/final/pembroke_sgl.gds"
+
+# MODES
+# Both modes take core_clk's period in ps from the grade.
+[[mode]]
+name = "func"
+sdc = ["constraints/pembroke_sgl_func.sdc"]
+vars = { CORE_CLK_PERIOD = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pembroke_sgl_shift.sdc"]
+vars = { CORE_CLK_PERIOD = "909" }

@@ -9,6 +9,18 @@ synth = "build/eco/synth/pembroke_sgl.v"
 def = "build/respin/final/pembroke_sgl.def"
 gds = "build/respin/final/pembroke_sgl.gds"
 
+# MODES
+# Both modes take core_clk's period in ps from the grade.
+[[mode]]
+name = "func"
+sdc = ["constraints/pembroke_sgl_func.sdc"]
+vars = { CORE_CLK_PERIOD = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pembroke_sgl_shift.sdc"]
+vars = { CORE_CLK_PERIOD = "909" }
+
 [frozen]
 start = "build/flow/final/pembroke_sgl.def"
 keep = ["ports", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline", "netlist"]

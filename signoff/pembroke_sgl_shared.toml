@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/pembroke_sgl_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pembroke_sgl_shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
