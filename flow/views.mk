@@ -11,9 +11,12 @@ VIEWS_DIR ?= build/views/base
 VIEWS_WORK ?= $(VIEWS_DIR).work
 VIEWS_STEPS = layout SS TT FF sdc-func sdc-shift \
   readback-func-SS readback-func-TT readback-func-FF readback-shift-SS readback-shift-TT readback-shift-FF
-VIEWS_CHECK = python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --config flow/config.tcl
+# With VIEWS_PINS_LIKE set to another grade's LEF, the check also wants its size and pins alike.
+VIEWS_PINS_LIKE ?=
+VIEWS_CHECK = python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --config flow/config.tcl \
+  $(if $(VIEWS_PINS_LIKE),--pins-like $(VIEWS_PINS_LIKE))
 
-.PHONY: views views-check
+.PHONY: views views-check views-pins-bad
 
 views: $(VIEWS_FROM)/pembroke_sgl.gds
 	@case "$(VIEWS_DIR) $(VIEWS_WORK)" in build/*" "build/*) ;; *) echo "views: VIEWS_DIR and VIEWS_WORK must lie under build/"; exit 1 ;; esac
@@ -34,3 +37,11 @@ views: $(VIEWS_FROM)/pembroke_sgl.gds
 
 views-check:
 	$(VIEWS_CHECK)
+
+# The pin comparison must fail on a LEF with one pin moved.
+views-pins-bad:
+	@mkdir -p $(VIEWS_WORK)/bad
+	sed -f tests/cases/views_pins_moved.sed $(VIEWS_DIR)/pembroke_sgl.lef > $(VIEWS_WORK)/bad/pembroke_sgl.lef
+	! cmp -s $(VIEWS_DIR)/pembroke_sgl.lef $(VIEWS_WORK)/bad/pembroke_sgl.lef
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --config flow/config.tcl \
+	  --pins-like $(VIEWS_WORK)/bad/pembroke_sgl.lef | grep -q '^FAIL LEF: .* pins as in'

@@ -101,21 +101,14 @@ def pin_side(name):
     return None
 
 
-def check_lef(path, ports, settings):
-    text = open(path).read()
+def read_macro(path):
+    text = open(path).read() if os.path.isfile(path) else ""
     macro = re.search(r"^MACRO %s\s*$(.*?)^END %s\s*$" % (TOP, TOP), text, re.M | re.S)
-    report(macro is not None, "LEF: macro %s" % TOP)
-    if not macro:
-        return
-    body = macro.group(1)
-    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", body, re.M)
-    report(bool(size) and re.search(r"^\s*CLASS BLOCK ;", body, re.M) is not None, "LEF: class BLOCK with a size")
-    if not size:
-        return
-    width, height = float(size.group(1)), float(size.group(2))
-    edge_layer = {"west": settings["pin_layer_horizontal"], "east": settings["pin_layer_horizontal"],
-                  "south": settings["pin_layer_vertical"], "north": settings["pin_layer_vertical"]}
+    return macro.group(1) if macro else None
 
+
+def read_pins(body):
+    """{pin: (use, direction, [(layer, [x1, y1, x2, y2])])} of a macro's body."""
     pins = {}
     for name, pin in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S):
         use = re.search(r"USE (\w+)", pin)
@@ -129,6 +122,23 @@ def check_lef(path, ports, settings):
             elif words[:1] == ["RECT"]:
                 shapes.append((layer, [float(v) for v in words[1:5]]))
         pins[name] = (use.group(1) if use else None, direction.group(1) if direction else None, shapes)
+    return pins
+
+
+def check_lef(path, ports, settings):
+    body = read_macro(path)
+    report(body is not None, "LEF: macro %s" % TOP)
+    if body is None:
+        return
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", body, re.M)
+    report(bool(size) and re.search(r"^\s*CLASS BLOCK ;", body, re.M) is not None, "LEF: class BLOCK with a size")
+    if not size:
+        return
+    width, height = float(size.group(1)), float(size.group(2))
+    edge_layer = {"west": settings["pin_layer_horizontal"], "east": settings["pin_layer_horizontal"],
+                  "south": settings["pin_layer_vertical"], "north": settings["pin_layer_vertical"]}
+
+    pins = read_pins(body)
 
     # Supply pins
     for name, use in SUPPLIES.items():
@@ -167,6 +177,51 @@ def check_lef(path, ports, settings):
     missing = [layer for layer in USED_LAYERS if layer not in layers]
     report(not missing, "LEF: obstructions on %s%s" % (
         "-".join([USED_LAYERS[0], USED_LAYERS[-1]]), "; none on " + " ".join(missing) if missing else ""))
+
+
+def read_footprint(path):
+    """SIZE and {pin: (direction, use, sorted shapes)} of the macro, in nm, or None."""
+    body = read_macro(path)
+    if body is None:
+        return None
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", body, re.M)
+    pins = {name: (direction, use, sorted((layer, tuple(round(v * 1000) for v in rect)) for layer, rect in shapes))
+            for name, (use, direction, shapes) in read_pins(body).items()}
+    return tuple(round(float(v) * 1000) for v in size.groups()) if size else None, pins
+
+
+def size_text(size):
+    return "%g by %g" % (size[0] / 1000.0, size[1] / 1000.0) if size else "missing"
+
+
+def shape_text(shapes):
+    return ", ".join("%s %s" % (layer, " ".join("%g" % (v / 1000.0) for v in rect)) for layer, rect in shapes[:2]) or "none"
+
+
+def pin_difference(name, ours, theirs):
+    if ours is None or theirs is None:
+        return "%s %s" % (name, "missing" if ours is None else "extra")
+    words = ["%s %s, not %s" % (label, mine, other)
+             for label, mine, other in zip(("direction", "use"), ours[:2], theirs[:2]) if mine != other]
+    if ours[2] != theirs[2]:
+        words.append("%s, not %s" % (shape_text([s for s in ours[2] if s not in theirs[2]]),
+                                     shape_text([s for s in theirs[2] if s not in ours[2]])))
+    return "%s %s" % (name, "; ".join(words)) if words else None
+
+
+def check_pins_like(path, reference):
+    ours, theirs = read_footprint(path), read_footprint(reference)
+    if ours is None or theirs is None:
+        lacking = path if ours is None else reference
+        report(False, "LEF: pins as in %s; %s %s" % (
+            reference, lacking, "has no macro " + TOP if os.path.isfile(lacking) else "is missing"))
+        return
+    wrong = [text for text in (pin_difference(name, ours[1].get(name), theirs[1].get(name))
+                               for name in sorted(set(ours[1]) | set(theirs[1]))) if text]
+    size = ours[0] is not None and ours[0] == theirs[0]
+    report(size and theirs[1] and not wrong, "LEF: size %s and %d pins as in %s%s%s" % (
+        size_text(ours[0]), len(ours[1]), reference, "" if size else "; its size " + size_text(theirs[0]),
+        "; %d differing pins: %s" % (len(wrong), " | ".join(wrong[:3])) if wrong else ""))
 
 
 # LIBERTY
@@ -364,6 +419,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--pins-like", help="LEF whose pins the views' LEF must repeat")
     args = parser.parse_args()
     settings = read_config(args.config)
     config = dict(settings, lib_dir=os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM"))
@@ -385,6 +441,8 @@ def main():
         held = set(re.findall(r"^set_case_analysis \S+ \[get_ports \{?([^}\]]+)\}?\]", open(view("_func_ss.sdc")).read(), re.M))
     if present(view(".lef")):
         check_lef(view(".lef"), ports, settings)
+    if args.pins_like:
+        check_pins_like(view(".lef"), args.pins_like)
 
     # The corners' figures must fall from SS to FF, or a model took another corner's delays.
     figures = {}
