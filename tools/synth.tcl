@@ -25,6 +25,12 @@ if {[info exists ::env(SYNTH_UNITS)]} {
 read_rtl -top $design_top $::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $func_sdc
 
+# A line of the SDC that synthesis cannot run is only a warning, so the grade's clock is checked.
+set core_period [get_property [get_clocks core_clk] period]
+if {$core_period != $::env(CORE_CLK_PERIOD)} {
+  error "synthesis: core_clk has a period of $core_period ps, the grade $::env(CORE_CLK_PERIOD) ps"
+}
+
 # Scan shift runs through the same clock gates, so scan_en must stay a live input here.
 unset_case_analysis [get_ports scan_en]
 
