@@ -1,9 +1,10 @@
 SHELL = /bin/bash
 THREADS ?= 8
-SIGNOFF_CONFIG = signoff/pembroke_sgl.toml
-SIGNOFF_DIR = build/signoff
+SIGNOFF_CONFIG ?= signoff/pembroke_sgl.toml
+SIGNOFF_DIR ?= build/signoff
 .DEFAULT_GOAL := test
 
+include flow/grades.mk
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
@@ -18,11 +19,15 @@ include tb/bench.mk
 test:
 	$(MAKE) -j2 function layout-checks
 
+# The 1.2 GHz grade follows the base through placement, its equivalence and its early run.
 layout-checks:
 	$(MAKE) flow
 	$(MAKE) equiv-synth
 	$(MAKE) scripts-ci
 	$(MAKE) early
+	$(MAKE) GRADE=fast flow
+	$(MAKE) GRADE=fast equiv-synth
+	$(MAKE) GRADE=fast early
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_DIR)/function
@@ -43,22 +48,27 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal $(RTL_FILES) rtl/macro_models/*.sv --top-module pembroke_sgl
 
 # SIGN-OFF
-# Both revisions are rebuilt to GDS first: the base by the flow (flow/flow.mk) and the respin by
-# its ECO on the base (flow/respin.mk). The project's own scripts and the hand-off views come
-# before the command, and a failing script stops the target unless its key stands in
-# signoff/pending. Both whole runs go one after the other, and the target fails if either fails.
-# SIGNOFF_ARGS passes options to both runs, such as --record after a change that moves figures.
+# Both grades and the respin are rebuilt to GDS first: the grades by the flow (flow/flow.mk)
+# and the respin by its ECO on the 1.1 GHz base (flow/respin.mk). The project's own scripts and
+# the hand-off views come before the command, and a failing script stops the target unless its
+# key stands in signoff/pending. The grade's views must keep the base's pins. The three whole
+# runs go one after the other, and the target fails if any fails. SIGNOFF_ARGS passes options
+# to all three, such as --record after a change that moves figures.
 RESPIN_CONFIG = signoff/pembroke_sgl_respin.toml
+FAST_CONFIG = signoff/pembroke_sgl_fast.toml
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) signoff-scripts trunk-layers
+	$(MAKE) signoff-scripts trunk-layers ir-estimate
 	$(MAKE) respin-checks
 	$(MAKE) views
 	$(MAKE) views VIEWS_FROM=$(RESPIN_FINAL) VIEWS_DIR=build/views/respin
+	$(MAKE) GRADE=fast signoff-scripts trunk-layers ir-estimate
+	$(MAKE) GRADE=fast views VIEWS_PINS_LIKE=build/views/base/pembroke_sgl.lef
 	$(MAKE) eco-rtl eco-tb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full; base=$$?; \
 	  signoff run $(RESPIN_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/respin; respin=$$?; \
-	  test $$base -eq 0 && test $$respin -eq 0
+	  signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/fast; fast=$$?; \
+	  test $$base -eq 0 && test $$respin -eq 0 && test $$fast -eq 0
 
 .PHONY: layout-checks

@@ -82,6 +82,13 @@ set place_density 0.62
 set spare_share 0.02
 set spare_square 25.0
 
+# POWER ESTIMATE
+# For the static drop at placement: each macro's power and the block's total from the sign-off's
+# workload count of the 1.1 GHz grade in run signoff-2 (Liberty power at the workload plus the
+# specification's figure).
+set power_macro_watts {fakeregfile_128x64 9.08e-3 fakeregfile_64x64 7.55e-3 fakeram7_64x256 7.09e-3}
+set power_total_watts 125.9e-3
+
 # TIMING
 set slow_corner slow
 set fast_corner fast

@@ -12,7 +12,7 @@ TAGS_DIR ?= build/synth_tags
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST = $(SYNTH_DIR)/pembroke_sgl.v
-FLOW_COMMON = flow/config.tcl flow/setup.tcl flow/reserve.tcl flow/checks.tcl constraints/pembroke_sgl_func.sdc $(PNR_HOOKS) tools/tools.mk
+FLOW_COMMON = flow/config.tcl $(GRADE_SETTINGS) flow/setup.tcl flow/reserve.tcl flow/checks.tcl constraints/pembroke_sgl_func.sdc $(PNR_HOOKS) tools/tools.mk
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) NETLIST=$(NETLIST)
 
 .PHONY: synth floorplan grid scan place flow picture check-floorplan equiv-synth equiv-placed synth-tags synth-units FORCE
@@ -35,7 +35,7 @@ $(SYNTH_DIR)/grade.period: FORCE
 	@echo "core_clk $(CORE_CLK_PERIOD) ps" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call content_stamp,$(SYNTH_DIR)/synth.inputs,$(DESIGN_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/config.tcl constraints/pembroke_sgl_func.sdc $(SYNTH_DIR)/grade.period))
+$(eval $(call content_stamp,$(SYNTH_DIR)/synth.inputs,$(DESIGN_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/config.tcl $(GRADE_SETTINGS) constraints/pembroke_sgl_func.sdc $(SYNTH_DIR)/grade.period))
 $(eval $(call content_stamp,$(FLOW_DIR)/floorplan.inputs,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,$(FLOW_DIR)/grid.inputs,$(FLOW_DIR)/floorplan.def flow/grid.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,$(FLOW_DIR)/scan.inputs,$(FLOW_DIR)/grid.def flow/scan.tcl $(FLOW_COMMON)))

@@ -20,26 +20,23 @@ dict for {layer ohms} $cuts {
 }
 
 # LOAD
-# Each macro draws the power that the sign-off's workload count gave it in run signoff-2
-# (Liberty power at the workload plus the specification's figure); the standard cells share
-# the rest of that run's 125.9 mW by area.
-set macro_watts {fakeregfile_128x64 9.08e-3 fakeregfile_64x64 7.55e-3 fakeram7_64x256 7.09e-3}
-set total_watts 125.9e-3
+# Each macro draws its power from the grade's settings (power_macro_watts), and the standard
+# cells share the rest of the grade's total (power_total_watts) by area.
 set cell_area 0.0
 set macro_total 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    set macro_total [expr {$macro_total + [dict get $macro_watts [$master getName]]}]
+    set macro_total [expr {$macro_total + [dict get $power_macro_watts [$master getName]]}]
   } elseif {[$master getType] eq "CORE"} {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
   }
 }
-set watts_per_area [expr {($total_watts - $macro_total) / $cell_area}]
+set watts_per_area [expr {($power_total_watts - $macro_total) / $cell_area}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    set watts [dict get $macro_watts [$master getName]]
+    set watts [dict get $power_macro_watts [$master getName]]
   } elseif {[$master getType] eq "CORE"} {
     set watts [expr {$watts_per_area * [$master getWidth] * [$master getHeight]}]
   } else {

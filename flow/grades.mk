@@ -1,0 +1,27 @@
+# SPEED GRADES
+# GRADE=base builds the 1.1 GHz grade (core_clk at 909 ps) in build/, and GRADE=fast the 1.2 GHz
+# grade (833 ps) from the same RTL in build/fast/, with the layout settings of flow/grade_fast.tcl.
+# The constraints take the period from CORE_CLK_PERIOD.
+GRADE ?= base
+
+ifeq ($(GRADE),base)
+CORE_CLK_PERIOD = 909
+GRADE_SETTINGS =
+else ifeq ($(GRADE),fast)
+CORE_CLK_PERIOD = 833
+GRADE_SETTINGS = flow/grade_fast.tcl
+SYNTH_DIR = build/fast/synth
+FLOW_DIR = build/fast/flow
+EQUIV_DIR = build/fast/equiv
+CHECKS_DIR = build/fast/checks
+SIGNOFF_DIR = build/fast/signoff
+SIGNOFF_CONFIG = signoff/pembroke_sgl_fast.toml
+VIEWS_DIR = build/views/fast
+else
+$(error GRADE must be base or fast)
+endif
+export GRADE CORE_CLK_PERIOD
+
+# make fast-TARGET makes TARGET for the 1.2 GHz grade.
+fast-%:
+	$(MAKE) GRADE=fast $*
