@@ -51,7 +51,7 @@ lint:
 # Both grades and the respin are rebuilt to GDS first: the grades by the flow (flow/flow.mk)
 # and the respin by its ECO on the 1.1 GHz base (flow/respin.mk). The project's own scripts and
 # the hand-off views come before the command, and a failing script stops the target unless its
-# key stands in signoff/pending. The grade's views must keep the base's pins. The three whole
+# key stands in tb/pending. The grade's views must keep the base's pins. The three whole
 # runs go one after the other, and the target fails if any fails. SIGNOFF_ARGS passes options
 # to all three, such as --record after a change that moves figures.
 RESPIN_CONFIG = signoff/pembroke_sgl_respin.toml

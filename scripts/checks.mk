@@ -106,10 +106,10 @@ check-layout-end: $(FINAL_DIR)/pembroke_sgl.def
 # RESPIN MARGIN
 MARGIN_SDC ?=
 
-# A miss whose key stands in signoff/pending is printed as open and lets the list go on; any other
-# miss stops it.
+# A miss whose key stands in tb/pending, the one list of open items, is printed as open and lets
+# the list go on; any other miss stops it.
 define listed_or_fail
-grep -q '^$(1)[[:space:]]' signoff/pending 2>/dev/null && echo "$(1): open, listed in signoff/pending" || exit 1
+grep -q '^$(1)[[:space:]]' tb/pending 2>/dev/null && echo "$(1): open, listed in tb/pending" || exit 1
 endef
 
 # Database, parasitics or nothing, run folder.
