@@ -428,9 +428,11 @@ The AXI, command, descriptor, media and completion interfaces share ``core_rst_n
 
 Register accesses cross to the core by a four-phase request and acknowledge. Each side also has a reset flag, raised by its own reset, that the other side must acknowledge before the handshake is used again:
 
-- After a core reset, every APB access to a core register completes at once with ``apb_pslverr`` high and ``apb_prdata`` zero, until the pclk side has seen the core's flag, ended any pending access with ``apb_pslverr`` and acknowledged, and the core has seen the acknowledgement. BRIDGE_STATUS.CORE_IN_RESET is high over that time; it follows the core's flag through the synchronizer, so it rises up to three pclk cycles after the core reset asserts and reads 0 for those cycles after a reset of both domains. An access that ends with PSLVERR this way may have been done before the reset; its effect is then undone by the reset.
+- After a core reset, every APB access to a core register completes at once with ``apb_pslverr`` high and ``apb_prdata`` zero, until the pclk side has seen the core's flag, ended any pending access with ``apb_pslverr`` and acknowledged, and the core has seen the acknowledgement. BRIDGE_STATUS.CORE_IN_RESET is high over that time; it follows the core's flag through the synchronizer, so it rises up to three pclk cycles after the core reset asserts, and after a reset of both domains it reads 0 for up to four pclk cycles after ``presetn`` rises. An access that ends with PSLVERR this way may have been done before the reset; its effect is then undone by the reset.
 - After a pclk reset, the first access to a core register waits (``apb_pready`` low) until the core has acknowledged the pclk side's flag, and is then done normally. An access cut short by the pclk reset is done at most once.
 - An access in the first cycle after either reset ends is therefore either refused with PSLVERR (core reset) or delayed (pclk reset), and is never replayed.
+
+After ``core_rst_n`` rises, the last access to a core register that can still be refused completes at most one ``core_clk`` cycle and seven ``pclk`` cycles later, 35.9 ns with the 1.1 GHz ``core_clk`` and 35.8 ns with the 1.2 GHz one. Only a reset shorter than one ``core_clk`` cycle that meets an access in flight comes near this bound, and a longer one ends its refusals within seven ``pclk`` cycles (35 ns). A second core reset while the first is still being acknowledged does not lengthen the bound, counted from its own release. After a reset of both domains the bound is eight ``pclk`` cycles (40 ns) from the later release. These figures are derived from the RTL. Wire delays, which the constraints bound by one ``core_clk`` period on each reset path and each crossing, add at most two ``core_clk`` cycles. Software that must not see a refusal polls BRIDGE_STATUS.CORE_IN_RESET until it reads 0 before its first access to a core register, and trusts only a read that completes at least three ``pclk`` cycles after the core reset asserts, or at least five after ``presetn`` rises.
 
 An APB access to BRIDGE_STATUS always completes without wait states.
 

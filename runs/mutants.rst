@@ -34,14 +34,14 @@ Two survivors are now caught:
 - Mutant 26 (``walker``, bit 17 of ``meta_left`` stuck at 0). test=lists sends 4,104 blocks with 32 bytes of metadata each (131,328 bytes) behind a data list that ends after block 9. The mutant hangs, and the bench's watchdog ends the run.
 - Mutant 97 (``pi_engine``, the next value of ``tail_reached`` inverted out of reset). test=errors stops a command while its own metadata read is 2,000 cycles out, and then fails that read. The commands behind it bring 1,344 bytes of metadata, so the ring comes round to the failed read's words. The mutant leaves a stale error mark there, and a later command stops with status 0x04.
 
-The five survivors below stay, because no stimulus at the ports or registers tells them from the design. The reasons are worked out from the RTL and were not proved.
+Five survivors stay. For four of them no stimulus at the ports or registers tells them from the design. Mutant 91 is a gap in the testbench, found by a directed simulation of the reset bound at both grades' clock periods, outside the sign-off draw. The reasons are worked out from the RTL and were not proved.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - change
-     - why no port or register shows it
+     - why the testbench does not show it
    * - 3
      - ``read_issue``: bit 2 of ``tag_free_id`` stuck at 0 in its compare with NUM_TAGS
      - The compare changes only for IDs 30 and 31, the metadata tags, which then pass as data
@@ -57,21 +57,32 @@ The five survivors below stay, because no stimulus at the ports or registers tel
    * - 91
      - ``regs``: the core reset flag falls at the end of its 16-cycle hold without waiting for the
        bridge's acknowledge
-     - The flag stays up for at least 16 core cycles after the core leaves reset. That is longer
-       than a pclk cycle, so the bridge still sees every reset and ends a pending access with
-       PSLVERR. The bridge drops its request at most three pclk cycles after the flag rises, and the
-       request has left the core's synchronizer two core cycles later. The core takes its first
-       request at least 19 core cycles after the flag rises, so it takes no request from before the
-       reset at the specified clock periods. Only the time at which accesses stop being refused
-       moves, by a few cycles, and the interface note does not define that time.
+     - Not a harmless survivor, but a gap in the testbench. The flag stays up for at least 16 core
+       cycles after the core leaves reset, longer than a pclk cycle, so the bridge sees the reset
+       whenever its own reset has ended first, and ends a pending access with PSLVERR. With the
+       1.1 GHz ``core_clk`` the core takes its first request at least 19 core cycles (17.3 ns)
+       after the flag rises, after the bridge has dropped any request from before the reset (three
+       pclk and two core cycles, 16.8 ns). Only the end of the refusals moves, to at most 18
+       ``core_clk`` and three ``pclk`` cycles after ``core_rst_n`` rises (31.4 ns), within the
+       bound that the interface note gives in section Resets and the register access handshake.
+       Two cases show the mutant. With the 1.2 GHz ``core_clk`` the 19 core cycles are 15.8 ns,
+       and the core can take a write that the bridge has already ended with PSLVERR; test=core_reset
+       at 833 ps fails on a copy of the RTL with this change made by hand, outside the sign-off
+       draw. When ``presetn`` rises after ``core_rst_n``, the flag can fall before the bridge leaves
+       its own reset, and no access is refused. The bench releases ``presetn`` first in every reset
+       of both domains, and is locked, so the gap is listed in ``tb/pending``.
    * - 93
      - ``regs``: bit 3 of the flag hold count stuck at 1, which cuts the hold to 8 cycles
      - The flag still waits for the acknowledge, except when a reset comes while the acknowledge
        of the previous exchange is still up. The flag then stays up for 8 core cycles after the
        reset, which is longer than a pclk cycle, so the bridge sees it. While that acknowledge is
        up the bridge starts no access, so no request is pending. After a reset long enough for the
-       acknowledge to arrive before the core leaves reset, accesses stop being refused 8 core
-       cycles earlier, and the interface note does not define that time either.
+       acknowledge to arrive before the core leaves reset, accesses stop being refused 8 core cycles
+       earlier, at most 10 ``core_clk`` cycles and three ``pclk`` cycles after ``core_rst_n`` rises
+       (24.1 ns with the 1.1 GHz ``core_clk``, 23.3 ns with the 1.2 GHz ``core_clk``). After a
+       shorter reset the acknowledge sets the time, as in the design. Either way the time stays
+       within the bound that the interface note gives in section Resets and the register access
+       handshake, 35.9 ns and 35.8 ns.
    * - 103
      - ``walker``: ``data_update`` also true in the cycle after a stop request
      - A stop request has length 0, so every count and address that the update moves stays as it
