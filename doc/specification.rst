@@ -619,6 +619,41 @@ The ``guard_take`` paths have 303.9 ps in the base, so the respin's two spares t
 
 ``make respin-checks`` counts 8, 2 and 2 spare cells and no instance added, removed, moved or resized, finds the front-end layers of both GDS files equal, proves the synthesized patched RTL equal to the patched RTL and the respin's netlist equal to that synthesis (with the reused flop given the patched RTL's name ``poisoned``), and shifts all 17 scan chains of the respin's netlist.
 
+1.2 GHz grade
+-------------
+
+A controller that runs ``core_clk`` at 1.2 GHz takes a faster grade of the base. The grade has the base's RTL of release 1.1 (commit a8242be), macros, outline, pins, layers, power grid limits, scan chains and spare cell rules, and is laid out again for ``core_clk`` at 833 ps at SS. Everything that the block presents to its neighbours stays as it is: the port budgets in ps, the uncertainty, ``pclk`` at 200 MHz, scan shift at 100 MHz, and the insertion, skew, SLVT and IR limits. Its abstract has every pin of the base's at the same place, layer and shape, so that the chip can take either grade.
+
+Both targets in cycles hold at either grade, since no stage of the pipeline changes. In ns they become:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - ``core_clk`` period
+     - 909 ps
+     - 833 ps
+   * - host read latency that 130 cycles a block holds (220 cycles)
+     - 200 ns
+     - 183 ns
+   * - host data rate at 130 cycles a block
+     - 34.7 GB/s
+     - 37.8 GB/s
+   * - head-of-line latency (10 cycles)
+     - 9.1 ns
+     - 8.3 ns
+   * - macro power for the drop count (128x64, 64x64, 64x256)
+     - 3, 1.5 and 4 mW
+     - 3.3, 1.65 and 4.4 mW
+
+A host that takes longer than 183 ns to return a read costs the 1.2 GHz grade its rate sooner than the base, because the tags cover 220 cycles in either grade.
+
+The grade differs from the base only in the period. Synthesis runs again at 833 ps, since the adders and compare trees that it builds depend on the clock, and every later stage takes the same scripts and settings. The constraints read the period from the grade, so both grades use one SDC per mode. The respin reserves of ``flow/reserve.tcl`` hold in the grade too, as 120 ps and 200 ps of slack at 833 ps, and the own respin margin check measures the grade against them. The grade has no respin of its own in this release.
+
+The walker decision keeps its one cycle. Of the 833 ps, 806 ps remain after the setup uncertainty, and the worst path of the grade's layout is again the walker's count update (runs/ 1.2 GHz grade record).
+
 Error log
 ---------
 

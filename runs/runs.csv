@@ -23,3 +23,5 @@ final-6,final,42.1,0.0,10.0,0,0,not recorded,57207,120 ps reserve given to repai
 final-7,final,43.2,0.0,10.3,0,0,not recorded,57304,guard_take paths held to 160 ps; the respin then took 184.5 ps of their 322.0 ps
 final-8,final,36.6,0.0,10.0,0,0,9103.5,56879,guard_take paths held to 200 ps; margin groups 172.1 303.9 264.8 ps; release candidate
 respin-2,routed ECO (respin),36.6,0.0,10.0,0,0,9103.5,56879,the three late changes from 12 spare cells on final-8; every changed path 152.2 ps setup and 46.4 ps hold or more; flow timing
+fast-1,placement,5.2,0.0,-14.1,0,not run,8346.6,47479,1.2 GHz grade: the base's flow with core_clk at 833 ps and synthesis at 833 ps; ideal clocks
+fast-1,final,13.6,0.0,10.1,0,0,9248.8,58497,1.2 GHz grade; core_clk +15.4 ps; the layout-only scan enable paths +13.6 ps; whole sign-off run so-fast-1: setup +22.3 ps and hold +9.6 ps
