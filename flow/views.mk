@@ -44,4 +44,4 @@ views-pins-bad:
 	sed -f tests/cases/views_pins_moved.sed $(VIEWS_DIR)/pembroke_sgl.lef > $(VIEWS_WORK)/bad/pembroke_sgl.lef
 	! cmp -s $(VIEWS_DIR)/pembroke_sgl.lef $(VIEWS_WORK)/bad/pembroke_sgl.lef
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --config flow/config.tcl \
-	  --pins-like $(VIEWS_WORK)/bad/pembroke_sgl.lef | grep -q '^FAIL LEF: .* pins as in'
+	  --pins-like $(VIEWS_WORK)/bad/pembroke_sgl.lef | grep '^FAIL LEF: .* pins as in'
