@@ -14,7 +14,7 @@ Clocks and resets
      - shift
      - notes
    * - ``core_clk``
-     - 1.1 GHz
+     - 1.1 GHz, or 1.2 GHz in the 1.2 GHz grade
      - 100 MHz
      - enters at the southwest corner, where the controller's clock spine ends
    * - ``pclk``
@@ -239,3 +239,67 @@ The figures in this part come from the release run of release 1.1 (runs/ release
      - 49.2
 
 The respin keeps the base's outline, pins, placement and clock tree, and ``make signoff`` writes its views by the same rule into ``build/views/respin``. They passed the same checks in the release run. The late changes rewire cells inside the protection engine and the registers alone, and no port's buffer or net.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is a second hard block of the same RTL, laid out again for ``core_clk`` at 833 ps. Its outline, pins, supply straps and port budgets in ps are the base's, so the chip can take either grade at the same place. ``make signoff`` writes its views by the same rule into ``build/views/fast``, and the views check also compares its LEF with the base's: the same size and every pin with the same direction, use, layer and rectangle, to 1 nm.
+
+What changes for the chip is the clock and what follows from it:
+
+- ``core_clk`` runs at 1.2 GHz (833 ps). ``pclk`` and scan shift stay at 200 MHz and 100 MHz.
+- The reset paths and the crossings are bounded by one ``core_clk`` period of 833 ps.
+- The host read latency that keeps 130 cycles a block is 220 cycles, 183 ns at 1.2 GHz against 200 ns at 1.1 GHz.
+- The macro power for the drop count is scaled to the clock: 3.3 mW for each 128x64 register file, 1.65 mW for each 64x64 register file and 4.4 mW for each 64x256 memory.
+- The grade's own clock tree sets the arrivals that the chip balances to, given below.
+
+The grade's views passed the same checks in the release run of release 1.2 (runs/ release 1.2 record), and its LEF passed the comparison with the base's: 198.72 by 124.2 um and all 1,141 pins as in the base's LEF. Its SDC files count the ``core_clk`` port delays from ``spare_81_0/CLK``, a spare flop whose arrival lies nearest the mean, and the ``pclk`` ones from ``u_apb_reset_sync.stage1$_DFF_PN0_/CLK``. A spare flop is clocked like any other register, and a metal change that uses it leaves its clock pin as it is. The project's clock tree check in that run read a latest arrival, derates included, of 314.4 ps at SS and 218.3 ps at FF, within the 350 ps target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup slack on the database and alone (ps)
+     - hold slack on the database and alone (ps)
+     - ``core_clk`` mean arrival at the registers (ps)
+     - ``pclk`` mean arrival (ps)
+   * - ``func``
+     - SS
+     - 15.42
+     - 28.08
+     - 274.1
+     - 84.2
+   * - ``func``
+     - TT
+     - 143.73
+     - 16.68
+     - 215.3
+     - 63.4
+   * - ``func``
+     - FF
+     - 189.72
+     - 10.09
+     - 184.8
+     - 52.3
+   * - ``shift``
+     - SS
+     - 752.95
+     - 28.08
+     - 274.1
+     - 84.2
+   * - ``shift``
+     - TT
+     - 778.04
+     - 16.68
+     - 215.3
+     - 63.4
+   * - ``shift``
+     - FF
+     - 788.53
+     - 10.09
+     - 184.8
+     - 52.3
+
+The slacks are the router's timing on the final database, which the views repeat to the hundredth of a ps. The grade's whole sign-off run measures +22.3 ps of setup at SS with its own extraction.
+

@@ -215,8 +215,8 @@ Whole sign-off run of fast-1 (so-fast-1)
    * - cells placed, SLVT share
      - 57,202, 4.0%
      - 58,828, 8.8%
-   * - mutants caught
-     - 28 of 30, 17 of 20
-     - 30 of 30, 20 of 20 (the grade's own draw)
+   * - mutants caught, the command's draw
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20, the same mutants
 
-The mutant draw depends on the design file, so the grade drew other mutants than the base, and none of the base's five survivors is among them.
+The grade's bench runs take ``core_clk`` at 833 ps from its design file, and every run passed with 130 cycles a block and 10 cycles of head-of-line latency.

@@ -25,3 +25,6 @@ final-8,final,36.6,0.0,10.0,0,0,9103.5,56879,guard_take paths held to 200 ps; ma
 respin-2,routed ECO (respin),36.6,0.0,10.0,0,0,9103.5,56879,the three late changes from 12 spare cells on final-8; every changed path 152.2 ps setup and 46.4 ps hold or more; flow timing
 fast-1,placement,5.2,0.0,-14.1,0,not run,8346.6,47479,1.2 GHz grade: the base's flow with core_clk at 833 ps and synthesis at 833 ps; ideal clocks
 fast-1,final,13.6,0.0,10.1,0,0,9248.8,58497,1.2 GHz grade; core_clk +15.4 ps; the layout-only scan enable paths +13.6 ps; whole sign-off run so-fast-1: setup +22.3 ps and hold +9.6 ps
+release-1.2 base,final,36.6,0.0,10.0,0,0,9103.5,56879,release run of release 1.2 on a clean checkout of 7008f90; the same final DEF as final-8; SIGNOFF PASS (setup +42.3 ps; hold +9.7 ps)
+release-1.2 respin,routed ECO (respin),36.6,0.0,10.0,0,0,9103.5,56879,release run of release 1.2; the same final DEF as release 1.1; SIGNOFF OPEN on the cells_added tool row alone
+release-1.2 fast,final,13.6,0.0,10.1,0,0,9248.8,58497,release run of release 1.2; the same final DEF as fast-1; SIGNOFF PASS pembroke_sgl_fast (setup +22.3 ps; hold +9.6 ps; 138.2 mW)
