@@ -650,7 +650,7 @@ Both targets in cycles hold at either grade, since no stage of the pipeline chan
 
 A host that takes longer than 183 ns to return a read costs the 1.2 GHz grade its rate sooner than the base, because the tags cover 220 cycles in either grade.
 
-The grade differs from the base only in the period. Synthesis runs again at 833 ps, since the adders and compare trees that it builds depend on the clock, and every later stage takes the same scripts and settings. The constraints read the period from the grade, so both grades use one SDC per mode. The respin reserves of ``flow/reserve.tcl`` hold in the grade too, as 120 ps and 200 ps of slack at 833 ps, and the own respin margin check measures the grade against them. The grade has no respin of its own in this release.
+The grade's build differs from the base's only in the period and in the power that the drop estimate at placement counts. Synthesis runs again at 833 ps, since the adders and compare trees that it builds depend on the clock, and every later stage takes the same scripts and settings. The constraints read the period from the grade, so both grades use one SDC per mode. The respin reserves of ``flow/reserve.tcl`` hold in the grade too, as 120 ps and 200 ps of slack at 833 ps, and the own respin margin check measures the grade against them. The grade has no respin of its own in this release.
 
 The walker decision keeps its one cycle. Of the 833 ps, 806 ps remain after the setup uncertainty, and the worst path of the grade's layout is again the walker's count update (runs/ 1.2 GHz grade record).
 
