@@ -654,6 +654,183 @@ The grade's build differs from the base's only in the period and in the power th
 
 The walker decision keeps its one cycle. Of the 833 ps, 806 ps remain after the setup uncertainty, and the worst path of the grade's layout is again the walker's count update (runs/ 1.2 GHz grade record).
 
+Compact derivative
+------------------
+
+A controller whose floorplan gives the block less room takes a compact derivative of the base. It has the base's RTL of release 1.1 (commit a8242be) and the base's netlist, synthesized for ``core_clk`` at 909 ps with the same settings, and every limit of the base except the die area: the same clocks, port budgets, modes, scan, insertion and skew, SLVT share, layers, drop target, spare rules and cycle targets. The same 12 macros are placed in a new arrangement, and the pins keep their edges and their order along each edge at new positions. Its abstract is its own. The derivative keeps every respin provision of the base (the spares, the kept nets, the tie cells of the revision field and the reserves), measured on its own layout. Its own respin is not part of this release.
+
+Outline
+~~~~~~~
+
+The outline is set from the frozen netlist at the floorplan (run floorplan of the base: 6,913.0 um2 of cells and 5,827.5 um2 of macros, 12,740.5 um2 in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - compact
+   * - starting utilization
+     - 53%
+     - 65%
+   * - core area needed
+     - 24,040 um2
+     - 19,601 um2
+   * - die on the row (0.27 um) and site (0.054 um) grid, 1.6:1
+     - 198.72 x 124.2 um
+     - 179.712 x 112.32 um (416 rows, 3,328 sites)
+   * - die area
+     - 24,681 um2
+     - 20,185 um2, 18.2% less
+   * - core, with 1.08 um margins
+     - 196.56 x 122.04 um
+     - 177.552 x 110.16 um, 19,559 um2
+   * - utilization at the floorplan
+     - 53.1%
+     - 65.1%
+
+The next row up (417 rows, 180.144 um wide) would give 20,282 um2, over the 20,190 um2 limit. The base's cells grew from 6,913 um2 at the floorplan to 9,118 um2 in the finished layout (scan, buffers, the clock tree and spares). The same growth in the compact core gives about 76% at the end, against 62.3% in the base, and the row area outside the macros and halos (12,300 um2, below) is then about 74% full. The plan therefore gives the logic every row that the macros leave and keeps the busiest units out of the narrowest regions.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The rules of the base hold: facing pairs with 18 um channels, gaps between groups of at most 4 um or at least 18 um, strips of rows against the core edge of at least 16 um, and back-to-back pairs where the edges carry no pins. At 65% the north edge has 177.6 um for the descriptor pair (84.5 um), the north staging row (69.4 um) and the west band of rows. With a 16 um band the gap between the descriptor pair and the staging row would be 7.6 um, which the gap rule forbids, so the two groups abut back to back and the band takes the rest (23.6 um). The south staging row moves 16 um off the east edge, so that a strip of rows along the east edge reaches from the south edge to the north staging row. The metadata pair abuts the south staging row back to back on its west, on the south edge.
+
+Positions are the lower left corners in um from the core's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macros, west to east
+     - size (um)
+     - lower left (um)
+   * - descriptor queues
+     - 2 x 64x256: MY, channel, R0
+     - 84.5 x 46.8
+     - (23.6, 63.3), on the north edge, abutting the north staging row
+   * - staging lanes 0 and 1
+     - 4 x 128x64: MY, channel, R0, MY, channel, R0
+     - 69.4 x 33.6
+     - (108.1, 76.5), on the north and east edges
+   * - staging lanes 2 and 3
+     - as lanes 0 and 1
+     - 69.4 x 33.6
+     - (92.1, 0.0), on the south edge, 16 um from the east edge
+   * - metadata ring
+     - 2 x 64x64: MY, channel, R0
+     - 34.7 x 28.0
+     - (57.4, 0.0), on the south edge, abutting the south staging row
+
+The gaps that result are 42.9 um between the two staging rows (base 56.8 um), 35.3 um between the metadata pair and the descriptor pair, and 29.7 um between the descriptor pair and the south staging row where they overlap in x.
+
+Units
+~~~~~
+
+The data flow runs west to east as in the base, with the engine given the east strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rows (um)
+     - area (um2)
+     - units
+   * - west band
+     - 21.6 x 110.2
+     - 2,380
+     - port registers of the command, descriptors and AR (north half) and R (south half)
+   * - southwest, below the descriptor pair
+     - 33.8 x 61.3
+     - 2,070
+     - ``read_return``, ``tag_table``, ``read_issue``, ``regs`` and ``apb_bridge`` near the APB pins
+   * - descriptor channel
+     - 14 x 48.8
+     - 680
+     - ``desc_queue``
+   * - metadata channel
+     - 14 x 30.0
+     - 420
+     - ``meta_staging``
+   * - middle, between the metadata and descriptor pairs
+     - 34.7 x 31.3 and 18 x 25.7
+     - 1,550
+     - the walker and the rotator, at the middle height so that the rotator reaches both staging rows
+   * - between the staging rows
+     - 69.4 x 38.9
+     - 2,700
+     - ``reseq``, ``pi_engine`` with its CRC trees, ``cpl_gen``
+   * - east strip, beside the south staging row
+     - 14 x 35.6
+     - 500
+     - media and completion registers
+   * - staging channels
+     - 4 of 14 x 35.6
+     - 2,000
+     - lane write and read logic
+   * - total
+     -
+     - 12,300
+     -
+
+Between the staging rows the engine has 3,200 um2 of rows with the east strip, against 3,660 um2 in the base, where its 2,300 um2 of cells stood at 63%. It reaches 72% there, about the average of the whole core, and the rotator and walker keep the middle region. The placement density is set above the average utilization at the end, so that the placer can spread the engine west into the middle region, and each placement is judged by the congestion map before a run goes on.
+
+Pins
+~~~~
+
+Pins keep the base's edges and order along each edge, on the base's layers (M4 on the west and east edges, M5 on the south edge, 20.8 tracks a um on each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interfaces
+     - pins
+     - span (um from the core's south or west edge)
+     - pins a um, share of tracks (base)
+   * - west, north half
+     - command, descriptors, AR
+     - 390
+     - 56.1 to 109.2
+     - 7.3, 35% (6.5, 31%)
+   * - west, south half
+     - R
+     - 266
+     - 1.0 to 54.1
+     - 5.0, 24% (4.4, 21%)
+   * - east
+     - media, completion
+     - 359
+     - 1.0 to 74.5, the east strip and the rows between the staging rows
+     - 4.9, 23% (6.8, 33%)
+   * - south
+     - clocks and resets, scan, APB
+     - 2, 35, 87
+     - 1 to 5, 8 to 26, 29 to 47.4 (10 um short of the metadata pair)
+     - 4.7 for APB, 23% (1.5, 7%)
+
+The east pins now span the east strip as well, which lowers their density below the base's. No pin faces a macro edge.
+
+Clock tree
+~~~~~~~~~~
+
+The trunk and H-tree follow the base's rule from the core's size. The centre is at (88.8, 55.1) and the taps at (44.4, 27.5), (133.2, 27.5), (44.4, 82.6) and (133.2, 82.6), each 71.9 um from the centre. The trunk runs north on M7 from the clock pin to the middle height and east on M6 below the descriptor pair and above the metadata pair, so no trunk wire crosses a macro. The longest wire from the pin to a tap is 140.8 + 71.9 = 212.7 um, against 241.5 um in the base, so the trunk's share of the 350 ps insertion target falls. As in the base, the taps of the southeast and both north quadrants land on macros and are legalized to the nearest rows.
+
+Power
+~~~~~
+
+The grid keeps the base's straps and pitches (M8 and M9 every 5.4 um alternating, the macro grid's M5 and M7 straps), since the drop depends on the strap pitch and the distance to the supply, not on the outline. The current is the same 125.9 mW at the workload, of which 35 mW in the macros at the specification's powers, in 18% less area, so the current a um2 rises by 22%. The base dropped 1.16% on VDD and 1.01% on VSS (release 1.1 run). Scaled by the current density, the derivative drops about 1.4% and 1.2%, under the 3% target. The drop estimate at placement measures it before routing.
+
+Spare cells
+~~~~~~~~~~~
+
+The rules and the placing script are the base's. The core is 8 by 5 squares of 25 um, counting the part squares at its north and east edges, and about 30 of them hold logic. The 2% rule again sets the count (about 1,230 of 61,000 instances), one group of a flop and eight gates in each 12.5 um square of logic.
+
+Build
+~~~~~
+
+The derivative is built with ``GRADE=compact``. It reads the base's netlist and its equivalence proof, and the layout scripts take the settings of ``flow/grade_compact.tcl`` (outline, macro arrangement, pin spans and placement density). The base's and the 1.2 GHz grade's layouts do not change.
+
 Error log
 ---------
 
