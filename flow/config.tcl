@@ -55,6 +55,14 @@ set signal_layers M2-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
+# MACROS AND PINS
+# Spans of pins are in um from the core's west edge.
+set queue_place west_band
+set metadata_place middle
+set staging_south_inset 0.0
+set scan_pin_span {10 45}
+set apb_pin_from 55
+
 # POWER GRID
 # The M8 and M9 straps of the two nets alternate every 5.4 um, so that every macro column has
 # a strap of each net above it. Over the macros, M5 straps every 1.08 um meet their M4 supply

@@ -93,34 +93,57 @@ if {[dict size $staging] != 4 || [llength $descriptor_queues] != 2 || [llength $
   error "floorplan: expected 8 staging, 2 descriptor queue and 2 metadata macros"
 }
 
-# Descriptor queues in the northwest, east of the band of port registers.
-lassign [macro_size [lindex $descriptor_queues 0]] queue_width queue_height
-set west_band [expr {$tap_row_min + $row_halo}]
-set queue_x [expr {$core_west + $west_band}]
-set queue_y [north_y $queue_height]
-place_pair {*}$descriptor_queues $queue_x $queue_y
-
 # Staging lanes 0 and 1 along the north edge and 2 and 3 along the south edge, each row two
-# pairs back to back against the east edge.
+# pairs back to back, the north row against the east edge and the south row staging_south_inset
+# from it.
 lassign [macro_size [dict get $staging 0 0]] lane_width lane_height
 set pair_width [expr {2 * $lane_width + $macro_channel}]
 set staging_west [expr {$core_east - 2 * $pair_width}]
+set staging_south_west [expr {$staging_west - $staging_south_inset}]
 foreach {lane x y} [list \
     0 $staging_west [north_y $lane_height] \
     1 [expr {$staging_west + $pair_width}] [north_y $lane_height] \
-    2 $staging_west $south_y \
-    3 [expr {$staging_west + $pair_width}] $south_y] {
+    2 $staging_south_west $south_y \
+    3 [expr {$staging_south_west + $pair_width}] $south_y] {
   place_pair [dict get $staging $lane 0] [dict get $staging $lane 1] $x $y
 }
 
-# Metadata pair a channel west of the staging column, at mid height beside the engine, and a
-# channel clear of the descriptor queues above it.
+# Descriptor queues in the northwest, either east of the band of port registers or back to
+# back with the north staging row, where the band takes what is left.
+lassign [macro_size [lindex $descriptor_queues 0]] queue_width queue_height
+switch $queue_place {
+  west_band {
+    set west_band [expr {$tap_row_min + $row_halo}]
+    set queue_x [expr {$core_west + $west_band}]
+  }
+  back_to_back {
+    set queue_x [expr {$staging_west - 2 * $queue_width - $macro_channel}]
+  }
+  default { error "floorplan: queue_place must be west_band or back_to_back" }
+}
+set queue_y [north_y $queue_height]
+place_pair {*}$descriptor_queues $queue_x $queue_y
+
+# Metadata pair either a channel west of the staging column, at mid height beside the engine
+# and a channel clear of the descriptor queues above it, or back to back with the south
+# staging row on the south edge.
 lassign [macro_size [lindex $metadata 0]] meta_width meta_height
-set meta_x [expr {$staging_west - 2 * $meta_width - 2 * $macro_channel}]
-set meta_y [expr {($core_south + $core_north - $meta_height) / 2}]
-set queue_east [expr {$queue_x + 2 * $queue_width + $macro_channel}]
-if {$meta_x < $queue_east + $macro_channel} {
-  set meta_y [expr {min($meta_y, $queue_y - $macro_channel - $meta_height)}]
+switch $metadata_place {
+  middle {
+    set meta_x [expr {$staging_west - 2 * $meta_width - 2 * $macro_channel}]
+    set meta_y [expr {($core_south + $core_north - $meta_height) / 2}]
+    set queue_east [expr {$queue_x + 2 * $queue_width + $macro_channel}]
+    if {$meta_x < $queue_east + $macro_channel} {
+      set meta_y [expr {min($meta_y, $queue_y - $macro_channel - $meta_height)}]
+    }
+    set south_macro_west $staging_south_west
+  }
+  south {
+    set meta_x [expr {$staging_south_west - 2 * $meta_width - $macro_channel}]
+    set meta_y $south_y
+    set south_macro_west $meta_x
+  }
+  default { error "floorplan: metadata_place must be middle or south" }
 }
 place_pair {*}$metadata $meta_x $meta_y
 
@@ -175,16 +198,18 @@ set middle [expr {$die_height / 2}]
 place_side west [lreverse [ports_like {cmd_* desc_* axi_ar*}]] [expr {$middle + 1}] [expr {$core_north - 1}]
 place_side west [lreverse [ports_like {axi_r*}]] [expr {$core_south + 1}] [expr {$middle - 1}]
 
-# East: completion and media between the staging rows, where the engine sits.
-set engine_south [expr {$core_south + $lane_height + $row_halo}]
+# East: completion and media between the staging rows, where the engine sits, and down to the
+# south edge where the south staging row leaves a strip of rows along the east edge.
+set engine_south [expr {$staging_south_inset > 0 ? $core_south + 1 : $core_south + $lane_height + $row_halo}]
 set engine_north [expr {$core_north - $lane_height - $row_halo}]
 place_side east [lreverse [ports_like {cpl_* media_*}]] $engine_south $engine_north
 
 # South: core_clk and core_rst_n at the southwest corner, then scan, then APB with its clock
-# and reset, all west of the southern staging row.
+# and reset, all west of the first macro on the south edge.
+lassign $scan_pin_span scan_from scan_to
 place_side south {core_clk core_rst_n} [expr {$core_west + 1}] [expr {$core_west + 5}]
-place_side south [ports_like {scan_en scan_in* scan_out*}] [expr {$core_west + 10}] [expr {$core_west + 45}]
-place_side south [ports_like {pclk presetn apb_*}] [expr {$core_west + 55}] [expr {$staging_west - 10}]
+place_side south [ports_like {scan_en scan_in* scan_out*}] [expr {$core_west + $scan_from}] [expr {$core_west + $scan_to}]
+place_side south [ports_like {pclk presetn apb_*}] [expr {$core_west + $apb_pin_from}] [expr {$south_macro_west - 10}]
 
 global_connect
 source flow/checks.tcl
