@@ -35,7 +35,10 @@ $(SYNTH_DIR)/grade.period: FORCE
 	@echo "core_clk $(CORE_CLK_PERIOD) ps" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call content_stamp,$(SYNTH_DIR)/synth.inputs,$(DESIGN_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/config.tcl $(GRADE_SETTINGS) constraints/pembroke_sgl_func.sdc $(SYNTH_DIR)/grade.period))
+# A build that takes another's netlist names that build's settings for synthesis.
+SYNTH_GRADE ?= $(GRADE)
+SYNTH_SETTINGS ?= $(GRADE_SETTINGS)
+$(eval $(call content_stamp,$(SYNTH_DIR)/synth.inputs,$(DESIGN_FILES) $(SYNTH_SCRIPT) tools/tools.mk flow/config.tcl $(SYNTH_SETTINGS) constraints/pembroke_sgl_func.sdc $(SYNTH_DIR)/grade.period))
 $(eval $(call content_stamp,$(FLOW_DIR)/floorplan.inputs,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,$(FLOW_DIR)/grid.inputs,$(FLOW_DIR)/floorplan.def flow/grid.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,$(FLOW_DIR)/scan.inputs,$(FLOW_DIR)/grid.def flow/scan.tcl $(FLOW_COMMON)))
@@ -58,7 +61,7 @@ $(eval $(call content_stamp,$(FINAL_DIR)/final.inputs,$(FLOW_DIR)/eco.def flow/f
 synth: $(NETLIST)
 
 $(NETLIST): $(SYNTH_DIR)/synth.inputs
-	SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES="$(DESIGN_FILES)" THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	GRADE=$(SYNTH_GRADE) SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES="$(DESIGN_FILES)" THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
 # Cell counts for the number of read tags, each from a copy of the sources with the package changed.
@@ -164,8 +167,10 @@ ir-estimate: $(FLOW_DIR)/$(IR_STAGE).def
 	@grep -E "^(Net|Percentage drop)" $(FLOW_DIR)/ir_estimate.log
 
 # CHECKS AND PICTURES
+FLOORPLAN_CONFIG = --config flow/config.tcl $(if $(GRADE_SETTINGS),--config $(GRADE_SETTINGS))
+
 check-floorplan: $(FLOW_DIR)/placed.def
-	python3 scripts/check_floorplan.py --config flow/config.tcl --floorplan $(FLOW_DIR)/floorplan.def \
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CONFIG) --floorplan $(FLOW_DIR)/floorplan.def \
 	  --placed $(FLOW_DIR)/placed.def
 
 picture: $(FLOW_DIR)/placed.png

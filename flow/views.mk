@@ -11,12 +11,15 @@ VIEWS_DIR ?= build/views/base
 VIEWS_WORK ?= $(VIEWS_DIR).work
 VIEWS_STEPS = layout SS TT FF sdc-func sdc-shift \
   readback-func-SS readback-func-TT readback-func-FF readback-shift-SS readback-shift-TT readback-shift-FF
-# With VIEWS_PINS_LIKE set to another grade's LEF, the check also wants its size and pins alike.
+# With VIEWS_PINS_LIKE set to another grade's LEF, the check also wants its size and pins alike,
+# and with VIEWS_PINS_ORDER_LIKE its pins on the same edges and layers in the same order.
 VIEWS_PINS_LIKE ?=
-VIEWS_CHECK = python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --config flow/config.tcl \
-  $(if $(VIEWS_PINS_LIKE),--pins-like $(VIEWS_PINS_LIKE))
+VIEWS_PINS_ORDER_LIKE ?=
+VIEWS_CONFIG = --config flow/config.tcl $(if $(GRADE_SETTINGS),--config $(GRADE_SETTINGS))
+VIEWS_CHECK = python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) $(VIEWS_CONFIG) \
+  $(if $(VIEWS_PINS_LIKE),--pins-like $(VIEWS_PINS_LIKE)) $(if $(VIEWS_PINS_ORDER_LIKE),--pins-order-like $(VIEWS_PINS_ORDER_LIKE))
 
-.PHONY: views views-check views-pins-bad
+.PHONY: views views-check views-pins-bad views-pins-order-bad
 
 views: $(VIEWS_FROM)/pembroke_sgl.gds
 	@case "$(VIEWS_DIR) $(VIEWS_WORK)" in build/*" "build/*) ;; *) echo "views: VIEWS_DIR and VIEWS_WORK must lie under build/"; exit 1 ;; esac
@@ -43,5 +46,13 @@ views-pins-bad:
 	@mkdir -p $(VIEWS_WORK)/bad
 	sed -f tests/cases/views_pins_moved.sed $(VIEWS_DIR)/pembroke_sgl.lef > $(VIEWS_WORK)/bad/pembroke_sgl.lef
 	! cmp -s $(VIEWS_DIR)/pembroke_sgl.lef $(VIEWS_WORK)/bad/pembroke_sgl.lef
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --config flow/config.tcl \
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) $(VIEWS_CONFIG) \
 	  --pins-like $(VIEWS_WORK)/bad/pembroke_sgl.lef | grep '^FAIL LEF: .* pins as in'
+
+# The order comparison must fail on a LEF with two pins of one edge swapped.
+views-pins-order-bad:
+	@mkdir -p $(VIEWS_WORK)/bad
+	sed -f tests/cases/views_pins_order_swapped.sed $(VIEWS_DIR)/pembroke_sgl.lef > $(VIEWS_WORK)/bad/order.lef
+	! cmp -s $(VIEWS_DIR)/pembroke_sgl.lef $(VIEWS_WORK)/bad/order.lef
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) $(VIEWS_CONFIG) \
+	  --pins-order-like $(VIEWS_WORK)/bad/order.lef | grep '^FAIL LEF: .* in the order of'

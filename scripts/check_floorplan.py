@@ -21,12 +21,14 @@ def is_fill(master):
     return master.startswith(FILL_MASTERS)
 
 
-def read_config(path):
+def read_config(paths):
+    """Plain settings of the flow's configuration, a later file overriding an earlier one."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"^set (\w+) (\{[^}]*\}|\S+)\s*$", line)
-        if match and (match.group(2).startswith("{") or not re.search(r"[\[$]", match.group(2))):
-            settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"^set (\w+) (\{[^}]*\}|\S+)\s*$", line)
+            if match and (match.group(2).startswith("{") or not re.search(r"[\[$]", match.group(2))):
+                settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -118,8 +120,12 @@ def check_floorplan(check, settings, sizes, design):
 
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     ratio = float(settings["aspect_ratio"])
-    check.report("outline", abs(width / height - ratio) <= 0.01 * ratio,
-                 f"{width:.2f} x {height:.2f} um, {width / height:.3f}:1")
+    check.report("outline", abs(width / height - ratio) <= 0.01 * ratio and width > height,
+                 f"{width:.2f} x {height:.2f} um, {width / height:.3f}:1, long side "
+                 f"{'east-west' if width > height else 'north-south'}")
+    die_size = [float(v) for v in settings["die_size"].split()]
+    check.report("die size", all(abs(a - b) < 0.001 for a, b in zip((width, height), die_size)),
+                 f"{width * height:.1f} um2, set {die_size[0]:g} x {die_size[1]:g} um")
 
     boxes = macro_boxes(design, sizes, macro_names)
     check.report("macro count", len(boxes) == 12, f"{len(boxes)} macros")
@@ -143,7 +149,42 @@ def check_floorplan(check, settings, sizes, design):
             problems.append(f"orientation {orient}")
         check.report(f"macro {name}", not problems, "; ".join(problems) or f"{orient} at ({x0:.2f}, {y0:.2f})")
     check.report("macro pairs", pairs == 6, f"{pairs} facing pairs with {channel:g} um channels")
+    check_gaps(check, settings, design, boxes)
     check_pins(check, settings, design)
+
+
+def check_gaps(check, settings, design, boxes):
+    """Gaps between facing macro edges, and between a macro and the core edge, hold rows only
+    where a row gets its taps."""
+    channel = float(settings["macro_channel"])
+    strip = float(settings["tap_row_min"]) + float(settings["row_halo"])
+    closed = 4.0
+    core = design.core()
+    problems = []
+
+    def between(low, high, axis, span):
+        # Another macro that lies between two positions along the axis and overlaps the span.
+        for _, _, x0, y0, x1, y1 in boxes.values():
+            lo, hi, so, sh = (x0, x1, y0, y1) if axis == 0 else (y0, y1, x0, x1)
+            if lo >= low - 0.001 and hi <= high + 0.001 and so < span[1] and sh > span[0]:
+                return True
+        return False
+
+    for name, (_, _, x0, y0, x1, y1) in sorted(boxes.items()):
+        for axis, (low, high), span, edges in ((0, (x0, x1), (y0, y1), (core[0], core[2])),
+                                               (1, (y0, y1), (x0, x1), (core[1], core[3]))):
+            for other, (_, _, ox0, oy0, ox1, oy1) in boxes.items():
+                (olow, _), ospan = ((ox0, ox1), (oy0, oy1)) if axis == 0 else ((oy0, oy1), (ox0, ox1))
+                if other == name or olow < high or ospan[0] >= span[1] or ospan[1] <= span[0]:
+                    continue
+                gap = olow - high
+                if closed < gap < channel - 0.05 and not between(high, olow, axis, (max(span[0], ospan[0]), min(span[1], ospan[1]))):
+                    problems.append(f"{name} to {other} {gap:.2f} um")
+            for gap, low_end, high_end in ((low - edges[0], edges[0], low), (edges[1] - high, high, edges[1])):
+                if closed < gap < strip - 0.06 and not between(low_end, high_end, axis, span):
+                    problems.append(f"{name} to the core edge {gap:.2f} um")
+    check.report("macro gaps", not problems, "; ".join(problems) or
+                 f"every gap at most {closed:g} um or at least {channel:g} um, every strip to the core edge at least {strip:g} um")
 
 
 def check_pins(check, settings, design, stage=""):
@@ -309,7 +350,7 @@ def check_chains(check, settings, design):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds the floorplan and the placed design to the floorplan and scan targets.")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append", help="settings file; a later one overrides")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed")
     parser.add_argument("--final", help="the finished layout, held to the same cell, spare and pin rules")

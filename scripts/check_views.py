@@ -224,6 +224,42 @@ def check_pins_like(path, reference):
         "; %d differing pins: %s" % (len(wrong), " | ".join(wrong[:3])) if wrong else ""))
 
 
+def edge_order(path):
+    """{edge: [(pin, layer)] in order along the edge} of a LEF's signal pins, or None."""
+    body = read_macro(path)
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", body, re.M) if body else None
+    if not size:
+        return None
+    width, height = float(size.group(1)), float(size.group(2))
+    edges = {}
+    for name, (use, _, shapes) in read_pins(body).items():
+        if name in SUPPLIES or not shapes:
+            continue
+        layer, (x1, y1, x2, y2) = shapes[0]
+        edge, along = min((x1, "west", y1), (width - x2, "east", y1), (y1, "south", x1), (height - y2, "north", x1))[1:]
+        edges.setdefault(edge, []).append((along, name, layer))
+    return {edge: [(name, layer) for _, name, layer in sorted(pins)] for edge, pins in edges.items()}
+
+
+def check_pins_order_like(path, reference):
+    ours, theirs = edge_order(path), edge_order(reference)
+    if ours is None or theirs is None:
+        report(False, "LEF: pin order as in %s; %s has no macro %s with a size" % (
+            reference, path if ours is None else reference, TOP))
+        return
+    wrong = []
+    for edge in sorted(set(ours) | set(theirs)):
+        mine, other = ours.get(edge, []), theirs.get(edge, [])
+        if mine != other:
+            first = next((index for index, (a, b) in enumerate(zip(mine, other)) if a != b), min(len(mine), len(other)))
+            wrong.append("%s edge: %d pins, not %d, first difference at place %d (%s, not %s)" % (
+                edge, len(mine), len(other), first, " ".join(mine[first]) if first < len(mine) else "end",
+                " ".join(other[first]) if first < len(other) else "end"))
+    count = sum(len(pins) for pins in ours.values())
+    report(bool(theirs) and not wrong, "LEF: %d pins on the edges and layers and in the order of %s%s" % (
+        count, reference, "; " + " | ".join(wrong) if wrong else ""))
+
+
 # LIBERTY
 def liberty_groups(text, keyword):
     """Name and body of each top-level group of one keyword inside text, by brace depth."""
@@ -418,8 +454,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append", help="settings file; a later one overrides")
     parser.add_argument("--pins-like", help="LEF whose pins the views' LEF must repeat")
+    parser.add_argument("--pins-order-like", help="LEF whose pins' edges, layers and order along each edge the views' LEF must keep")
     args = parser.parse_args()
     settings = read_config(args.config)
     config = dict(settings, lib_dir=os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM"))
@@ -443,6 +480,8 @@ def main():
         check_lef(view(".lef"), ports, settings)
     if args.pins_like:
         check_pins_like(view(".lef"), args.pins_like)
+    if args.pins_order_like:
+        check_pins_order_like(view(".lef"), args.pins_order_like)
 
     # The corners' figures must fall from SS to FF, or a model took another corner's delays.
     figures = {}

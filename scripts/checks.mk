@@ -100,7 +100,7 @@ clock-tree: $(FINAL_DIR)/pembroke_sgl.def
 LAYOUT_END ?= $(FINAL_DIR)/pembroke_sgl.def
 
 check-layout-end: $(FINAL_DIR)/pembroke_sgl.def
-	python3 scripts/check_floorplan.py --config flow/config.tcl --floorplan $(FLOW_DIR)/floorplan.def \
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CONFIG) --floorplan $(FLOW_DIR)/floorplan.def \
 	  --final $(LAYOUT_END)
 
 # RESPIN MARGIN
