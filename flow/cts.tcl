@@ -205,6 +205,94 @@ estimate_parasitics -placement
 source flow/metrics.tcl
 write_stage_metrics cts_tree
 
+# QUADRANT BALANCE
+# The builder balances each tap's tree on its own, so a quadrant whose clock gates were placed
+# elsewhere comes out a level or two shallower and all its sinks arrive early. While the mean
+# arrival at the slow corner of the earliest quadrant lies a pad buffer's delay or more before
+# the latest's, a pad buffer goes in behind the earliest tap.
+proc tap_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+        lappend sinks [list [$inst getName] [[$iterm getMTerm] getName]]
+      } else {
+        lappend nets [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {sinks} {
+  global slow_corner
+  set total 0.0
+  set count 0
+  foreach sink $sinks {
+    lassign $sink inst_name pin_name
+    set cell [get_cells [string map {[ \\[ ] \\]} $inst_name]]
+    set pin [get_pins -of_objects $cell -filter "name == $pin_name"]
+    with_output_to_variable text {report_arrival -scene $slow_corner -digits 2 $pin}
+    if {![regexp {\(core_clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "quadrant balance: no core_clk arrival at $inst_name/$pin_name"
+    }
+    set total [expr {$total + ($early + $late) / 2}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+set pad_delay 14.0
+set pad_limit 4
+set tap_ends {}
+set pad_names {}
+dict for {half sides} $taps {
+  dict for {side tap} $sides {
+    dict set tap_ends $tap [list $tap [tap_sinks [output_net $tap]]]
+  }
+}
+for {set pads 0} {$pads < $pad_limit} {incr pads} {
+  set means {}
+  dict for {tap end} $tap_ends {
+    dict set means $tap [mean_arrival [lindex $end 1]]
+  }
+  set order [lsort -real -stride 2 -index 1 $means]
+  lassign [lrange $order 0 1] early_tap early_mean
+  set late_mean [lindex $order end]
+  puts [format "quadrant balance: tap means %s ps" [join [lmap {tap mean} $means {format "%s %.1f" [$tap getName] $mean}] ", "]]
+  if {$late_mean - $early_mean < $pad_delay} {
+    break
+  }
+  lassign [dict get $tap_ends $early_tap] driver sinks
+  lassign [$early_tap getLocation] x y
+  set net [output_net $driver]
+  set pad [clock_buffer clock_pad_$pads $trunk_cell [expr {[ord::dbu_to_microns $x] + 1.0}] [ord::dbu_to_microns $y] $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver && [$iterm getInst] ne $pad} {
+      $iterm disconnect
+      $iterm connect [output_net $pad]
+    }
+  }
+  lappend pad_names [$pad getName] [[output_net $pad] getName]
+  dict set tap_ends $early_tap [list $pad $sinks]
+  puts [format "quadrant balance: %s behind %s, %.1f ps before the latest" [$pad getName] [$driver getName] [expr {$late_mean - $early_mean}]]
+  global_connect
+  detailed_placement
+  $pad setPlacementStatus FIRM
+  estimate_parasitics -placement
+}
+if {[llength $pad_names]} {
+  set_dont_touch $pad_names
+}
+
 # REPAIR
 # Hold is repaired at both corners with a margin for the difference between estimated and
 # extracted wires. It may use the kit's delay cells, which the list of cells not to use bars
