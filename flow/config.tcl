@@ -89,6 +89,7 @@ set chain_band 5.4
 set place_density 0.62
 set spare_share 0.02
 set spare_square 25.0
+set spare_growth 1.2  ;# instances at the end per instance at placement, base run of release 1.1
 
 # POWER ESTIMATE
 # For the static drop at placement: each macro's power and the block's total from the sign-off's

@@ -1,8 +1,9 @@
 # SPARE CELLS
-# The core is cut into squares that divide the 25 um square of the rule, made small enough that
-# the spares reach their share of the instances. Every square that holds logic gets one group
-# near its centre: a scan flop and eight gates, with their inputs tied low by the group's own
-# TIELO.
+# The core is cut into squares of the rule's 25 um or of at most half that, so that each square of
+# the rule holds a whole one, made small enough that the spares reach their share of the
+# instances that the finished layout will have. Every
+# square that holds logic gets one group near its centre: a scan flop and eight gates, with their
+# inputs tied low by the group's own TIELO.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set spare_masters {
@@ -26,7 +27,7 @@ set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 
-for {set split 1} {$split <= 8} {incr split} {
+foreach split {1 2 2.5 3 4 5 6 8} {
   set square [expr {$spare_square / $split}]
   set squares {}
   foreach inst $logic {
@@ -36,7 +37,8 @@ for {set split 1} {$split <= 8} {incr split} {
     dict lappend squares "$column $row" $inst
   }
   set groups [dict size $squares]
-  if {$groups * $group_size >= $spare_share * ($instance_count + $groups * $group_size)} {
+  set final_count [expr {$spare_growth * ($instance_count + $groups * $group_size)}]
+  if {$groups * $group_size >= $spare_share * $final_count} {
     break
   }
 }
