@@ -1,7 +1,9 @@
-# SPEED GRADES
+# GRADES AND DERIVATIVES
 # GRADE=base builds the 1.1 GHz grade (core_clk at 909 ps) in build/, and GRADE=fast the 1.2 GHz
 # grade (833 ps) from the same RTL in build/fast/, with the layout settings of flow/grade_fast.tcl.
-# The constraints take the period from CORE_CLK_PERIOD.
+# GRADE=compact lays the base's netlist out again in the compact derivative's smaller outline, in
+# build/compact/, with the settings of flow/grade_compact.tcl. The constraints take the period
+# from CORE_CLK_PERIOD.
 GRADE ?= base
 
 ifeq ($(GRADE),base)
@@ -17,11 +19,24 @@ CHECKS_DIR = build/fast/checks
 SIGNOFF_DIR = build/fast/signoff
 SIGNOFF_CONFIG = signoff/pembroke_sgl_fast.toml
 VIEWS_DIR = build/views/fast
+else ifeq ($(GRADE),compact)
+CORE_CLK_PERIOD = 909
+GRADE_SETTINGS = flow/grade_compact.tcl
+SYNTH_GRADE = base
+SYNTH_SETTINGS =
+FLOW_DIR = build/compact/flow
+CHECKS_DIR = build/compact/checks
+SIGNOFF_DIR = build/compact/signoff
+SIGNOFF_CONFIG = signoff/pembroke_sgl_compact.toml
+VIEWS_DIR = build/views/compact
 else
-$(error GRADE must be base or fast)
+$(error GRADE must be base, fast or compact)
 endif
 export GRADE CORE_CLK_PERIOD
 
-# make fast-TARGET makes TARGET for the 1.2 GHz grade.
+# make fast-TARGET makes TARGET for the 1.2 GHz grade, and compact-TARGET for the derivative.
 fast-%:
 	$(MAKE) GRADE=fast $*
+
+compact-%:
+	$(MAKE) GRADE=compact $*
