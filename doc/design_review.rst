@@ -1,7 +1,7 @@
 Pembroke-SGL design review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through it in three readings: ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-15 come from that review. A second review of the fixed plan gave rows R2-1 to R2-6, and three of its fixes replace parts of earlier ones (DR-2, DR-6 and DR-7). The respin's plan (specification, Late changes, and interface note, Respin) had a review of its own, which gave rows R3-1 to R3-6. Release 1.1 reopened the base for the provision that row R3-1 asked for and for the revision field of row R3-5, and the provision and the new respin plan had one more review, by a reviewer who had no part in them and worked cases through the requirements and the plan. It gave rows R4-1 to R4-7. The fixes are in the specification and the interface note.
+The plan was reviewed before design work by working concrete cases through it in three readings: ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-15 come from that review. A second review of the fixed plan gave rows R2-1 to R2-6, and three of its fixes replace parts of earlier ones (DR-2, DR-6 and DR-7). The respin's plan (specification, Late changes, and interface note, Respin) had a review of its own, which gave rows R3-1 to R3-6. Release 1.1 reopened the base for the provision that row R3-1 asked for and for the revision field of row R3-5, and the provision and the new respin plan had one more review, by a reviewer who had no part in them and worked cases through the requirements and the plan. It gave rows R4-1 to R4-7. Release 1.3's compact derivative had its floorplan plan (specification, Compact derivative) reviewed before its first layout, by a reviewer who had no part in the plan and was given the requirements and the plan alone, working cases of macro fit, pins, the trunk, the drop and the spares. It gave rows R5-1 to R5-7. The fixes are in the specification and the interface note.
 
 Testbench runs are named by their test (test=workload, test=latency, test=formats, test=errors, test=lists, test=backpressure, test=core_reset, test=apb_reset and test=random with seeds 1 and 2). Layout runs have a record in runs/. The status column gives the result of the cover's latest run; bench runs are those of the ten-run testbench on the RTL.
 
@@ -218,4 +218,46 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - The ID register's reset value was given for the base alone, so a check of the respin against the reset column fails.
      - The Registers table gives both values.
      - The respin's testbench reads 0x50530002.
+     - documents fixed
+   * - R5-1
+     - serious
+     - The plan put the base plan's 2,300 um2 of engine cells in 3,200 um2 of rows and called the 72% average. That figure is from before the cells grow, and the engine is in fact 3,612 um2 at the floorplan (make synth-units). With the base's growth of 1.32 it needs about 4,830 um2 at the end, 85% of all the rows east of the metadata pair. A placement density above the final average would have let the placer pack it there before it grows.
+     - The plan sizes every region from the base's per-unit cells at the floorplan times the growth, and places at a density of 0.70, 1.1 times the average at placement, so that the engine spills into the middle region before it grows (specification, Compact derivative, Units).
+     - The placement runs of the derivative, judged by their congestion map and region densities (runs/ compact floorplan).
+     - open until the placement runs
+   * - R5-2
+     - serious
+     - The east strip beside the south staging row is 16 um to the core edge, which leaves 14 um of rows after the halo. The plan did not say which width the strip rule counts, and one site of rounding to the east would leave under 14 um.
+     - The rule counts from the macro to the core edge, 16 um with 14 um of rows after the halo, as the base's west band does (specification, Macro placement, corrected there too). The tap cell script drops only row pieces under 13 um. The floorplan check now holds every gap between facing macro edges to at most 4 um or at least 18 um, and every strip to a core edge to at least 16 um.
+     - make check-floorplan on the derivative; the check fails with a 30 um channel setting or a 30 um tap limit on the base's floorplan.
+     - passes: strips of 16.00 um
+   * - R5-3
+     - serious
+     - One spare group in each 12.5 um square gives about 79 groups, 707 spares, 1.16% of the instances against the 2% rule. The plan also counted about 30 squares of 25 um with logic, where 34 hold rows.
+     - The plan now gives the count that the 2% rule needs (about 137 groups, one in about every 9.5 um square of logic), which the spare script reaches by splitting the square, and 34 squares.
+     - make check-floorplan on the placed and finished derivative (spare share and spare squares).
+     - open until the placement runs
+   * - R5-4
+     - minor
+     - The metadata pair is 34.72 um wide, not 34.7, so the rounded positions overlapped the south staging row by 0.02 um, and the positions were not on the track grid.
+     - The plan gives the positions that the floorplan script computes, with the y rounded to the M4 track toward the inside of the core.
+     - The floorplan of the derivative: the macros abut with no overlap, and the check passes.
+     - passes: positions as planned
+   * - R5-5
+     - minor
+     - The drop was scaled by the die's ratio (1.22), but the logic's current falls on 1.37 times fewer rows. The estimate is about 1.6% and 1.4%, not 1.4% and 1.2%.
+     - The plan scales by the logic's rows and compares the estimate with the block's 3% share in the integration notes.
+     - The drop estimate at placement and the sign-off's drop analysis.
+     - open until the placement runs
+   * - R5-6
+     - minor
+     - The northwest tap lies 12.5 um inside a descriptor queue, so it moves about 14.5 um when it is legalized and the longest wire is about 227 um, not 212.7 um.
+     - The plan gives the legalized wire length and the insertion estimate that follows (about 315 ps against 350 ps). The clock tree run records the tap positions.
+     - The clock tree run of the derivative and make clock-tree.
+     - open until the clock tree run
+   * - R5-7
+     - minor
+     - The plan gave pin shares per track where the base's Pins section used two-track slots on two layers. The base's section also named M6 and M7 for pins and gave whole edges as spans, which the layout does not use.
+     - Both sections give the layout's layers (M4 on the west and east edges, M5 on the south edge), its spans and shares of two-track slots.
+     - make check-floorplan (pin sides and layers) and the derivative's views check (edges, layers and order against the base).
      - documents fixed

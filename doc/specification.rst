@@ -368,7 +368,7 @@ Macros go in facing pairs. Since the pins are on the left edge, the left macro o
      - 8.36 + 18 + 8.36 = 34.7 x 28.0
      - (93.9, 48.0), west of the engine
 
-The gaps that result are 26 um between the descriptor pair and the north staging row, 1.2 um between the descriptor pair and the metadata pair, and 56.8 um between the two staging rows. The strip west of the descriptor pair is 16 um of rows.
+The gaps that result are 26 um between the descriptor pair and the north staging row, 1.2 um between the descriptor pair and the metadata pair, and 56.8 um between the two staging rows. The strip west of the descriptor pair is 16 um wide, 14 um of rows after the halo.
 
 Units
 ~~~~~
@@ -385,7 +385,7 @@ The placement follows the data flow from the west edge to the east edge:
 Pins
 ~~~~
 
-Pins on the west and east edges use M4 and M6, and pins on the south edge M5 and M7. At a pitch of two tracks that gives 10.4 slots a um on M4 or M5 and 7.8 on M6 or M7, 18.2 slots a um together.
+Pins on the west and east edges are on M4, and pins on the south edge on M5, at a pitch of two tracks, which gives 10.4 slots a um. M6 and M7 stay free for the router. (The plan had allowed M6 and M7 for pins too. The layout never needed them.) The spans are those of the layout, in um from the core's south or west edge.
 
 .. list-table::
    :header-rows: 1
@@ -393,28 +393,28 @@ Pins on the west and east edges use M4 and M6, and pins on the south edge M5 and
    * - edge
      - interfaces
      - pins
-     - length (um)
-     - share of slots
+     - span (um)
+     - pins a um, share of slots
    * - west, north half
      - command, descriptors, AR
      - 390
-     - 62
-     - 35%
+     - 62.0 to 121.0
+     - 6.6, 64%
    * - west, south half
      - R
      - 266
-     - 62
-     - 24%
+     - 1.0 to 60.0
+     - 4.5, 43%
    * - east
      - media, completion
      - 359
-     - 124
-     - 16%
+     - 35.6 to 86.4, between the staging rows
+     - 7.1, 68%
    * - south
-     - APB, clocks and resets, scan (west of APB)
-     - 124
-     - 198
-     - 3%
+     - clocks and resets, scan, APB
+     - 2, 35, 87
+     - 1 to 5, 10 to 45, 55 to 117.1
+     - 1.4 for APB, 13%
 
 ``core_clk`` and ``core_rst_n`` sit at the west end of the south edge. Power pins are on M9 (section Power).
 
@@ -426,7 +426,7 @@ We use LVT cells throughout and SLVT only on paths that need it, with a target o
 Clock tree
 ----------
 
-``core_clk`` enters at the southwest corner, while the staging macros and the engine are at the east end. The insertion and skew targets therefore have to be met over a long trunk. We route the trunk ourselves from the pin to the core's centre at (99, 62), on M6 for east-west runs and M7 for north-south runs, with double spacing (64 nm). The rule was planned at double width too, but M6 and M7 allow wire widths of 32, 160 and 288 nm only, so the trunk runs at the single width of 32 nm. A trunk wire with its spacing blocks three tracks. From the centre an H-tree reaches four quadrant taps at (49.5, 31), (148.5, 31), (49.5, 93) and (148.5, 93), each 80.5 um away. The longest wire from the pin to a tap is therefore 161 + 80.5 = 241.5 um. Below each tap the tree builder drives the registers and the macros' clock pins, bounded by the skew target so that it does not trade skew for slack.
+``core_clk`` enters at the southwest corner, while the staging macros and the engine are at the east end. The insertion and skew targets therefore have to be met over a long trunk. We route the trunk ourselves from the pin to the core's centre at (99, 62), on M6 for east-west runs and M7 for north-south runs, with double spacing (64 nm). The rule was planned at double width too, but M6 and M7 allow wire widths of 32, 160 and 288 nm only, so the trunk runs at the single width of 32 nm. A trunk wire with its spacing blocks three tracks. From the centre an H-tree reaches four quadrant taps at (49.5, 31), (148.5, 31), (49.5, 93) and (148.5, 93), each 80.5 um away. The longest wire from the pin to a tap is therefore 161 + 80.5 = 241.5 um. Below each tap the tree builder drives the registers and the macros' clock pins, bounded by the skew target so that it does not trade skew for slack. The builder balances each tap's tree on its own, so the quadrants are then brought to one latency: while the mean arrival of one quadrant's sinks lies 14 ps (a pad buffer's delay) or more before the latest quadrant's, a pad buffer goes in behind that quadrant's tap.
 
 ``pclk`` gets its own small tree in the south, around ``apb_bridge``.
 
@@ -473,7 +473,7 @@ Spares are placed after global placement, with their inputs tied:
 - the gates are NAND2, NOR2, AOI22, AO22 (used as the multiplexer, since the kit has none), INV, TIEHI and TIELO
 - spare flops hang on ``core_clk`` leaves (``pclk`` leaves in the APB area) and are in the scan chains
 
-The logic area of about 18,720 um2 holds 30 squares of 25 um, and one flop and eight gates per square would give 270 spares. The 2% rule is the larger. It needs about 111 groups of one flop and eight gates, which is one group in each 12.5 um square (a quarter of the 25 um square), about 100 um2 in all.
+The logic area of about 18,720 um2 holds 30 squares of 25 um, and one flop and eight gates per square would give 270 spares. The 2% rule is the larger. The spares are placed at global placement, but the rule holds for the finished layout, whose instances are about 1.2 times as many (clock tree, hold and repair buffers), so the placing script counts the share against 1.2 times the instances at placement. In the base that needs about 136 groups of one flop and eight gates, which one group in each 12.5 um square (a quarter of the 25 um square) gives. The script may cut 10 um squares where 12.5 um squares give too few groups, since either size leaves a whole square inside each 25 um square of the rule.
 
 Late changes
 ------------
@@ -662,7 +662,7 @@ A controller whose floorplan gives the block less room takes a compact derivativ
 Outline
 ~~~~~~~
 
-The outline is set from the frozen netlist at the floorplan (run floorplan of the base: 6,913.0 um2 of cells and 5,827.5 um2 of macros, 12,740.5 um2 in all).
+The outline is set from the frozen netlist at the floorplan (base floorplan of release 1.1: 6,913.0 um2 of cells and 5,827.5 um2 of macros, 12,740.5 um2 in all).
 
 .. list-table::
    :header-rows: 1
@@ -689,14 +689,14 @@ The outline is set from the frozen netlist at the floorplan (run floorplan of th
      - 53.1%
      - 65.1%
 
-The next row up (417 rows, 180.144 um wide) would give 20,282 um2, over the 20,190 um2 limit. The base's cells grew from 6,913 um2 at the floorplan to 9,118 um2 in the finished layout (scan, buffers, the clock tree and spares). The same growth in the compact core gives about 76% at the end, against 62.3% in the base, and the row area outside the macros and halos (12,300 um2, below) is then about 74% full. The plan therefore gives the logic every row that the macros leave and keeps the busiest units out of the narrowest regions.
+The next row up (417 rows, 180.144 um wide) would give 20,282 um2, over the 20,190 um2 limit.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-The rules of the base hold: facing pairs with 18 um channels, gaps between groups of at most 4 um or at least 18 um, strips of rows against the core edge of at least 16 um, and back-to-back pairs where the edges carry no pins. At 65% the north edge has 177.6 um for the descriptor pair (84.5 um), the north staging row (69.4 um) and the west band of rows. With a 16 um band the gap between the descriptor pair and the staging row would be 7.6 um, which the gap rule forbids, so the two groups abut back to back and the band takes the rest (23.6 um). The south staging row moves 16 um off the east edge, so that a strip of rows along the east edge reaches from the south edge to the north staging row. The metadata pair abuts the south staging row back to back on its west, on the south edge.
+The rules of the base hold: facing pairs with 18 um channels, gaps between groups of at most 4 um or at least 18 um, at least 16 um between a macro and a core edge that it does not touch (14 um of rows after the 2 um halo, the tap limit), and back-to-back pairs where the edges carry no pins. At 65% the north edge has 177.6 um for the descriptor pair (84.5 um), the north staging row (69.44 um) and the west band. With a 16 um band the gap between the descriptor pair and the staging row would be 7.6 um, which the gap rule forbids, so the two groups abut back to back and the band takes the rest (23.6 um). The south staging row moves 16 um off the east edge, so that a strip of rows along the east edge reaches from the south edge to the north staging row. The metadata pair abuts the south staging row back to back on its west, on the south edge.
 
-Positions are the lower left corners in um from the core's southwest corner.
+Positions are the lower left corners in um from the core's southwest corner. The y of a macro is rounded to the M4 track (0.048 um) toward the inside of the core, as in the base.
 
 .. list-table::
    :header-rows: 1
@@ -708,77 +708,72 @@ Positions are the lower left corners in um from the core's southwest corner.
    * - descriptor queues
      - 2 x 64x256: MY, channel, R0
      - 84.5 x 46.8
-     - (23.6, 63.3), on the north edge, abutting the north staging row
+     - (23.612, 63.336), on the north edge, abutting the north staging row
    * - staging lanes 0 and 1
      - 4 x 128x64: MY, channel, R0, MY, channel, R0
-     - 69.4 x 33.6
-     - (108.1, 76.5), on the north and east edges
+     - 69.44 x 33.6
+     - (108.112, 76.536), on the north and east edges
    * - staging lanes 2 and 3
      - as lanes 0 and 1
-     - 69.4 x 33.6
-     - (92.1, 0.0), on the south edge, 16 um from the east edge
+     - 69.44 x 33.6
+     - (92.112, 0.024), on the south edge, 16 um from the east edge
    * - metadata ring
      - 2 x 64x64: MY, channel, R0
-     - 34.7 x 28.0
-     - (57.4, 0.0), on the south edge, abutting the south staging row
+     - 34.72 x 28.0
+     - (57.392, 0.024), on the south edge, abutting the south staging row
 
 The gaps that result are 42.9 um between the two staging rows (base 56.8 um), 35.3 um between the metadata pair and the descriptor pair, and 29.7 um between the descriptor pair and the south staging row where they overlap in x.
 
 Units
 ~~~~~
 
-The data flow runs west to east as in the base, with the engine given the east strip.
+The data flow runs west to east as in the base. The engine is the largest part of the logic: at the floorplan ``pi_engine`` has 2,249 um2 of cells and ``reseq`` 1,363 um2, more than half of the 6,913 um2 (make synth-units on the frozen RTL). The base's cells grew by a factor of 1.32 from the floorplan to the finished layout (scan, repair, the clock tree, hold buffers and spares), and the table applies the same factor to each unit.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - rows (um)
-     - area (um2)
+     - rows (um2)
      - units
-   * - west band
-     - 21.6 x 110.2
-     - 2,380
-     - port registers of the command, descriptors and AR (north half) and R (south half)
-   * - southwest, below the descriptor pair
-     - 33.8 x 61.3
-     - 2,070
-     - ``read_return``, ``tag_table``, ``read_issue``, ``regs`` and ``apb_bridge`` near the APB pins
-   * - descriptor channel
-     - 14 x 48.8
-     - 680
-     - ``desc_queue``
-   * - metadata channel
-     - 14 x 30.0
-     - 420
-     - ``meta_staging``
-   * - middle, between the metadata and descriptor pairs
-     - 34.7 x 31.3 and 18 x 25.7
-     - 1,550
-     - the walker and the rotator, at the middle height so that the rotator reaches both staging rows
-   * - between the staging rows
-     - 69.4 x 38.9
-     - 2,700
-     - ``reseq``, ``pi_engine`` with its CRC trees, ``cpl_gen``
-   * - east strip, beside the south staging row
-     - 14 x 35.6
-     - 500
-     - media and completion registers
-   * - staging channels
-     - 4 of 14 x 35.6
-     - 2,000
-     - lane write and read logic
-   * - total
+     - cells at the end (um2)
+     - fill at the end
+   * - east: between the staging rows, the east strip, the staging channels and the rows south of the descriptor pair's east end
+     - 5,660
+     - ``pi_engine``, ``reseq``, ``cpl_gen``, lane logic
+     - 4,830
+     - 85%
+   * - middle, between the metadata and descriptor pairs (34.7 x 31.3 um)
+     - 1,090
+     - the walker, the rotator, engine logic that spills west
+     - 650 and the spill
+     - 60% before the spill
+   * - west band (21.6 x 110.2 um) and southwest below the descriptor pair (33.8 x 61.3 um)
+     - 4,450
+     - port registers, ``read_return``, ``read_issue`` with the tag table, ``cmd_intake``, ``regs``, ``apb_bridge``
+     - 2,960
+     - 67%
+   * - descriptor and metadata channels
+     - 1,100
+     - ``desc_queue``, ``meta_staging``
+     - 1,200
+     - at the limit, spills into the band and the middle
+   * - the rest (clock tree, hold buffers and spares outside the units)
      -
+     -
+     - 1,090, spread
+     -
+   * - total
      - 12,300
      -
+     - 9,120
+     - 74%
 
-Between the staging rows the engine has 3,200 um2 of rows with the east strip, against 3,660 um2 in the base, where its 2,300 um2 of cells stood at 63%. It reaches 72% there, about the average of the whole core, and the rotator and walker keep the middle region. The placement density is set above the average utilization at the end, so that the placer can spread the engine west into the middle region, and each placement is judged by the congestion map before a run goes on.
+The engine alone would fill the east rows to 85%. The placement therefore spreads the logic before it grows: global placement runs at a target density of 0.70, 1.1 times the average at placement (7,770 um2 of scanned cells in 12,300 um2 of rows, 63%), so that the engine moves about 600 um2 into the middle region. The east then ends near 75%, the middle near 70% and the west near 67%. Each placement is judged by its congestion map and the density of its regions before a run goes on. If the east still overflows, the next step is to give the engine more rows (the metadata pair moves into the middle region), not a higher density.
 
 Pins
 ~~~~
 
-Pins keep the base's edges and order along each edge, on the base's layers (M4 on the west and east edges, M5 on the south edge, 20.8 tracks a um on each).
+Pins keep the base's edges and order along each edge, and the base's layers: the layout puts every pin on the west and east edges on M4 and every pin on the south edge on M5, and leaves M6 and M7 to the router. The shares count slots at a pitch of two tracks, 10.4 a um on M4 or M5, for both layouts.
 
 .. list-table::
    :header-rows: 1
@@ -787,44 +782,44 @@ Pins keep the base's edges and order along each edge, on the base's layers (M4 o
      - interfaces
      - pins
      - span (um from the core's south or west edge)
-     - pins a um, share of tracks (base)
+     - pins a um, share of slots (base)
    * - west, north half
      - command, descriptors, AR
      - 390
-     - 56.1 to 109.2
-     - 7.3, 35% (6.5, 31%)
+     - 56.08 to 109.16
+     - 7.3, 71% (6.6, 64%)
    * - west, south half
      - R
      - 266
-     - 1.0 to 54.1
-     - 5.0, 24% (4.4, 21%)
+     - 1.0 to 54.08
+     - 5.0, 48% (4.5, 43%)
    * - east
      - media, completion
      - 359
-     - 1.0 to 74.5, the east strip and the rows between the staging rows
-     - 4.9, 23% (6.8, 33%)
+     - 1.0 to 74.56, the east strip and the rows between the staging rows
+     - 4.9, 47% (7.1, 68%)
    * - south
      - clocks and resets, scan, APB
      - 2, 35, 87
-     - 1 to 5, 8 to 26, 29 to 47.4 (10 um short of the metadata pair)
-     - 4.7 for APB, 23% (1.5, 7%)
+     - 1 to 5, 8 to 26, 29 to 47.39 (10 um short of the metadata pair)
+     - 4.7 for APB, 45% (1.4, 13%)
 
-The east pins now span the east strip as well, which lowers their density below the base's. No pin faces a macro edge.
+The east pins now span the east strip as well, which takes their density below the base's. The command, descriptor and AR half of the west edge is the densest, at 71% against the base's 68% on its east edge, and its routing is judged at global route. No pin faces a macro edge.
 
 Clock tree
 ~~~~~~~~~~
 
-The trunk and H-tree follow the base's rule from the core's size. The centre is at (88.8, 55.1) and the taps at (44.4, 27.5), (133.2, 27.5), (44.4, 82.6) and (133.2, 82.6), each 71.9 um from the centre. The trunk runs north on M7 from the clock pin to the middle height and east on M6 below the descriptor pair and above the metadata pair, so no trunk wire crosses a macro. The longest wire from the pin to a tap is 140.8 + 71.9 = 212.7 um, against 241.5 um in the base, so the trunk's share of the 350 ps insertion target falls. As in the base, the taps of the southeast and both north quadrants land on macros and are legalized to the nearest rows.
+The trunk and H-tree follow the base's rule from the core's size. The centre is at (88.8, 55.1) and the taps at (44.4, 27.5), (133.2, 27.5), (44.4, 82.6) and (133.2, 82.6), each 71.9 um from the centre. The trunk runs north on M7 from the clock pin to the middle height and east on M6 below the descriptor pair and above the metadata pair, so no trunk wire runs under a macro's halo. Three taps fall on macros or halos, as in the base, and are legalized to the nearest rows: the northwest tap lies 12.5 um inside the west descriptor queue and moves about 14.5 um, to the descriptor channel or the rows below the pair, and the northeast and southeast taps move less. The longest wire from the pin to a tap is then about 140.8 + 71.9 + 14.5 = 227 um, against 241.5 um in the base, and the trunk's share of the insertion estimate falls from 80 to about 75 ps (315 ps in all, against the 350 ps target). The clock tree run gives the legalized positions, the insertion and the skew.
 
 Power
 ~~~~~
 
-The grid keeps the base's straps and pitches (M8 and M9 every 5.4 um alternating, the macro grid's M5 and M7 straps), since the drop depends on the strap pitch and the distance to the supply, not on the outline. The current is the same 125.9 mW at the workload, of which 35 mW in the macros at the specification's powers, in 18% less area, so the current a um2 rises by 22%. The base dropped 1.16% on VDD and 1.01% on VSS (release 1.1 run). Scaled by the current density, the derivative drops about 1.4% and 1.2%, under the 3% target. The drop estimate at placement measures it before routing.
+The grid keeps the base's straps and pitches (M8 and M9 every 5.4 um alternating, the macro grid's M5 and M7 straps), since the drop depends on the strap pitch and the distance to the supply, not on the outline. The power is the same 125.9 mW at the workload, 35 mW of it in the macros at the specification's powers. The macros keep their size and straps, and the logic's 90.9 mW falls on 12,300 um2 of rows instead of about 16,800 um2, 1.37 times the current a um2. The base dropped 1.16% on VDD and 1.01% on VSS (release 1.1 run), so the estimate for the derivative is about 1.6% and 1.4%, under the block's 3% share (integration notes, Power). The drop estimate at placement and the sign-off's drop analysis measure it.
 
 Spare cells
 ~~~~~~~~~~~
 
-The rules and the placing script are the base's. The core is 8 by 5 squares of 25 um, counting the part squares at its north and east edges, and about 30 of them hold logic. The 2% rule again sets the count (about 1,230 of 61,000 instances), one group of a flop and eight gates in each 12.5 um square of logic.
+The rules and the placing script are the base's. The core is 8 by 5 squares of 25 um, counting the part squares at its north and east edges, and 34 of them hold rows. The 2% rule sets the count, about 1,230 of 61,000 instances, which is about 137 groups of a flop and eight gates. The script splits the 25 um square until the groups reach that share, which here means one group in about every 9.5 um square of logic. The floorplan check then requires a spare flop and eight spare gates in every 25 um square that holds logic, the east part column included.
 
 Build
 ~~~~~
