@@ -220,3 +220,38 @@ Whole sign-off run of fast-1 (so-fast-1)
      - 30 of 30, 20 of 20, the same mutants
 
 The grade's bench runs take ``core_clk`` at 833 ps from its design file, and every run passed with 130 cycles a block and 10 cycles of head-of-line latency.
+
+Clock skew
+----------
+
+Fast-1's tree ended at 46.6 ps of skew at SS (43.2 ps at FF), against the base's 17.0 ps, from the same scripts and clock settings. We timed every clock pin of both final databases at one corner a session and traced each sink's branch up to its tap.
+
+- The earliest sink at SS was ``u_pi_engine.u_crc16.partial[52]`` at 242.5 ps (mid of early and late), and the latest ``u_reseq.g_entry[9].progress_q[2]`` at 289.2 ps. In the base the same two sinks arrive at 269.1 and 269.2 ps.
+- The trunk and H-tree were balanced in both builds: the four tap outputs arrived within 4 ps of each other. The whole difference lay below the taps. All 1,602 sinks of the northeast quadrant arrived at 242.6 to 249.7 ps, and those of the other three at 268 to 289 ps.
+- The earliest sink's branch is the tap, one buffer, its clock gate and two buffers. In the base it had two buffer levels above the gate. The latest sink's branch is four buffer levels, its gate and one buffer, against three levels in the base.
+- The tree builder made the difference. It balanced each tap's tree on its own (6 to 14 ps within each), built the northeast tree at depth 3 to 4 and about 95 ps, against 120 to 143 ps for the other taps, and reported the 88.8 ps spread over the whole clock as within its skew target. From the tree to the final layout no clock cell changed master, none was added or removed, no hold buffer sat on a clock path, and cells moved by 1.7 um at most.
+- The grade's placement had moved the large gated branches out of the northeast quadrant. The gate of ``u_pi_engine.u_crc64`` stood in the southwest, 163 um from its 256 registers, and the engine's skid gate and the register file's gates went to the southeast. That left the northeast tap 108 gated registers instead of the base's 1,028, so its tree came out shallow.
+
+The fault is in the clock tree script, which every build uses: nothing brought the four quadrant trees to one latency, and the base's 17.0 ps rested on its quadrants coming out alike. Raising the builder's skew target to 40 ps made it worse (62.2 ps), its clock tree repair changed nothing, and moving each gate to its registers reached only 38.4 ps. The fix is a quadrant balance after the tap trees: the script times each tap's mean sink arrival at SS and puts a BUFx16f pad buffer behind the earliest tap while it lies 14 ps or more before the latest (at most four pads). The base's taps lie within 3.9 ps, so it takes no pad, and its layout is unchanged to the final DEF. The grade was laid out again (run fast-2) and took two pads behind the northeast tap, which moved that quadrant's mean from 245.7 to 277.7 ps against 282.2 ps for the latest tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fast-1
+     - fast-2
+   * - core_clk skew, SS and FF
+     - 46.6 ps, 43.2 ps
+     - 20.0 ps, 23.8 ps
+   * - core_clk insertion, SS and FF
+     - 314.4 ps, 218.3 ps
+     - 313.8 ps, 217.7 ps
+   * - worst setup of the layout's timing, SS (ps)
+     - +13.6 (scan enable, layout only), +15.4 core_clk
+     - +7.1 (scan enable, layout only); the core_clk group's worst, +23.6, also starts at ``scan_en``
+   * - hold, FF
+     - +10.1 ps
+     - +10.2 ps
+   * - cells, SLVT
+     - 58,497, 8.8%
+     - 58,478, 8.6%

@@ -28,3 +28,7 @@ fast-1,final,13.6,0.0,10.1,0,0,9248.8,58497,1.2 GHz grade; core_clk +15.4 ps; th
 release-1.2 base,final,36.6,0.0,10.0,0,0,9103.5,56879,release run of release 1.2 on a clean checkout of 7008f90; the same final DEF as final-8; SIGNOFF PASS (setup +42.3 ps; hold +9.7 ps)
 release-1.2 respin,routed ECO (respin),36.6,0.0,10.0,0,0,9103.5,56879,release run of release 1.2; the same final DEF as release 1.1; SIGNOFF OPEN on the cells_added tool row alone
 release-1.2 fast,final,13.6,0.0,10.1,0,0,9248.8,58497,release run of release 1.2; the same final DEF as fast-1; SIGNOFF PASS pembroke_sgl_fast (setup +22.3 ps; hold +9.6 ps; 138.2 mW)
+compact-1,placement,45.1,0.0,-14.0,0,not run,8320.8,47619,compact derivative at 65.1% in 179.712 x 112.32 um; density 0.70; 1566 spares in 10 um squares after the spare count took the growth
+compact-1,global route,35.3,0.0,10.0,0,not run,9081.8,56457,compact derivative; usage 29.8% of tracks; 2.6% of the die above 100% of what detailed routing fills
+compact-1,final,39.5,0.0,10.0,0,0,9122.8,57162,compact derivative; 76.5% at the end; one quadrant pad; skew 24.0 ps and insertion 294.1 ps at SS
+fast-2,final,7.1,0.0,10.2,0,0,9274.2,58478,1.2 GHz grade again with the quadrant balance (two pads behind the northeast tap); skew 20.0 ps at SS against 46.6 ps; the worst setup is the layout-only scan enable paths
