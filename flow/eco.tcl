@@ -24,6 +24,10 @@ repair_design
 source flow/reserve.tcl
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# A hold buffer goes in beside its driver and can be left to drive a long wire to its loads,
+# which the first repair of slew never saw, so slew is repaired once more.
+repair_design
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -94,3 +94,23 @@ Own scripts
 - the trunk's layers: no trunk net with more than 5 um off M6 and M7
 - the respin margin check, routed: guard compare 173.4 ps, PI insert select 173.4 ps, guard take select 354.6 ps, command stop 162.0 ps (reserves 120, 120, 200 and 120 ps)
 - the drop estimate at placement, with the base's power (125.9 mW): 1.45% on VDD and 2.28% on VSS
+
+Whole sign-off run (so-compact-1)
+---------------------------------
+
+``signoff run signoff/pembroke_sgl_compact.toml`` on compact-1 passed 27 checks and failed two:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 990 s
+           fail slew/func/SS: 5 pins over; worst _053204_/B2 0.3821 ns (at most 0.32), _052720_/B2 0.3821 ns (at most 0.32)
+           fail slew/shift/SS: 5 pins over; worst _053204_/B2 0.3821 ns (at most 0.32), _052720_/B2 0.3821 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 999 s
+   PASS  ir           2 of 2 items passed, 2106 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for pembroke_sgl_compact: run once with --record, and commit it
+   figures: ... die_area_um2=20185 core_area_um2=19559 cell_area_um2=9140.1 ... power_mw=125.97 period_ns=0.909 setup_slack_ns=0.05231 hold_slack_ns=0.009498
+
+The five pins are one net: ``hold14891``, an HB1xp67 hold buffer that the repair on the routed database put beside its driver in the descriptor channel, drives four AO32 inputs 72 um away in the channel of staging lane 0. The routed stage repairs slew before it repairs hold, so nothing looked at the slew of the buffers that hold repair added. The stage now repairs slew once more after hold. On compact-1's routed database that found this one net and resized its buffer, with no other change and hold still met (run compact-2: the routed stage and those after it again). The base's routed stage gives the same DEF with the added step, so the base is unchanged. ``record`` fails until the release run records the derivative's figures.
+
+Everything else passed: setup +52.3 ps and hold +9.5 ps, a static drop of 1.28% on VDD and 1.29% on VSS (the plan's estimate was 1.6% and 1.4%), 126.0 mW at the workload (estimate), DRC and LVS, the bench, coverage and mutants, equivalence and the RTL match, crossings, and the die-area goal at 20,185 um2.
