@@ -114,3 +114,5 @@ Whole sign-off run (so-compact-1)
 The five pins are one net: ``hold14891``, an HB1xp67 hold buffer that the repair on the routed database put beside its driver in the descriptor channel, drives four AO32 inputs 72 um away in the channel of staging lane 0. The routed stage repairs slew before it repairs hold, so nothing looked at the slew of the buffers that hold repair added. The stage now repairs slew once more after hold. On compact-1's routed database that found this one net and resized its buffer, with no other change and hold still met (run compact-2: the routed stage and those after it again). The base's routed stage gives the same DEF with the added step, so the base is unchanged. ``record`` fails until the release run records the derivative's figures.
 
 Everything else passed: setup +52.3 ps and hold +9.5 ps, a static drop of 1.28% on VDD and 1.29% on VSS (the plan's estimate was 1.6% and 1.4%), 126.0 mW at the workload (estimate), DRC and LVS, the bench, coverage and mutants, equivalence and the RTL match, crossings, and the die-area goal at 20,185 um2.
+
+A sign-off run of the timing groups alone (corners, parasitics, slack and electrical) on compact-2 passed: no pin over its slew limit, setup +52.3 ps at SS and hold +9.5 ps at FF, as before.

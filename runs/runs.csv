@@ -32,3 +32,4 @@ compact-1,placement,45.1,0.0,-14.0,0,not run,8320.8,47619,compact derivative at 
 compact-1,global route,35.3,0.0,10.0,0,not run,9081.8,56457,compact derivative; usage 29.8% of tracks; 2.6% of the die above 100% of what detailed routing fills
 compact-1,final,39.5,0.0,10.0,0,0,9122.8,57162,compact derivative; 76.5% at the end; one quadrant pad; skew 24.0 ps and insertion 294.1 ps at SS
 fast-2,final,7.1,0.0,10.2,0,0,9274.2,58478,1.2 GHz grade again with the quadrant balance (two pads behind the northeast tap); skew 20.0 ps at SS against 46.6 ps; the worst setup is the layout-only scan enable paths
+compact-2,final,39.5,0.0,10.0,0,0,9122.8,57162,compact-1 with slew repaired again after hold repair on the routed database (one hold buffer resized); timing-only sign-off run: electrical passes; setup +52.3 ps and hold +9.5 ps
