@@ -224,7 +224,7 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - The plan put the base plan's 2,300 um2 of engine cells in 3,200 um2 of rows and called the 72% average. That figure is from before the cells grow, and the engine is in fact 3,612 um2 at the floorplan (make synth-units). With the base's growth of 1.32 it needs about 4,830 um2 at the end, 85% of all the rows east of the metadata pair. A placement density above the final average would have let the placer pack it there before it grows.
      - The plan sizes every region from the base's per-unit cells at the floorplan times the growth, and places at a density of 0.70, 1.1 times the average at placement, so that the engine spills into the middle region before it grows (specification, Compact derivative, Units).
      - The placement runs of the derivative, judged by their congestion map and region densities (runs/ compact floorplan).
-     - open until the placement runs
+     - passes: compact-1 placed at 55 to 80% in every 10 um bin off the macro edges, the east ends at 67 to 77% (25 um bins), no overflow at global route and no routing marker
    * - R5-2
      - serious
      - The east strip beside the south staging row is 16 um to the core edge, which leaves 14 um of rows after the halo. The plan did not say which width the strip rule counts, and one site of rounding to the east would leave under 14 um.
@@ -236,7 +236,7 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - One spare group in each 12.5 um square gives about 79 groups, 707 spares, 1.16% of the instances against the 2% rule. The plan also counted about 30 squares of 25 um with logic, where 34 hold rows.
      - The plan now gives the count that the 2% rule needs (about 137 groups, one in about every 9.5 um square of logic), which the spare script reaches by splitting the square, and 34 squares.
      - make check-floorplan on the placed and finished derivative (spare share and spare squares).
-     - open until the placement runs
+     - passes: 1,566 spares, 2.57% of the finished instances, and all 34 squares of logic served (compact-1, after the spare count took the growth)
    * - R5-4
      - minor
      - The metadata pair is 34.72 um wide, not 34.7, so the rounded positions overlapped the south staging row by 0.02 um, and the positions were not on the track grid.
@@ -248,13 +248,13 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - The drop was scaled by the die's ratio (1.22), but the logic's current falls on 1.37 times fewer rows. The estimate is about 1.6% and 1.4%, not 1.4% and 1.2%.
      - The plan scales by the logic's rows and compares the estimate with the block's 3% share in the integration notes.
      - The drop estimate at placement and the sign-off's drop analysis.
-     - open until the placement runs
+     - passes: 1.28% on VDD and 1.29% on VSS in the sign-off run so-compact-1 (estimate at placement 1.45% and 2.28%)
    * - R5-6
      - minor
      - The northwest tap lies 12.5 um inside a descriptor queue, so it moves about 14.5 um when it is legalized and the longest wire is about 227 um, not 212.7 um.
      - The plan gives the legalized wire length and the insertion estimate that follows (about 315 ps against 350 ps). The clock tree run records the tap positions.
      - The clock tree run of the derivative and make clock-tree.
-     - open until the clock tree run
+     - passes: the northwest tap moved 14.6 um east into the descriptor channel; insertion 294.1 ps and skew 24.0 ps at SS (compact-1)
    * - R5-7
      - minor
      - The plan gave pin shares per track where the base's Pins section used two-track slots on two layers. The base's section also named M6 and M7 for pins and gave whole edges as spans, which the layout does not use.
