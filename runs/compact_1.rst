@@ -20,7 +20,7 @@ The placer did not follow the plan's split of units in one respect. ``reseq`` we
 Clock tree
 ----------
 
-The new quadrant balance (runs/ 1.2 GHz grade record, Clock skew) put one pad buffer behind the northeast tap, whose sinks came 21.9 ps before the southwest tap's, and brought its mean to 251.6 ps against 257.4 ps. Three taps legalized off the macros, as R5-6 expected: the northwest tap moved 14.6 um east into the descriptor channel, and the northeast and southeast taps into the staging channels. The longest wire from the clock pin to a tap is about 227 um.
+The first judgement at global route ran on a tree built without the quadrant balance, since the grade's skew was still being diagnosed: it showed no overflow and +26.4 ps of setup, and its tree had the same fault (a skew of 71.9 ps at SS in the layout's derated figure). The tree of compact-1 was built again with the balance before detailed routing. The balance (runs/ 1.2 GHz grade record, Clock skew) put one pad buffer behind the northeast tap, whose sinks came 21.9 ps before the southwest tap's, and brought its mean to 251.6 ps against 257.4 ps. Three taps legalized off the macros, as R5-6 expected: the northwest tap moved 14.6 um east into the descriptor channel, and the northeast and southeast taps into the staging channels. The longest wire from the clock pin to a tap is about 227 um.
 
 .. list-table::
    :header-rows: 1
