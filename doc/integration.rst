@@ -253,7 +253,7 @@ What changes for the chip is the clock and what follows from it:
 - The macro power for the drop count is scaled to the clock: 3.3 mW for each 128x64 register file, 1.65 mW for each 64x64 register file and 4.4 mW for each 64x256 memory.
 - The grade's own clock tree sets the arrivals that the chip balances to, given below.
 
-The grade's views passed the same checks in the release run of release 1.2 (runs/ release 1.2 record), and its LEF passed the comparison with the base's: 198.72 by 124.2 um and all 1,141 pins as in the base's LEF. Its SDC files count the ``core_clk`` port delays from ``spare_81_0/CLK``, a spare flop whose arrival lies nearest the mean, and the ``pclk`` ones from ``u_apb_reset_sync.stage1$_DFF_PN0_/CLK``. A spare flop is clocked like any other register, and a metal change that uses it leaves its clock pin as it is. The project's clock tree check in that run read a latest arrival, derates included, of 314.4 ps at SS and 218.3 ps at FF, within the 350 ps target.
+The grade's views passed the same checks in the release run of release 1.3 (runs/ release 1.3 record), and its LEF passed the comparison with the base's: 198.72 by 124.2 um and all 1,141 pins as in the base's LEF. Since release 1.3 the grade's clock tree has its quadrants balanced (two pad buffers behind the northeast tap), so its arrivals differ from those of release 1.2. Its SDC files count the ``core_clk`` port delays from ``u_read_issue.araddr_q[0]$_DFFE_PP_/CLK`` and the ``pclk`` ones from ``u_apb_reset_sync.stage1$_DFF_PN0_/CLK``, the registers whose arrivals lie nearest the mean. The project's clock tree check in that run read a latest arrival, derates included, of 313.8 ps at SS and 217.7 ps at FF, within the 350 ps target, and a skew of 20.0 ps at SS and 23.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -266,40 +266,102 @@ The grade's views passed the same checks in the release run of release 1.2 (runs
      - ``pclk`` mean arrival (ps)
    * - ``func``
      - SS
-     - 15.42
-     - 28.08
-     - 274.1
-     - 84.2
+     - 43.30
+     - 28.10
+     - 278.2
+     - 83.4
    * - ``func``
      - TT
-     - 143.73
-     - 16.68
-     - 215.3
-     - 63.4
+     - 157.20
+     - 16.26
+     - 218.6
+     - 62.9
    * - ``func``
      - FF
-     - 189.72
-     - 10.09
-     - 184.8
-     - 52.3
+     - 201.78
+     - 10.22
+     - 187.6
+     - 51.9
    * - ``shift``
      - SS
-     - 752.95
-     - 28.08
-     - 274.1
-     - 84.2
+     - 759.40
+     - 28.10
+     - 278.2
+     - 83.4
    * - ``shift``
      - TT
-     - 778.04
-     - 16.68
-     - 215.3
-     - 63.4
+     - 781.35
+     - 16.26
+     - 218.6
+     - 62.9
    * - ``shift``
      - FF
-     - 788.53
-     - 10.09
-     - 184.8
-     - 52.3
+     - 790.30
+     - 10.22
+     - 187.6
+     - 51.9
 
-The slacks are the router's timing on the final database, which the views repeat to the hundredth of a ps. The grade's whole sign-off run measures +22.3 ps of setup at SS with its own extraction.
+The slacks are the router's timing on the final database, which the views repeat to the hundredth of a ps. The grade's whole sign-off run in the release run of release 1.3 measures +53.8 ps of setup at SS with its own extraction.
+
+The compact derivative
+----------------------
+
+The compact derivative is a third hard block of the base's netlist, laid out in 179.712 by 112.32 um (20,185 um2 against 24,681 um2) for a floorplan that gives the block less room. Its clocks, port budgets, modes, supply straps and targets are the base's. Its pins are on the base's edges and layers and in the base's order along each edge, at positions of its own, so its LEF is not the base's. ``make signoff`` writes its views by the same rule into ``build/views/compact``, and the views check compares its LEF with the base's by edge, layer and order.
+
+For the chip this means:
+
+- The block's place in the floorplan is 179.712 by 112.32 um, with the command, descriptor and AR pins in the north half of the west edge, R in the south half, media and completion on the east edge from 2.1 to 75.6 um, and clocks, resets, scan and APB on the south edge from 2.1 to 48.5 um (die coordinates).
+- Every signal that enters or leaves the block sees the base's budgets, and the block's timing models are its own.
+- The static drop of the block is counted within its 3% share as for the base. The sign-off run of release 1.3 measured 1.28% on VDD and 1.29% on VSS, an estimate, since the macros' views are typical only.
+
+The derivative's views passed the same checks in the release run of release 1.3, and its LEF keeps all 1,139 signal pins on the base's edges and layers in the base's order. Its SDC files count the ``core_clk`` port delays from ``u_read_issue.u_tag_table.g_entry[16].g_used.value[10]$_DFF_P_/CLK`` and the ``pclk`` ones from ``u_apb_bridge.reg_addr[0]$_DFF_P_/CLK``. The project's clock tree check read a latest arrival, derates included, of 294.1 ps at SS and 198.9 ps at FF, and a skew of 24.0 ps at SS and 19.5 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup slack on the database and alone (ps)
+     - hold slack on the database and alone (ps)
+     - ``core_clk`` mean arrival at the registers (ps)
+     - ``pclk`` mean arrival (ps)
+   * - ``func``
+     - SS
+     - 39.55
+     - 26.76
+     - 259.2
+     - 73.7
+   * - ``func``
+     - TT
+     - 189.89
+     - 16.47
+     - 203.2
+     - 55.4
+   * - ``func``
+     - FF
+     - 253.38
+     - 9.96
+     - 173.9
+     - 45.6
+   * - ``shift``
+     - SS
+     - 885.90
+     - 26.76
+     - 259.2
+     - 73.7
+   * - ``shift``
+     - TT
+     - 892.91
+     - 16.47
+     - 203.2
+     - 55.4
+   * - ``shift``
+     - FF
+     - 894.98
+     - 9.96
+     - 173.9
+     - 45.6
+
+The derivative's whole sign-off run in the release run of release 1.3 measures +52.3 ps of setup at SS and +9.5 ps of hold at FF with its own extraction.
+
 

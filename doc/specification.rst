@@ -652,7 +652,7 @@ A host that takes longer than 183 ns to return a read costs the 1.2 GHz grade it
 
 The grade's build differs from the base's only in the period and in the power that the drop estimate at placement counts. Synthesis runs again at 833 ps, since the adders and compare trees that it builds depend on the clock, and every later stage takes the same scripts and settings. The constraints read the period from the grade, so both grades use one SDC per mode. The respin reserves of ``flow/reserve.tcl`` hold in the grade too, as 120 ps and 200 ps of slack at 833 ps, and the own respin margin check measures the grade against them. The grade has no respin of its own in this release.
 
-The walker decision keeps its one cycle. Of the 833 ps, 806 ps remain after the setup uncertainty, and the worst path of the grade's layout is again the walker's count update (runs/ 1.2 GHz grade record).
+The walker decision keeps its one cycle. Of the 833 ps, 806 ps remain after the setup uncertainty. In the grade's first layout the worst path was again the walker's count update. Since its clock tree has its quadrants balanced, the worst setup path at SS is the input ``desc_valid`` into the descriptor queue's count, at +53.8 ps in the release run of release 1.3 (runs/ 1.2 GHz grade record).
 
 Compact derivative
 ------------------

@@ -255,3 +255,5 @@ The fault is in the clock tree script, which every build uses: nothing brought t
    * - cells, SLVT
      - 58,497, 8.8%
      - 58,478, 8.6%
+
+A sign-off run of the timing groups on fast-2 passed with +53.8 ps of setup at SS and +9.7 ps of hold at FF, against +22.3 ps and +9.6 ps for fast-1, and the release run of release 1.3 gave the same figures in its whole run (SIGNOFF PASS, a drop of 1.63% on VDD and 1.49% on VSS, 138.2 mW). The worst setup path at SS is now the input ``desc_valid`` into ``u_desc_queue.count[0][6]``.

@@ -33,3 +33,7 @@ compact-1,global route,35.3,0.0,10.0,0,not run,9081.8,56457,compact derivative; 
 compact-1,final,39.5,0.0,10.0,0,0,9122.8,57162,compact derivative; 76.5% at the end; one quadrant pad; skew 24.0 ps and insertion 294.1 ps at SS
 fast-2,final,7.1,0.0,10.2,0,0,9274.2,58478,1.2 GHz grade again with the quadrant balance (two pads behind the northeast tap); skew 20.0 ps at SS against 46.6 ps; the worst setup is the layout-only scan enable paths
 compact-2,final,39.5,0.0,10.0,0,0,9122.8,57162,compact-1 with slew repaired again after hold repair on the routed database (one hold buffer resized); timing-only sign-off run: electrical passes; setup +52.3 ps and hold +9.5 ps
+release-1.3 base,final,36.6,0.0,10.0,0,0,9103.5,56879,release run of release 1.3 on a clean checkout of 04f14a2; the same final DEF as release 1.2; SIGNOFF PASS (setup +42.3 ps; hold +9.7 ps)
+release-1.3 respin,routed ECO (respin),36.6,0.0,10.0,0,0,9103.5,56879,release run of release 1.3; the same final DEF as release 1.2; SIGNOFF OPEN on the cells_added tool row alone
+release-1.3 fast,final,7.1,0.0,10.2,0,0,9274.2,58478,release run of release 1.3; the same final DEF as fast-2; SIGNOFF PASS pembroke_sgl_fast (setup +53.8 ps; hold +9.7 ps; 138.2 mW)
+release-1.3 compact,final,39.5,0.0,10.0,0,0,9122.8,57162,release run of release 1.3; the same final DEF as compact-2; SIGNOFF PASS pembroke_sgl_compact (setup +52.3 ps; hold +9.5 ps; die 20185 um2; IR 1.28% and 1.29%)

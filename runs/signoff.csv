@@ -14,21 +14,36 @@ pembroke_sgl,setup_slack_ns,0.042266
 pembroke_sgl,synth_cells,43444
 pembroke_sgl,timed_endpoints,52560
 pembroke_sgl,wire_length_um,464314
+pembroke_sgl_compact,bench_block_cycles,130
+pembroke_sgl_compact,bench_hol_cycles,10
+pembroke_sgl_compact,cell_area_um2,9140.09
+pembroke_sgl_compact,core_area_um2,19559.1
+pembroke_sgl_compact,die_area_um2,20185.3
+pembroke_sgl_compact,excepted_endpoints,624
+pembroke_sgl_compact,exceptions,14
+pembroke_sgl_compact,hold_slack_ns,0.009498
+pembroke_sgl_compact,max_delays_ns,10.909
+pembroke_sgl_compact,period_ns,0.909
+pembroke_sgl_compact,power_mw,125.974
+pembroke_sgl_compact,setup_slack_ns,0.05231
+pembroke_sgl_compact,synth_cells,43444
+pembroke_sgl_compact,timed_endpoints,52632
+pembroke_sgl_compact,wire_length_um,452436
 pembroke_sgl_fast,bench_block_cycles,130
 pembroke_sgl_fast,bench_hol_cycles,10
-pembroke_sgl_fast,cell_area_um2,9263.26
+pembroke_sgl_fast,cell_area_um2,9288.64
 pembroke_sgl_fast,core_area_um2,23988.2
 pembroke_sgl_fast,die_area_um2,24681
 pembroke_sgl_fast,excepted_endpoints,624
 pembroke_sgl_fast,exceptions,14
-pembroke_sgl_fast,hold_slack_ns,0.009575
+pembroke_sgl_fast,hold_slack_ns,0.009744
 pembroke_sgl_fast,max_delays_ns,10.833
 pembroke_sgl_fast,period_ns,0.833
-pembroke_sgl_fast,power_mw,138.196
-pembroke_sgl_fast,setup_slack_ns,0.02232
+pembroke_sgl_fast,power_mw,138.177
+pembroke_sgl_fast,setup_slack_ns,0.053762
 pembroke_sgl_fast,synth_cells,43807
 pembroke_sgl_fast,timed_endpoints,52568
-pembroke_sgl_fast,wire_length_um,468660
+pembroke_sgl_fast,wire_length_um,466372
 pembroke_sgl_respin,bench_block_cycles,130
 pembroke_sgl_respin,bench_hol_cycles,10
 pembroke_sgl_respin,cell_area_um2,9117.62
