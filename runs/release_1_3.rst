@@ -46,7 +46,7 @@ The final DEF files of the base and the respin in this run equal those of releas
      - 125.99, 101.87 in the macros
      - 138.18, 111.33 in the macros
      - 125.97, 101.87 in the macros
-   * - die area (um2), utilization as the sign-off counts it (taps included)
+   * - die area (um2), utilization as the sign-off counts it
      - 24,681, 62.8%
      - 24,681, 62.8%
      - 24,681, 63.5%
