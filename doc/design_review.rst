@@ -1,7 +1,7 @@
 Pembroke-SGL design review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through it in three readings: ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-15 come from that review. A second review of the fixed plan gave rows R2-1 to R2-6, and three of its fixes replace parts of earlier ones (DR-2, DR-6 and DR-7). The respin's plan (specification, Late changes, and interface note, Respin) had a review of its own, which gave rows R3-1 to R3-6. Release 1.1 reopened the base for the provision that row R3-1 asked for and for the revision field of row R3-5, and the provision and the new respin plan had one more review, by a reviewer who had no part in them and worked cases through the requirements and the plan. It gave rows R4-1 to R4-7. Release 1.3's compact derivative had its floorplan plan (specification, Compact derivative) reviewed before its first layout, by a reviewer who had no part in the plan and was given the requirements and the plan alone, working cases of macro fit, pins, the trunk, the drop and the spares. It gave rows R5-1 to R5-7. The fixes are in the specification and the interface note.
+The plan was reviewed before design work by working concrete cases through it in three readings: ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-15 come from that review. A second review of the fixed plan gave rows R2-1 to R2-6, and three of its fixes replace parts of earlier ones (DR-2, DR-6 and DR-7). The respin's plan (specification, Late changes, and interface note, Respin) had a review of its own, which gave rows R3-1 to R3-6. Release 1.1 reopened the base for the provision that row R3-1 asked for and for the revision field of row R3-5, and the provision and the new respin plan had one more review, by a reviewer who had no part in them and worked cases through the requirements and the plan. It gave rows R4-1 to R4-7. Release 1.3's compact derivative had its floorplan plan (specification, Compact derivative) reviewed before its first layout, by a reviewer who had no part in the plan and was given the requirements and the plan alone, working cases of macro fit, pins, the trunk, the drop and the spares. It gave rows R5-1 to R5-7. Release 1.4's low-power derivative had its plan (specification, Low-power derivative) reviewed before its first RTL change, by a reviewer who had no part in the plan and was given the requirements and the plan alone, working a read after an idle cycle, a write after a stall, reset in mid-traffic, scan shift, the enable path at SS, the clock tree and the power arithmetic. It gave rows R6-1 to R6-5. The fixes are in the specification and the interface note.
 
 Testbench runs are named by their test (test=workload, test=latency, test=formats, test=errors, test=lists, test=backpressure, test=core_reset, test=apb_reset and test=random with seeds 1 and 2). Layout runs have a record in runs/. The status column gives the result of the cover's latest run; bench runs are those of the ten-run testbench on the RTL.
 
@@ -261,3 +261,33 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - Both sections give the layout's layers (M4 on the west and east edges, M5 on the south edge), its spans and shares of two-track slots.
      - make check-floorplan (pin sides and layers) and the derivative's views check (edges, layers and order against the base).
      - documents fixed
+   * - R6-1
+     - serious
+     - The plan put a BUFx12f behind each ICGx1 to drive the macro pin. At SS the gate into the buffer takes 31 to 33 ps and the buffer into the 25 fF pin 34 to 35 ps, about 65 ps where the plan had 45, which takes the insertion estimate to about 340 ps against 350. The buffer also put a cell below the gate, against the rule that gates sit at the last level.
+     - Each gate drives its pin directly and the clock tree stage sizes it to ICGx8DC (33 to 36 ps into 25 fF at SS). The base's macro clock buffers are not built.
+     - The derivative's clock tree run and make clock-tree (insertion and skew at SS and FF, macro pins included).
+     - open until the first layout
+   * - R6-2
+     - serious
+     - The plan changed four files of the base's file list and the list itself (a package, a port on each wrapper and on staging). The base, the 1.2 GHz grade, the compact derivative and the respin are built from those files, and their netlists staying the same was asserted, not checked.
+     - The derivative's file list names wrappers of its own (rtl/lp/) with the base's module names and ports, and no file of the base's list changes. make released-check compares the rebuilt netlists and final DEFs with those of the release 1.3 run.
+     - make released-check in make signoff.
+     - open until the release run
+   * - R6-3
+     - minor
+     - Only the staging wrappers would have received scan_en, so 6 of the 22 gates would have had an undriven or tied test enable, against the plan's own statement.
+     - With no base file changed, no gate receives scan_en. All 22 test enables are tied low, and the plan gives the reason (no flop behind the gates, and the macros act on the same edges as the base's in shift mode).
+     - make lp-scan-shift on the placed and routed derivative, and the sign-off's shift mode timing.
+     - open until the first layout
+   * - R6-4
+     - minor
+     - The plan did not say how the power run would see the gated clock nets. A pin without simulated activity would be charged every cycle, as the base's are, and the split would again show 65.10 mW.
+     - The sign-off's power run simulates the final netlist, clock pins included. The split script prints each macro clock pin's toggle share beside its enable's share.
+     - The derivative's whole sign-off run and scripts/power_split.py on it.
+     - open until the whole run
+   * - R6-5
+     - minor
+     - The plan said that in reset every enable is low and the macros keep their words. A beat that the lane write register holds in the cycle in which the core reset asserts is still written, since that register resets on the next edge. The staging read enable takes the asynchronous reset, which can shorten that cycle's read clock pulse.
+     - The plan states both cases. Neither changes a result, since the logic writes every line before reading it after reset and the shortened read's data is thrown away.
+     - test=core_reset on the derivative's RTL and netlists (the sign-off's bench and gate-level runs).
+     - open until the whole run
