@@ -10,7 +10,7 @@ FLOW_DIR ?= build/flow
 EQUIV_DIR ?= build/equiv
 TAGS_DIR ?= build/synth_tags
 
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 NETLIST = $(SYNTH_DIR)/pembroke_sgl.v
 FLOW_COMMON = flow/config.tcl $(GRADE_SETTINGS) flow/setup.tcl flow/reserve.tcl flow/checks.tcl constraints/pembroke_sgl_func.sdc $(PNR_HOOKS) tools/tools.mk
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) NETLIST=$(NETLIST)
@@ -21,19 +21,20 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) NETLIS
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, whatever their dates: its stamp
-# is rewritten only when the hashes of the inputs differ from the last run's.
+# is rewritten only when the hashes of the inputs differ from the last run's. The new hashes go
+# to a file of the shell's own, since builds that run side by side share the synthesis stamp.
 define content_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # The grade's period is not in any file that synthesis reads, so it has a stamp of its own.
 $(SYNTH_DIR)/grade.period: FORCE
 	@mkdir -p $(@D)
-	@echo "core_clk $(CORE_CLK_PERIOD) ps" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; echo "core_clk $(CORE_CLK_PERIOD) ps" > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # A build that takes another's netlist names that build's settings for synthesis.
 SYNTH_GRADE ?= $(GRADE)

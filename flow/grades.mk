@@ -2,7 +2,9 @@
 # GRADE=base builds the 1.1 GHz grade (core_clk at 909 ps) in build/, and GRADE=fast the 1.2 GHz
 # grade (833 ps) from the same RTL in build/fast/, with the layout settings of flow/grade_fast.tcl.
 # GRADE=compact lays the base's netlist out again in the compact derivative's smaller outline, in
-# build/compact/, with the settings of flow/grade_compact.tcl. The constraints take the period
+# build/compact/, with the settings of flow/grade_compact.tcl. GRADE=lp builds the low-power
+# derivative from its own file list (design_lp.json, which gates the macro clocks) in build/lp/,
+# with the base's layout and the settings of flow/grade_lp.tcl. The constraints take the period
 # from CORE_CLK_PERIOD.
 GRADE ?= base
 
@@ -29,14 +31,30 @@ CHECKS_DIR = build/compact/checks
 SIGNOFF_DIR = build/compact/signoff
 SIGNOFF_CONFIG = signoff/pembroke_sgl_compact.toml
 VIEWS_DIR = build/views/compact
+else ifeq ($(GRADE),lp)
+CORE_CLK_PERIOD = 909
+GRADE_SETTINGS = flow/grade_lp.tcl
+DESIGN_JSON = design_lp.json
+SYNTH_DIR = build/lp/synth
+FLOW_DIR = build/lp/flow
+EQUIV_DIR = build/lp/equiv
+CHECKS_DIR = build/lp/checks
+SIGNOFF_DIR = build/lp/signoff
+SIGNOFF_CONFIG = signoff/pembroke_sgl_lp.toml
+VIEWS_DIR = build/views/lp
 else
-$(error GRADE must be base, fast or compact)
+$(error GRADE must be base, fast, compact or lp)
 endif
+DESIGN_JSON ?= design.json
 export GRADE CORE_CLK_PERIOD
 
-# make fast-TARGET makes TARGET for the 1.2 GHz grade, and compact-TARGET for the derivative.
+# make fast-TARGET makes TARGET for the 1.2 GHz grade, compact-TARGET for the compact derivative
+# and lp-TARGET for the low-power derivative.
 fast-%:
 	$(MAKE) GRADE=fast $*
 
 compact-%:
 	$(MAKE) GRADE=compact $*
+
+lp-%:
+	$(MAKE) GRADE=lp $*

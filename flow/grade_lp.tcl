@@ -1,0 +1,9 @@
+# LOW-POWER DERIVATIVE
+# Every stage takes the base's settings and floorplan.
+
+# POWER ESTIMATE
+# The plan's estimate (specification, Low-power derivative): the base's Liberty power of each macro
+# with its clock pins clocked only in their access cycles, plus the specification's figure, and
+# the block's total less the saving.
+set power_macro_watts {fakeregfile_128x64 5.86e-3 fakeregfile_64x64 1.68e-3 fakeram7_64x256 4.14e-3}
+set power_total_watts 82.7e-3
