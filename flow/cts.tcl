@@ -70,6 +70,24 @@ foreach iterm $macro_pins {
   $iterm disconnect
 }
 
+# A clock gate of a single macro clock pin is sized to drive it directly, since the gate of the
+# netlist would take over 130 ps into the 25 fF pin at SS. Its net needs no tree.
+set macro_gate_cell ICGx8DC_ASAP7_75t_L
+set macro_gate_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $inst swapMaster [$db findMaster $macro_gate_cell]
+      lappend macro_gate_nets [$net getName]
+      break
+    }
+  }
+}
+
 # TRUNK
 # The trunk runs north on M7 from the clock pin at the southwest corner to the die's middle
 # height, then east on M6 to the centre, with a repeater every trunk_step of wire.
@@ -161,7 +179,10 @@ set_dont_touch [concat [lmap inst $trunk {$inst getName}] $trunk_nets]
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    set name [[[$inst findITerm GCLK] getNet] getName]
+    if {$name ni $macro_gate_nets} {
+      lappend gated_nets $name
+    }
   }
 }
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -max_skew 20 -max_slew 50
