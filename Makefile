@@ -12,7 +12,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include tb/bench.mk
 
-.PHONY: test function bench mutants early lint signoff lock released-check released-hashes released-check-bad
+.PHONY: test function bench mutants early lint signoff lock released-check released-hashes released-check-bad power-split power-split-bad
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout side run side by side; each fails the target on its own.
@@ -79,6 +79,22 @@ COMPACT_CONFIG = signoff/pembroke_sgl_compact.toml
 LP_CONFIG = signoff/pembroke_sgl_lp.toml
 SIGNOFF_ARGS ?=
 
+# POWER SPLIT
+# The power of a whole run split by part, from its power folder. With POWER_SPLIT_ARGS=--gated it
+# fails unless every macro clock pin toggles only in its enable's cycles, which the base's free
+# clocks must fail.
+POWER_RUN ?= $(SIGNOFF_DIR)/full
+POWER_SPLIT_ARGS ?=
+
+power-split:
+	@mkdir -p build/power
+	python3 scripts/power_split.py --run $(POWER_RUN) --limits $(SIGNOFF_CONFIG:.toml=.limits.toml) \
+	  --period-ps $(CORE_CLK_PERIOD) --name $(GRADE) --json build/power/$(GRADE).json $(POWER_SPLIT_ARGS) \
+	  > build/power/$(GRADE).txt; status=$$?; cat build/power/$(GRADE).txt; exit $$status
+
+power-split-bad:
+	! $(MAKE) GRADE=base power-split POWER_RUN=$(SIGNOFF_DIR)/full POWER_SPLIT_ARGS=--gated
+
 # RELEASED BUILDS
 # A rebuild must leave the released builds as they were: their synthesized netlists and final
 # DEFs against flow/released.sha256, which holds those of the release 1.3 run and is written by
@@ -116,5 +132,7 @@ signoff:
 	  signoff run $(COMPACT_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/compact; compact=$$?; \
 	  signoff run $(LP_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/lp; lp=$$?; \
 	  test $$base -eq 0 && test $$respin -eq 0 && test $$fast -eq 0 && test $$compact -eq 0 && test $$lp -eq 0
+	$(MAKE) GRADE=lp power-split POWER_RUN=$(SIGNOFF_DIR)/lp POWER_SPLIT_ARGS=--gated
+	$(MAKE) power-split-bad
 
 .PHONY: layout-checks $(CI_BUILDS)

@@ -1,7 +1,7 @@
 Pembroke-SGL design review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through it in three readings: ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-15 come from that review. A second review of the fixed plan gave rows R2-1 to R2-6, and three of its fixes replace parts of earlier ones (DR-2, DR-6 and DR-7). The respin's plan (specification, Late changes, and interface note, Respin) had a review of its own, which gave rows R3-1 to R3-6. Release 1.1 reopened the base for the provision that row R3-1 asked for and for the revision field of row R3-5, and the provision and the new respin plan had one more review, by a reviewer who had no part in them and worked cases through the requirements and the plan. It gave rows R4-1 to R4-7. Release 1.3's compact derivative had its floorplan plan (specification, Compact derivative) reviewed before its first layout, by a reviewer who had no part in the plan and was given the requirements and the plan alone, working cases of macro fit, pins, the trunk, the drop and the spares. It gave rows R5-1 to R5-7. Release 1.4's low-power derivative had its plan (specification, Low-power derivative) reviewed before its first RTL change, by a reviewer who had no part in the plan and was given the requirements and the plan alone, working a read after an idle cycle, a write after a stall, reset in mid-traffic, scan shift, the enable path at SS, the clock tree and the power arithmetic. It gave rows R6-1 to R6-5. The fixes are in the specification and the interface note.
+The plan was reviewed before design work by working concrete cases through it in three readings: ordinary operation, then limits, errors and mode changes, then budgets. Rows DR-1 to DR-15 come from that review. A second review of the fixed plan gave rows R2-1 to R2-6, and three of its fixes replace parts of earlier ones (DR-2, DR-6 and DR-7). The respin's plan (specification, Late changes, and interface note, Respin) had a review of its own, which gave rows R3-1 to R3-6. Release 1.1 reopened the base for the provision that row R3-1 asked for and for the revision field of row R3-5, and the provision and the new respin plan had one more review, by a reviewer who had no part in them and worked cases through the requirements and the plan. It gave rows R4-1 to R4-7. Release 1.3's compact derivative had its floorplan plan (specification, Compact derivative) reviewed before its first layout, by a reviewer who had no part in the plan and was given the requirements and the plan alone, working cases of macro fit, pins, the trunk, the drop and the spares. It gave rows R5-1 to R5-7. Release 1.4's low-power derivative had its plan (specification, Low-power derivative) reviewed before its first RTL change, by a reviewer who had no part in the plan and was given the requirements and the plan alone, working a read after an idle cycle, a write after a stall, reset in mid-traffic, scan shift, the enable path at SS, the clock tree and the power arithmetic. It gave rows R6-1 to R6-5, and a second reading of the fixed plan by another such reviewer gave rows R6-6 to R6-10. The fixes are in the specification and the interface note.
 
 Testbench runs are named by their test (test=workload, test=latency, test=formats, test=errors, test=lists, test=backpressure, test=core_reset, test=apb_reset and test=random with seeds 1 and 2). Layout runs have a record in runs/. The status column gives the result of the cover's latest run; bench runs are those of the ten-run testbench on the RTL.
 
@@ -290,4 +290,34 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - The plan said that in reset every enable is low and the macros keep their words. A beat that the lane write register holds in the cycle in which the core reset asserts is still written, since that register resets on the next edge. The staging read enable takes the asynchronous reset, which can shorten that cycle's read clock pulse.
      - The plan states both cases. Neither changes a result, since the logic writes every line before reading it after reset and the shortened read's data is thrown away.
      - test=core_reset on the derivative's RTL and netlists (the sign-off's bench and gate-level runs).
+     - open until the whole run
+   * - R6-6
+     - serious
+     - Spare flops hang on core_clk leaves after global placement, and the 22 gate outputs are new leaves in the staging channels. A spare flop behind a staging read gate, whose test enable is low, would be clocked in shift only when the shifted read enable is 1, and its chain would drop bits.
+     - No change: the spare script connects each spare flop to the core_clk or pclk net itself, never to a gate's output. The plan now says so and names the check that would fail.
+     - make lp-scan-shift and make lp-scan-shift-routed (every chain of the placed and routed derivative).
+     - open until the first layout's scripts
+   * - R6-7
+     - minor
+     - The enable setup and the gates' clock power were those of ICGx1. ICGx8DC needs its enable 60 to 92 ps ahead at SS (LVT), so about 154 ps remain on the tightest enable, not 195 ps, and the 22 gates take about 0.17 mW, not 0.04 mW. The base slack and the pin load rest on the macro's typical view and were not marked as estimates.
+     - The plan gives the ICGx8DC figures and marks both as estimates.
+     - The derivative's whole sign-off run (clock-gating checks at every corner, power).
+     - documents fixed
+   * - R6-8
+     - serious
+     - The sizing of the macro gates goes into the shared clock tree script, so "the base is built from the same sources" was wrong, and nothing showed that the shared step leaves the released builds alone.
+     - The plan says which shared step changed and why it finds nothing to act on in the released builds, and make released-check holds their rebuilt netlists and final DEFs to the release 1.3 hashes.
+     - make released-check in make signoff.
+     - open until the release run
+   * - R6-9
+     - serious
+     - The plan did not say what make released-check compares against on a clean checkout, where no netlist or DEF is committed, and a check that cannot run must fail.
+     - The hashes of the release 1.3 run's netlists and final DEFs are committed (flow/released.sha256), and make signoff rebuilds the files before the check. A missing file fails it, and make released-check-bad shows it failing on a changed hash. Constraint or sign-off setting changes that leave the netlist and DEF alone are judged by the released builds' own whole runs in the same make signoff.
+     - make released-check and make released-check-bad.
+     - make released-check-bad fails as it must; the check runs in the release run
+   * - R6-10
+     - serious
+     - An enable tied high, or any enable wider than the access, changes no output, so every testbench run passes and its mutant is replaced as proved. Eight staging read clocks left free would add 13.1 mW and still pass at 95.8 mW.
+     - scripts/power_split.py --gated fails when a macro clock pin has edges in more cycles than its enable is high (0.5% tolerance), and make signoff runs it on the derivative's whole run. It fails on the base's release 1.3 run, whose pins toggle every cycle.
+     - make lp-power-split in make signoff, and make power-split-bad.
      - open until the whole run

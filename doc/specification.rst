@@ -889,7 +889,7 @@ The specification's 35 mW per set of macros is fixed, and the logic takes 24.1 m
      - 65.10
      - 21.78
 
-Clocking each pin only in the cycles of its access saves 43.3 mW. The 22 clock gates take about 0.04 mW at their clock pins, which toggle every cycle, and the base's 12 macro clock buffers are no longer built, so the estimate for the derivative is 126.0 - 43.3 = 82.7 mW, with 17 mW of margin under the goal. No other change to the RTL or the layout is planned. Should the first layout miss the goal, the next measure comes from that layout's own split.
+Clocking each pin only in the cycles of its access saves 43.3 mW. The 22 clock gates, sized to ICGx8DC, take about 0.17 mW at their clock pins, which toggle every cycle, and the base's 12 macro clock buffers are no longer built, so the estimate for the derivative is 126.0 - 43.3 = 82.7 mW, with 17 mW of margin under the goal. No other change to the RTL or the layout is planned. Should the first layout miss the goal, the next measure comes from that layout's own split.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
@@ -924,18 +924,19 @@ Each macro clock pin gets a clock gate of its own (``clock_gate``, the kit's ICG
      - ``en``
      - the queue's ``mem_en`` register
 
-The derivative's RTL differs from the base's only in these three wrappers, and the file list chooses them: ``design_lp.json`` names the derivative's wrappers (``rtl/lp/``) where ``design.json`` names the base's, with the same module names and ports. No file of the base's file list changes, so the base, the 1.2 GHz grade, the compact derivative and the respin are built from the same sources as before. Their synthesized netlists and final DEFs are compared with those of the release 1.3 run by ``make released-check``.
+The derivative's RTL differs from the base's only in these three wrappers, and the file list chooses them: ``design_lp.json`` names the derivative's wrappers (``rtl/lp/``) where ``design.json`` names the base's, with the same module names and ports. No file of the base's file list changes. The layout scripts are shared, and the one step that the gates need (sizing a gate that drives a single macro pin) finds no such gate in the base, the 1.2 GHz grade or the compact derivative. ``make released-check`` holds the synthesized netlists and final DEFs that ``make signoff`` rebuilds for those builds and the respin to the hashes of the release 1.3 run, which are kept in ``flow/released.sha256``.
 
 These points were settled before the RTL:
 
 - Read after a stopped read clock. The macros' outputs change only on a read clock edge with the read enable high, so with the enable low they hold the last word read. A gated read clock stops exactly in those cycles, so the read data is the same as the base's in every cycle. The logic uses read data only in the cycle after an accepted read (reseq's ``main_data`` and ``skid_data``, the engine's ``raw`` words, the descriptor queue's head fill), so this holds for any macro that keeps its output while its read clock stops, which a latch- or flop-based read port does.
 - Write in the first cycle after a stall. The write enable comes from registers, and the gate passes the edge at the end of the cycle in which the enable is high. A write in the first cycle after any number of idle cycles is therefore clocked like any other.
-- Enable timing. The gate takes its enable on the rising edge at its own clock pin, which comes earlier than the edge at the macro by the gate's delay, and the kit's gate needs its enable 40 to 60 ps ahead of that edge at SS, as the macro does (50 ps). The staging write enable is not on the rotator's path: the rotator ends at the lane write register, and the gate's enable is that register's output through an eight-input OR and an AND. The tightest enable is the staging read enable, with +231 ps of setup slack at SS at the macro pin in the base (release 1.3 run, from ``u_reseq.main_item``), so about 195 ps remain at the gate. The metadata and queue enables are register outputs, with at most an OR of byte enables and an AND behind them. The sign-off timing checks each gate's enable as a clock-gating check at every corner.
+- Enable timing. The gate takes its enable on the rising edge at its own clock pin, which comes earlier than the edge at the macro by the gate's delay. The clock tree stage sizes the gate to ICGx8DC (see Clock tree below), which needs its enable 60 to 92 ps ahead of that edge at SS, where the macro needs 50 ps. The staging write enable is not on the rotator's path: the rotator ends at the lane write register, and the gate's enable is that register's output through an eight-input OR and an AND. The tightest enable is the staging read enable, with +231 ps of setup slack at SS at the macro pin in the base (release 1.3 run, from ``u_reseq.main_item``, an estimate since it rests on the macro's typical view), so about 231 + 50 - 35 - 92 = 154 ps remain at the gate. The metadata and queue enables are register outputs, with at most an OR of byte enables and an AND behind them. The sign-off timing checks each gate's enable as a clock-gating check at every corner.
 - Scan shift. The gates' test enable is tied low. The macros are in no chain and hold no flop behind their gates, so the rule that ``scan_en`` opens every clock gate (which lets gated flops shift) has nothing to serve here. In shift mode each macro clock then passes an edge exactly in the cycles where the access enables, driven by shifting flops, are high, and the base's macros act on exactly those edges, so the macros behave as in the base. Routing ``scan_en`` to the gates would change the files of ``meta_staging``, ``desc_queue``, ``staging`` and the top, which the base shares.
 - Reset. The gates' enables are not forced on in reset. The rule for the other gates exists so that synchronous resets reach gated flops, and a macro has no reset. The registers behind the enables reset synchronously, so a beat that the lane write register holds in the cycle in which the reset asserts is still written, and from the next edge on every enable is low. The staging read enable also takes the core reset, which asserts asynchronously, and that can shorten the read clock pulse of that one cycle, as it can violate the read enable's setup at the base's macro pin. The read data of that cycle is thrown away with the rest of reseq's state, and the macros' words are not changed by a read. The logic reserves and writes every line and word before it reads it after reset, as in the base.
 - Respin. The guard compare, the PI insert select and the command stop in pi_engine do not change, nor do the spare rules, kept nets and tie cells. The reserves of ``flow/reserve.tcl`` are measured by the respin margin check on the placed and routed derivative.
-- Clock tree. The 22 gates are sinks of the quadrant trees at the last level, like the other clock gates, and each drives its macro clock pin directly. The clock tree stage sizes each of them to the kit's ICGx8DC, which takes 33 to 36 ps into the 25 fF pin at SS, against 131 ps for the ICGx1 of the RTL. The base's macro clock buffers (BUFx12f, about 46 ps into a register file's two pins) are not built, since no macro pin is left on the free clock net. The insertion at a macro pin is therefore the tree's delay to its gate plus about 35 ps, no more than the base's tree delay plus its buffer, and the insertion estimate stays about 320 ps against the 350 ps target. The tree builder balances the gates against the registers, counting the delay below each gate as it does for the register clock gates, and the skew target of 80 ps includes the macro pins.
-- Activity. The power run simulates the final netlist, so the gated clock nets carry their simulated toggles. ``scripts/power_split.py`` prints each macro clock pin's toggle share beside its enable's share, so a pin that still toggles every cycle shows at once.
+- Clock tree. The 22 gates are sinks of the quadrant trees at the last level, like the other clock gates, and each drives its macro clock pin directly. The clock tree stage sizes each of them to the kit's ICGx8DC, which takes 31 to 38 ps into the 25 fF pin at SS (17 to 20 ps at FF), against 131 ps for the ICGx1 of the RTL. The pin's 25 fF comes from the macro's typical view. The base's macro clock buffers (BUFx12f, about 46 ps into a register file's two pins) are not built, since no macro pin is left on the free clock net. The insertion at a macro pin is therefore the tree's delay to its gate plus about 35 ps, no more than the base's tree delay plus its buffer, and the insertion estimate stays about 320 ps against the 350 ps target. The tree builder balances the gates against the registers, counting the delay below each gate as it does for the register clock gates, and the skew target of 80 ps includes the macro pins.
+- Activity. The power run simulates the final netlist, so the gated clock nets carry their simulated toggles. ``scripts/power_split.py`` prints each macro clock pin's share of cycles with an edge beside its enable's share, and with ``--gated`` it fails when a pin has edges in more cycles than its enable is high. An enable wider than the access changes no output, so the testbench and its mutants cannot see it, and this is the check that does, on the derivative's whole sign-off run.
+- Spare flops. The spare script connects each spare flop's clock to the ``core_clk`` or ``pclk`` net itself, never to a gate's output, so no flop sits behind a macro gate. A flop there would drop bits in shift, since the gate's test enable is low, and the scan shift check of the placed and routed derivative would fail.
 
 Build
 ~~~~~

@@ -19,8 +19,10 @@ prints the power at the workload split into:
   leakage              of the cells above (already inside their rows)
 
 and the logic power (everything but the macros) of each unit, by the first level of instance
-names. Every figure is in mW. Nothing is judged: a missing file, an unparsed line or a total that
-does not add up to the run's power_mw stops it with an error.
+names. Every figure is in mW. A missing file, an unparsed line or a total that does not add up
+to the run's power_mw stops it with an error. With --gated, every macro clock pin must toggle in
+no more cycles than its enable is high (within 0.5% of the cycles), or the script fails: an
+enable that is wider than the access changes no output, so only the power shows it.
 """
 
 import argparse
@@ -106,6 +108,9 @@ def main():
     parser.add_argument("--limits", required=True, help="limits file with [power] macro_mw")
     parser.add_argument("--name", default="", help="label of the run in the output")
     parser.add_argument("--json", help="also write the split to this file")
+    parser.add_argument("--period-ps", default="909", help="core_clk period of the run")
+    parser.add_argument("--gated", action="store_true",
+                        help="fail unless each macro clock pin toggles only in its enable's cycles")
     args = parser.parse_args()
 
     run = Path(args.run)
@@ -131,6 +136,8 @@ def main():
     units = defaultdict(float)
     macros = []
     gated = defaultdict(float)
+    shares = []
+    clock_hz = 1e3 / float(args.period_ps) * 1e9
     with open(run / "power" / "instances.tsv") as source:
         header = source.readline().rstrip("\n").split("\t")
         if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
@@ -154,6 +161,7 @@ def main():
                     if enable not in activity:
                         fail(f"no activity for the macro enable pin {enable}")
                     gated[instance] += pin_power * activity[enable][1]
+                    shares.append((name, activity[name][0] / 2 / clock_hz, activity[enable][1]))
                 rows["macro clock pins"] += clock
                 rows["macro other pins"] += internal + switching - clock
                 rows["macro leakage"] += leak
@@ -188,6 +196,12 @@ def main():
     for instance, clock, fixed in macros:
         print(f"  {instance:42s} {clock:6.2f} {gated[instance]:6.2f}")
     print(f"  {'total':42s} {rows['macro clock pins']:6.2f} {sum(gated.values()):6.2f}")
+    print("macro clock pins, share of cycles with an edge against share with the enable high:")
+    wide = []
+    for name, toggles, enable in shares:
+        print(f"  {name:46s} {100 * toggles:6.2f}% {100 * enable:6.2f}%")
+        if toggles > enable + 0.005:
+            wide.append(name)
     print("logic power by unit, clock network aside (top level: port, repair and spare cells):")
     for unit, power in sorted(units.items(), key=lambda item: -item[1]):
         print(f"  {unit:20s} {power:8.2f}")
@@ -197,6 +211,10 @@ def main():
             "cell_leakage": leakage, "macros": {instance: clock for instance, clock, _ in macros},
             "macros_access_clocked": dict(gated),
             "units": dict(units)}, indent=1) + "\n")
+
+
+    if args.gated and wide:
+        fail(f"{len(wide)} macro clock pins toggle in more cycles than their enables are high: {', '.join(wide[:4])}")
 
 
 if __name__ == "__main__":
