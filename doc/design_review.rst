@@ -266,37 +266,37 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - The plan put a BUFx12f behind each ICGx1 to drive the macro pin. At SS the gate into the buffer takes 31 to 33 ps and the buffer into the 25 fF pin 34 to 35 ps, about 65 ps where the plan had 45, which takes the insertion estimate to about 340 ps against 350. The buffer also put a cell below the gate, against the rule that gates sit at the last level.
      - Each gate drives its pin directly and the clock tree stage sizes it to ICGx8DC (33 to 36 ps into 25 fF at SS). The base's macro clock buffers are not built.
      - The derivative's clock tree run and make clock-tree (insertion and skew at SS and FF, macro pins included).
-     - open until the first layout
+     - passes: insertion 305.1 ps and skew 19.1 ps at SS, 205.8 ps and 18.3 ps at FF, 22 macro pins included (lp-1)
    * - R6-2
      - serious
      - The plan changed four files of the base's file list and the list itself (a package, a port on each wrapper and on staging). The base, the 1.2 GHz grade, the compact derivative and the respin are built from those files, and their netlists staying the same was asserted, not checked.
      - The derivative's file list names wrappers of its own (rtl/lp/) with the base's module names and ports, and no file of the base's list changes. make released-check compares the rebuilt netlists and final DEFs with those of the release 1.3 run.
      - make released-check in make signoff.
-     - open until the release run
+     - the rebuilt base, 1.2 GHz grade and compact derivative equal release 1.3 after the clock tree change (lp-1 record); the respin and the whole check run in the release run
    * - R6-3
      - minor
      - Only the staging wrappers would have received scan_en, so 6 of the 22 gates would have had an undriven or tied test enable, against the plan's own statement.
      - With no base file changed, no gate receives scan_en. All 22 test enables are tied low, and the plan gives the reason (no flop behind the gates, and the macros act on the same edges as the base's in shift mode).
      - make lp-scan-shift on the placed and routed derivative, and the sign-off's shift mode timing.
-     - open until the first layout
+     - passes: all 17 chains shift in the placed and routed netlists (lp-1)
    * - R6-4
      - minor
      - The plan did not say how the power run would see the gated clock nets. A pin without simulated activity would be charged every cycle, as the base's are, and the split would again show 65.10 mW.
      - The sign-off's power run simulates the final netlist, clock pins included. The split script prints each macro clock pin's toggle share beside its enable's share.
      - The derivative's whole sign-off run and scripts/power_split.py on it.
-     - open until the whole run
+     - passes: the macro clock pins draw 21.78 mW, each with edges in exactly its enable's share of cycles (so-lp-1)
    * - R6-5
      - minor
      - The plan said that in reset every enable is low and the macros keep their words. A beat that the lane write register holds in the cycle in which the core reset asserts is still written, since that register resets on the next edge. The staging read enable takes the asynchronous reset, which can shorten that cycle's read clock pulse.
      - The plan states both cases. Neither changes a result, since the logic writes every line before reading it after reset and the shortened read's data is thrown away.
      - test=core_reset on the derivative's RTL and netlists (the sign-off's bench and gate-level runs).
-     - open until the whole run
+     - passes: test=core_reset on the RTL and on both netlists (so-lp-1)
    * - R6-6
      - serious
      - Spare flops hang on core_clk leaves after global placement, and the 22 gate outputs are new leaves in the staging channels. A spare flop behind a staging read gate, whose test enable is low, would be clocked in shift only when the shifted read enable is 1, and its chain would drop bits.
      - No change: the spare script connects each spare flop to the core_clk or pclk net itself, never to a gate's output. The plan now says so and names the check that would fail.
      - make lp-scan-shift and make lp-scan-shift-routed (every chain of the placed and routed derivative).
-     - open until the first layout's scripts
+     - passes: all 17 chains shift in the placed and routed netlists (lp-1)
    * - R6-7
      - minor
      - The enable setup and the gates' clock power were those of ICGx1. ICGx8DC needs its enable 60 to 92 ps ahead at SS (LVT), so about 154 ps remain on the tightest enable, not 195 ps, and the 22 gates take about 0.17 mW, not 0.04 mW. The base slack and the pin load rest on the macro's typical view and were not marked as estimates.
@@ -308,7 +308,7 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - The sizing of the macro gates goes into the shared clock tree script, so "the base is built from the same sources" was wrong, and nothing showed that the shared step leaves the released builds alone.
      - The plan says which shared step changed and why it finds nothing to act on in the released builds, and make released-check holds their rebuilt netlists and final DEFs to the release 1.3 hashes.
      - make released-check in make signoff.
-     - open until the release run
+     - the rebuilt base, 1.2 GHz grade and compact derivative equal release 1.3 (lp-1 record); the whole check runs in the release run
    * - R6-9
      - serious
      - The plan did not say what make released-check compares against on a clean checkout, where no netlist or DEF is committed, and a check that cannot run must fail.
@@ -320,4 +320,4 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - An enable tied high, or any enable wider than the access, changes no output, so every testbench run passes and its mutant is replaced as proved. Eight staging read clocks left free would add 13.1 mW and still pass at 95.8 mW.
      - scripts/power_split.py --gated fails when a macro clock pin has edges in more cycles than its enable is high (0.5% tolerance), and make signoff runs it on the derivative's whole run. It fails on the base's release 1.3 run, whose pins toggle every cycle.
      - make lp-power-split in make signoff, and make power-split-bad.
-     - open until the whole run
+     - passes on so-lp-1, and fails on the base's release 1.3 run as it must

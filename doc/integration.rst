@@ -365,3 +365,62 @@ The derivative's views passed the same checks in the release run of release 1.3,
 The derivative's whole sign-off run in the release run of release 1.3 measures +52.3 ps of setup at SS and +9.5 ps of hold at FF with its own extraction.
 
 
+The low-power derivative
+------------------------
+
+The low-power derivative is a fourth hard block, of the base's function with each macro clock pin behind a clock gate that its access enables, synthesized and laid out again in the base's outline. Its outline, pins, supply straps, clocks, port budgets, modes and targets are the base's, so the chip can take it at the base's place. ``make signoff`` writes its views by the same rule into ``build/views/lp``, and the views check compares its LEF with the base's as for the 1.2 GHz grade: the same size and every pin with the same direction, use, layer and rectangle.
+
+For the chip the derivative differs from the base only in its power and its timing models:
+
+- It draws less at the same workload, since the macros are clocked only in their access cycles. The macro powers for the drop count stay those of the specification (35 mW in all).
+- Its own clock tree sets the arrivals that the chip balances to, given below.
+- Nothing of the gating is visible at the pins. Scan shift, the reset behaviour and the register map are the base's.
+
+In the views of run lp-1 the SDC files count the ``core_clk`` port delays from ``u_reseq.g_entry[9].fixed_q[0]$_DFF_P_/CLK`` and the ``pclk`` ones from ``u_apb_bridge.rdata_q[0]$_DFF_P_/CLK``. The project's clock tree check read a latest arrival, derates included, of 305.1 ps at SS and 205.8 ps at FF, and a skew of 19.1 ps at SS and 18.3 ps at FF, macro clock pins included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup slack on the database and alone (ps)
+     - hold slack on the database and alone (ps)
+     - ``core_clk`` mean arrival at the registers (ps)
+     - ``pclk`` mean arrival (ps)
+   * - ``func``
+     - SS
+     - 67.53
+     - 20.43
+     - 273.3
+     - 82.8
+   * - ``func``
+     - TT
+     - 196.09
+     - 15.42
+     - 213.8
+     - 62.3
+   * - ``func``
+     - FF
+     - 260.01
+     - 10.04
+     - 182.9
+     - 51.3
+   * - ``shift``
+     - SS
+     - 835.27
+     - 20.43
+     - 273.3
+     - 82.8
+   * - ``shift``
+     - TT
+     - 858.22
+     - 15.42
+     - 213.8
+     - 62.3
+   * - ``shift``
+     - FF
+     - 867.80
+     - 10.04
+     - 182.9
+     - 51.3
+

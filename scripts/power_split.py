@@ -160,7 +160,7 @@ def main():
                     enable = f"{instance}.{ENABLES[pin]}"
                     if enable not in activity:
                         fail(f"no activity for the macro enable pin {enable}")
-                    gated[instance] += pin_power * activity[enable][1]
+                    gated[instance] += (energy["rise_power"] + energy["fall_power"]) * clock_hz * activity[enable][1] * 1e-9
                     shares.append((name, activity[name][0] / 2 / clock_hz, activity[enable][1]))
                 rows["macro clock pins"] += clock
                 rows["macro other pins"] += internal + switching - clock
