@@ -21,7 +21,8 @@ test:
 
 # Every build goes through placement and its early run, the base with its equivalence proof and
 # the CI scripts, the 1.2 GHz grade and the low-power derivative with their own synthesis and
-# proofs, and the compact derivative on the base's netlist. The four run side by side at
+# proofs, and the compact derivative on the base's netlist. The low-power derivative's RTL is
+# its own, so its testbench runs too. The four run side by side at
 # CI_THREADS threads each, after the base's synthesis, which the compact derivative shares.
 CI_THREADS ?= 4
 CI_BUILDS = layout-checks-base layout-checks-fast layout-checks-compact layout-checks-lp
@@ -37,6 +38,7 @@ layout-checks-base:
 	$(MAKE) early THREADS=$(CI_THREADS)
 
 layout-checks-fast layout-checks-lp: layout-checks-%:
+	$(if $(filter lp,$*),$(MAKE) GRADE=lp bench)
 	$(MAKE) GRADE=$* synth
 	$(MAKE) GRADE=$* flow THREADS=$(CI_THREADS)
 	$(MAKE) GRADE=$* equiv-synth THREADS=$(CI_THREADS)
