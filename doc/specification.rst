@@ -858,7 +858,7 @@ The split below is that of the base's power run in the release run of release 1.
    * - total
      - 125.99
 
-The specification's 35 mW per set of macros is fixed, and the logic takes 24.1 mW in all, so the 26 mW that the goal asks for can only come from the macro clock pins. Each two-port register file has a read and a write clock pin, and each descriptor queue has one, all on the free-running ``core_clk``. The macros are accessed in part of the cycles only. In the same workload the enables are high in these shares of the cycles:
+The specification's 35 mW of macro power is fixed, and the logic takes 24.1 mW in all, so the 26 mW that the goal asks for can only come from the macro clock pins. Each two-port register file has a read and a write clock pin, and each descriptor queue has one, all on the free-running ``core_clk``. The macros are accessed in part of the cycles only. In the same workload the enables are high in these shares of the cycles:
 
 .. list-table::
    :header-rows: 1
