@@ -89,6 +89,6 @@ The respin's ``cells_added``
 
 The respin's frozen check, run again with the sign-off command's version 1.6d, still counts the two spare TIEHI cells ``spare_104_7`` and ``spare_78_7`` as added, because they have no connected pin in the base. The ``tool:`` row stays in ``tb/pending``, and ``make respin-gates`` stands in (no instance added, removed, moved or resized).
 
-The sign-off command found no ``../shared`` lock in the clean checkout, so its lock check had nothing to compare (``signoff lock`` in the working checkout passes, 8 files). ``--record`` wrote the figures of all four to ``runs/signoff.csv``, which the following whole runs compare with their own.
+The sign-off command found no locked limits beside the clean checkout, so its lock check had nothing to compare (``signoff lock`` in the working checkout passes, 8 files). ``--record`` wrote the figures of all four to ``runs/signoff.csv``, which the following whole runs compare with their own.
 
 Not run here: ``make model`` (the protocol models do not change), the review draw of mutants, and a respin of the grade or of the derivative, which are not part of this release.
