@@ -272,7 +272,7 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - The plan changed four files of the base's file list and the list itself (a package, a port on each wrapper and on staging). The base, the 1.2 GHz grade, the compact derivative and the respin are built from those files, and their netlists staying the same was asserted, not checked.
      - The derivative's file list names wrappers of its own (rtl/lp/) with the base's module names and ports, and no file of the base's list changes. make released-check compares the rebuilt netlists and final DEFs with those of the release 1.3 run.
      - make released-check in make signoff.
-     - the rebuilt base, 1.2 GHz grade and compact derivative equal release 1.3 after the clock tree change (lp-1 record); the respin and the whole check run in the release run
+     - passes: the base, the 1.2 GHz grade, the compact derivative and the respin rebuilt equal to release 1.3 in the release run of release 1.4
    * - R6-3
      - minor
      - Only the staging wrappers would have received scan_en, so 6 of the 22 gates would have had an undriven or tied test enable, against the plan's own statement.
@@ -308,16 +308,16 @@ Testbench runs are named by their test (test=workload, test=latency, test=format
      - The sizing of the macro gates goes into the shared clock tree script, so "the base is built from the same sources" was wrong, and nothing showed that the shared step leaves the released builds alone.
      - The plan says which shared step changed and why it finds nothing to act on in the released builds, and make released-check holds their rebuilt netlists and final DEFs to the release 1.3 hashes.
      - make released-check in make signoff.
-     - the rebuilt base, 1.2 GHz grade and compact derivative equal release 1.3 (lp-1 record); the whole check runs in the release run
+     - passes: make released-check in the release run of release 1.4
    * - R6-9
      - serious
      - The plan did not say what make released-check compares against on a clean checkout, where no netlist or DEF is committed, and a check that cannot run must fail.
      - The hashes of the release 1.3 run's netlists and final DEFs are committed (flow/released.sha256), and make signoff rebuilds the files before the check. A missing file fails it, and make released-check-bad shows it failing on a changed hash. Constraint or sign-off setting changes that leave the netlist and DEF alone are judged by the released builds' own whole runs in the same make signoff.
      - make released-check and make released-check-bad.
-     - make released-check-bad fails as it must; the check runs in the release run
+     - passes: make released-check in the release run of release 1.4, and make released-check-bad fails as it must
    * - R6-10
      - serious
      - An enable tied high, or any enable wider than the access, changes no output, so every testbench run passes and its mutant is replaced as proved. Eight staging read clocks left free would add 13.1 mW and still pass at 95.8 mW.
      - scripts/power_split.py --gated fails when a macro clock pin has edges in more cycles than its enable is high (0.5% tolerance), and make signoff runs it on the derivative's whole run. It fails on the base's release 1.3 run, whose pins toggle every cycle.
      - make lp-power-split in make signoff, and make power-split-bad.
-     - passes on so-lp-1, and fails on the base's release 1.3 run as it must
+     - passes on so-lp-1 and in the release run of release 1.4, and fails on the base's run as it must

@@ -376,7 +376,7 @@ For the chip the derivative differs from the base only in its power and its timi
 - Its own clock tree sets the arrivals that the chip balances to, given below.
 - Nothing of the gating is visible at the pins. Scan shift, the reset behaviour and the register map are the base's.
 
-In the views of run lp-1 the SDC files count the ``core_clk`` port delays from ``u_reseq.g_entry[9].fixed_q[0]$_DFF_P_/CLK`` and the ``pclk`` ones from ``u_apb_bridge.rdata_q[0]$_DFF_P_/CLK``. The project's clock tree check read a latest arrival, derates included, of 305.1 ps at SS and 205.8 ps at FF, and a skew of 19.1 ps at SS and 18.3 ps at FF, macro clock pins included.
+In the views of run lp-1, which the release run of release 1.4 wrote again from the same layout, the SDC files count the ``core_clk`` port delays from ``u_reseq.g_entry[9].fixed_q[0]$_DFF_P_/CLK`` and the ``pclk`` ones from ``u_apb_bridge.rdata_q[0]$_DFF_P_/CLK``. The project's clock tree check read a latest arrival, derates included, of 305.1 ps at SS and 205.8 ps at FF, and a skew of 19.1 ps at SS and 18.3 ps at FF, macro clock pins included.
 
 .. list-table::
    :header-rows: 1

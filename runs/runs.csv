@@ -38,3 +38,8 @@ release-1.3 respin,routed ECO (respin),36.6,0.0,10.0,0,0,9103.5,56879,release ru
 release-1.3 fast,final,7.1,0.0,10.2,0,0,9274.2,58478,release run of release 1.3; the same final DEF as fast-2; SIGNOFF PASS pembroke_sgl_fast (setup +53.8 ps; hold +9.7 ps; 138.2 mW)
 release-1.3 compact,final,39.5,0.0,10.0,0,0,9122.8,57162,release run of release 1.3; the same final DEF as compact-2; SIGNOFF PASS pembroke_sgl_compact (setup +52.3 ps; hold +9.5 ps; die 20185 um2; IR 1.28% and 1.29%)
 lp-1,final,60.5,0.0,10.0,0,0,9087.0,56313,first layout of the low-power derivative (macro clock gates); power 82.70 mW at the workload against 125.99 mW for the base; so-lp-1: setup +75.3 ps; hold +9.4 ps; every check but drc and lvs (no GDS yet) and record (no row) passed; drc and lvs passed on the GDS afterwards
+release-1.4 base,final,36.6,0.0,10.0,0,0,9103.5,56879,release run of release 1.4 on a clean checkout of 17d36ff; the same final DEF as release 1.3; SIGNOFF PASS (setup +42.3 ps; hold +9.7 ps)
+release-1.4 respin,routed ECO (respin),36.6,0.0,10.0,0,0,9103.5,56879,release run of release 1.4; the same final DEF as release 1.3; SIGNOFF OPEN on the cells_added tool row alone
+release-1.4 fast,final,7.1,0.0,10.2,0,0,9274.2,58478,release run of release 1.4; the same final DEF as release 1.3; SIGNOFF PASS pembroke_sgl_fast (setup +53.8 ps; hold +9.7 ps; 138.2 mW)
+release-1.4 compact,final,39.5,0.0,10.0,0,0,9122.8,57162,release run of release 1.4; the same final DEF as release 1.3; SIGNOFF PASS pembroke_sgl_compact (setup +52.3 ps; hold +9.5 ps; die 20185 um2)
+release-1.4 lp,final,60.5,0.0,10.0,0,0,9087.0,56313,release run of release 1.4; the same final DEF as lp-1; SIGNOFF PASS pembroke_sgl_lp (setup +75.3 ps; hold +9.4 ps; 82.70 mW against 125.99 mW for the base)

@@ -44,6 +44,21 @@ pembroke_sgl_fast,setup_slack_ns,0.053762
 pembroke_sgl_fast,synth_cells,43807
 pembroke_sgl_fast,timed_endpoints,52568
 pembroke_sgl_fast,wire_length_um,466372
+pembroke_sgl_lp,bench_block_cycles,130
+pembroke_sgl_lp,bench_hol_cycles,10
+pembroke_sgl_lp,cell_area_um2,9102.75
+pembroke_sgl_lp,core_area_um2,23988.2
+pembroke_sgl_lp,die_area_um2,24681
+pembroke_sgl_lp,excepted_endpoints,624
+pembroke_sgl_lp,exceptions,14
+pembroke_sgl_lp,hold_slack_ns,0.009417
+pembroke_sgl_lp,max_delays_ns,10.909
+pembroke_sgl_lp,period_ns,0.909
+pembroke_sgl_lp,power_mw,82.6961
+pembroke_sgl_lp,setup_slack_ns,0.0753
+pembroke_sgl_lp,synth_cells,43265
+pembroke_sgl_lp,timed_endpoints,52620
+pembroke_sgl_lp,wire_length_um,460683
 pembroke_sgl_respin,bench_block_cycles,130
 pembroke_sgl_respin,bench_hol_cycles,10
 pembroke_sgl_respin,cell_area_um2,9117.62
