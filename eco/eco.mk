@@ -17,18 +17,29 @@ cd $(ECO_DIR) && patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < 
 endef
 
 # RESPIN RTL AND TESTBENCH
-# The base RTL and testbench stay as they are, and the respin's are copies with the patches applied.
-eco-rtl:
+# The base RTL and testbench stay as they are, and the respin's are copies with the patches
+# applied. Each copy is made again when the content of its sources or of its patch changes.
+$(eval $(call content_stamp,$(ECO_DIR)/rtl.inputs,$(sort $(shell find rtl -type f)) $(ECO_PATCH)))
+
+eco-rtl: $(ECO_DIR)/rtl/.patched
+
+$(ECO_DIR)/rtl/.patched: $(ECO_DIR)/rtl.inputs
 	rm -rf $(ECO_DIR)/rtl
 	mkdir -p $(ECO_DIR)
 	cp -r rtl $(ECO_DIR)/rtl
-	$(call ECO_APPLY,$@,$(ECO_PATCH),patch.log)
+	$(call ECO_APPLY,eco-rtl,$(ECO_PATCH),patch.log)
+	touch $@
 
-eco-tb:
+$(eval $(call content_stamp,$(ECO_DIR)/tb.inputs,$(sort $(shell find tb -type f)) $(ECO_TB_PATCH)))
+
+eco-tb: $(ECO_DIR)/tb/.patched
+
+$(ECO_DIR)/tb/.patched: $(ECO_DIR)/tb.inputs
 	rm -rf $(ECO_DIR)/tb
 	mkdir -p $(ECO_DIR)
 	cp -r tb $(ECO_DIR)/tb
-	$(call ECO_APPLY,$@,$(ECO_TB_PATCH),tb_patch.log)
+	$(call ECO_APPLY,eco-tb,$(ECO_TB_PATCH),tb_patch.log)
+	touch $@
 
 # RESPIN BENCH
 # Every bench run of the respin's design.json, on the patched RTL with the patched testbench, in

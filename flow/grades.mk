@@ -48,6 +48,27 @@ endif
 DESIGN_JSON ?= design.json
 export GRADE CORE_CLK_PERIOD
 
+# RESPINS
+# Each build has its own metal-only respin in build/GRADE/respin, from its own final database.
+# The grade and the low-power derivative patch their own copy of the RTL, and the compact
+# derivative takes the base's patched RTL and its synthesis, as it takes the base's netlist.
+ifeq ($(GRADE),base)
+RESPIN_NAME = pembroke_sgl_respin
+RESPIN_DIR = build/respin
+RESPIN_VIEWS_DIR = build/views/respin
+else
+RESPIN_NAME = pembroke_sgl_$(GRADE)_respin
+RESPIN_DIR = build/$(GRADE)/respin
+RESPIN_VIEWS_DIR = build/views/$(GRADE)_respin
+endif
+ifneq ($(filter fast lp,$(GRADE)),)
+ECO_DIR = build/$(GRADE)/eco
+ECO_DESIGN = eco/design_$(GRADE).json
+endif
+ifeq ($(GRADE),compact)
+EQUIV_DIR = build/compact/equiv
+endif
+
 # make fast-TARGET makes TARGET for the 1.2 GHz grade, compact-TARGET for the compact derivative
 # and lp-TARGET for the low-power derivative.
 fast-%:

@@ -1,4 +1,7 @@
-include = ["signoff/pembroke_sgl.limits.toml", "signoff/pembroke_sgl_shared.toml"]
+include = [
+  "signoff/pembroke_sgl.limits.toml", "signoff/pembroke_sgl_shared.toml",
+  "signoff/pembroke_sgl_respin.except.toml",
+]
 name = "pembroke_sgl_respin"
 design = "eco/design.json"
 patience = 3
@@ -24,16 +27,8 @@ vars = { CORE_CLK_PERIOD = "909" }
 [frozen]
 start = "build/flow/final/pembroke_sgl.def"
 keep = ["ports", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline", "netlist"]
-# The cells whose connections the late changes alter: the 12 spare cells that they take, and the
-# base's cells whose inputs they rewire (flow/respin.tcl).
-except = [
-  "spare_104_2", "spare_104_4", "spare_104_5", "spare_104_7", "spare_25_2", "spare_25_3",
-  "spare_25_4", "spare_25_5", "spare_75_6", "spare_78_4", "spare_78_5", "spare_78_7",
-  "_048370_", "_048374_", "_055158_", "_055456_", "_055458_", "_055461_", "_055525_", "_055528_",
-  "_055530_", "_055593_", "_055595_", "_055813_", "_056216_", "_056268_", "_056584_", "_056587_",
-  "_056636_", "_056638_", "_073861_", "_074003_", "_074009_", "_074011_", "_074122_", "_074426_",
-  "_074438_", "_075651_", "_075674_", "_076828_", "_076988_", "remap6346"
-]
+# The cells whose connections the late changes alter, the spares that they take and the cells
+# whose inputs they rewire, are in the included exception list, which the ECO writes.
 reason = "a metal-only change: the base's cells stay where they are, and only the spares and the cells whose inputs the late changes rewire change their connections"
 
 # RESPIN TARGETS

@@ -1,0 +1,104 @@
+{
+  "top": "pembroke_sgl",
+  "files": [
+    "build/lp/eco/rtl/pembroke_pkg.sv",
+    "build/lp/eco/rtl/lib/reset_sync.sv",
+    "build/lp/eco/rtl/lib/sync_2ff.sv",
+    "build/lp/eco/rtl/lib/clock_gate.sv",
+    "build/lp/eco/rtl/lib/tie_cell.sv",
+    "build/lp/eco/rtl/lp/sram_2p_128x64.sv",
+    "build/lp/eco/rtl/lp/sram_2p_64x64.sv",
+    "build/lp/eco/rtl/lp/sram_1p_64x256.sv",
+    "build/lp/eco/rtl/apb_bridge.sv",
+    "build/lp/eco/rtl/regs.sv",
+    "build/lp/eco/rtl/cmd_intake.sv",
+    "build/lp/eco/rtl/desc_queue.sv",
+    "build/lp/eco/rtl/walker.sv",
+    "build/lp/eco/rtl/tag_table.sv",
+    "build/lp/eco/rtl/read_issue.sv",
+    "build/lp/eco/rtl/read_return.sv",
+    "build/lp/eco/rtl/rotator.sv",
+    "build/lp/eco/rtl/staging.sv",
+    "build/lp/eco/rtl/meta_staging.sv",
+    "build/lp/eco/rtl/reseq.sv",
+    "build/lp/eco/rtl/crc16_t10dif.sv",
+    "build/lp/eco/rtl/crc64_nvme.sv",
+    "build/lp/eco/rtl/pi_engine.sv",
+    "build/lp/eco/rtl/cpl_gen.sv",
+    "build/lp/eco/rtl/pembroke_sgl.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pembroke_sgl_tb",
+    "files": [
+      "build/lp/eco/tb/ref_model_pkg.sv",
+      "build/lp/eco/tb/pembroke_sgl_tb.sv"
+    ],
+    "inc": [
+      "build/lp/eco/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=formats",
+      "+test=errors",
+      "+test=lists",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=guard_continue",
+      "+test=meta_short"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/lp/eco/tb/ref_model_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/pembroke_sgl_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": 130
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
