@@ -67,25 +67,75 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal $(RTL_FILES) rtl/macro_models/*.sv --top-module pembroke_sgl
 
 # SIGN-OFF
-# Both grades, both derivatives and the respin are rebuilt to GDS first: the grades and the
-# derivatives by the flow (flow/flow.mk) and the respin by its ECO on the 1.1 GHz base
-# (flow/respin.mk). The project's own scripts and the hand-off views come before the command,
-# and a failing script stops the target unless its key stands in tb/pending. The grade's and the
-# low-power derivative's views must keep the base's pins, and the compact derivative's their
-# edges, layers and order. The five whole runs go one after the other, and the target fails if
-# any fails. SIGNOFF_ARGS passes options to all five, such as --record after a change that moves
-# figures.
-RESPIN_CONFIG = signoff/pembroke_sgl_respin.toml
-FAST_CONFIG = signoff/pembroke_sgl_fast.toml
-COMPACT_CONFIG = signoff/pembroke_sgl_compact.toml
-LP_CONFIG = signoff/pembroke_sgl_lp.toml
+# The base, the 1.2 GHz grade and both derivatives are rebuilt to GDS by the flow
+# (flow/flow.mk), and each build's respin by its ECO on the build's final database
+# (flow/respin.mk). The project's own scripts, the respins' checks and the hand-off views come
+# before the command, and a failing script stops the target unless its key stands in tb/pending.
+# The grade's and the low-power derivative's views must keep the base's pins, the compact
+# derivative's their edges, layers and order, and each respin's views its build's pins.
+# Independent builds run side by side: the base's synthesis first, which the compact derivative
+# shares, then the four layouts, then the base's views and patched RTL, which the others compare
+# with or share, then each build's scripts, views and respin. Synthesis, layout and the ECOs
+# keep THREADS threads each, since the released results were made at 8 and a placement at
+# another count can differ, and the checks take SIGNOFF_THREADS. The eight whole runs then go
+# side by side, SIGNOFF_RUNS at a time with -j SIGNOFF_THREADS each (three of five fill the 15
+# cores, and each peaks near 12 GB of the 47 GB memory), and the target fails if
+# any fails. SIGNOFF_ARGS passes options to all eight, such as --record after a change that
+# moves figures.
+BUILDS = base fast compact lp
+SIGNOFF_THREADS ?= 5
+SIGNOFF_RUNS ?= 3
 SIGNOFF_ARGS ?=
+LEVELS = pembroke_sgl pembroke_sgl_fast pembroke_sgl_compact pembroke_sgl_lp \
+  pembroke_sgl_respin pembroke_sgl_fast_respin pembroke_sgl_compact_respin pembroke_sgl_lp_respin
+BASE_LEF = build/views/base/pembroke_sgl.lef
+
+.PHONY: signoff-shared
+.PHONY: $(addprefix signoff-synth-,$(BUILDS)) $(addprefix signoff-layout-,$(BUILDS)) $(addprefix signoff-build-,$(BUILDS))
+.PHONY: $(addprefix signoff-run-,$(LEVELS))
+
+signoff:
+	$(MAKE) synth
+	$(MAKE) -j3 signoff-synth-fast signoff-synth-lp signoff-layout-base
+	$(MAKE) -j4 signoff-layout-fast signoff-layout-compact signoff-layout-lp signoff-shared
+	$(MAKE) -j4 $(addprefix signoff-build-,$(BUILDS))
+	$(MAKE) released-check
+	$(MAKE) -k -j$(SIGNOFF_RUNS) $(addprefix signoff-run-,$(LEVELS))
+	$(MAKE) GRADE=lp power-split POWER_RUN=$(SIGNOFF_DIR)/pembroke_sgl_lp POWER_SPLIT_ARGS=--gated
+	$(MAKE) power-split-bad POWER_RUN=$(SIGNOFF_DIR)/pembroke_sgl
+
+signoff-synth-fast signoff-synth-lp: signoff-synth-%:
+	$(MAKE) GRADE=$* synth
+
+signoff-layout-base signoff-layout-fast signoff-layout-compact signoff-layout-lp: signoff-layout-%:
+	$(MAKE) GRADE=$* gds
+
+# The base's views and patched RTL, which the other builds compare with or share.
+signoff-shared: signoff-layout-base
+	$(MAKE) views THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) eco-rtl eco-tb
+	$(MAKE) respin-synth
+
+signoff-build-base signoff-build-fast signoff-build-compact signoff-build-lp: signoff-build-%:
+	$(MAKE) GRADE=$* signoff-scripts trunk-layers ir-estimate CHECK_THREADS=$(SIGNOFF_THREADS)
+	$(if $(filter-out base,$*),$(MAKE) GRADE=$* views THREADS=$(SIGNOFF_THREADS) \
+	  $(if $(filter compact,$*),VIEWS_PINS_ORDER_LIKE,VIEWS_PINS_LIKE)=$(BASE_LEF))
+	$(MAKE) GRADE=$* eco-rtl eco-tb
+	$(MAKE) GRADE=$* respin
+	$(MAKE) GRADE=$* respin-checks CHECK_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) GRADE=$* respin-views THREADS=$(SIGNOFF_THREADS)
+
+# Each whole run has its own folder, named for its level.
+signoff-run-%:
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; \
+	  status=$$?; tail -n 3 $(SIGNOFF_DIR)/$*.log; exit $$status
 
 # POWER SPLIT
 # The power of a whole run split by part, from its power folder. With POWER_SPLIT_ARGS=--gated it
 # fails unless every macro clock pin toggles only in its enable's cycles, which the base's free
 # clocks must fail.
-POWER_RUN ?= $(SIGNOFF_DIR)/full
+POWER_RUN ?= $(SIGNOFF_DIR)/pembroke_sgl
 POWER_SPLIT_ARGS ?=
 
 power-split:
@@ -95,14 +145,15 @@ power-split:
 	  > build/power/$(GRADE).txt; status=$$?; cat build/power/$(GRADE).txt; exit $$status
 
 power-split-bad:
-	! $(MAKE) GRADE=base power-split POWER_RUN=$(SIGNOFF_DIR)/full POWER_SPLIT_ARGS=--gated
+	! $(MAKE) GRADE=base power-split POWER_SPLIT_ARGS=--gated
 
 # RELEASED BUILDS
 # A rebuild must leave the released builds as they were: their synthesized netlists and final
-# DEFs against flow/released.sha256, which holds those of the release 1.3 run and is written by
+# DEFs against flow/released.sha256, which holds those of the release 1.4 run and is written by
 # make released-hashes from a release run's build. The check must fail on a changed hash.
-RELEASED_FILES = build/synth/pembroke_sgl.v build/fast/synth/pembroke_sgl.v build/flow/final/pembroke_sgl.def \
-  build/fast/flow/final/pembroke_sgl.def build/compact/flow/final/pembroke_sgl.def $(RESPIN_FINAL)/pembroke_sgl.def
+RELEASED_FILES = build/synth/pembroke_sgl.v build/fast/synth/pembroke_sgl.v build/lp/synth/pembroke_sgl.v \
+  build/flow/final/pembroke_sgl.def build/fast/flow/final/pembroke_sgl.def build/compact/flow/final/pembroke_sgl.def \
+  build/lp/flow/final/pembroke_sgl.def build/respin/final/pembroke_sgl.def
 
 released-check:
 	sha256sum --strict -c flow/released.sha256
@@ -114,27 +165,5 @@ released-check-bad:
 	@mkdir -p build/released
 	sed -e '1{s/^0/1/;t' -e 's/^./0/;}' flow/released.sha256 > build/released/bad.sha256
 	! sha256sum --strict --quiet -c build/released/bad.sha256
-
-signoff:
-	$(MAKE) signoff-scripts trunk-layers ir-estimate
-	$(MAKE) respin-checks
-	$(MAKE) views
-	$(MAKE) views VIEWS_FROM=$(RESPIN_FINAL) VIEWS_DIR=build/views/respin
-	$(MAKE) GRADE=fast signoff-scripts trunk-layers ir-estimate
-	$(MAKE) GRADE=fast views VIEWS_PINS_LIKE=build/views/base/pembroke_sgl.lef
-	$(MAKE) GRADE=compact signoff-scripts trunk-layers ir-estimate
-	$(MAKE) GRADE=compact views VIEWS_PINS_ORDER_LIKE=build/views/base/pembroke_sgl.lef
-	$(MAKE) GRADE=lp signoff-scripts trunk-layers ir-estimate
-	$(MAKE) GRADE=lp views VIEWS_PINS_LIKE=build/views/base/pembroke_sgl.lef
-	$(MAKE) released-check
-	$(MAKE) eco-rtl eco-tb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full; base=$$?; \
-	  signoff run $(RESPIN_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/respin; respin=$$?; \
-	  signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/fast; fast=$$?; \
-	  signoff run $(COMPACT_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/compact; compact=$$?; \
-	  signoff run $(LP_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/lp; lp=$$?; \
-	  test $$base -eq 0 && test $$respin -eq 0 && test $$fast -eq 0 && test $$compact -eq 0 && test $$lp -eq 0
-	$(MAKE) GRADE=lp power-split POWER_RUN=$(SIGNOFF_DIR)/lp POWER_SPLIT_ARGS=--gated
-	$(MAKE) power-split-bad
 
 .PHONY: layout-checks $(CI_BUILDS)
