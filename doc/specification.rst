@@ -619,6 +619,19 @@ The ``guard_take`` paths have 303.9 ps in the base, so the respin's two spares t
 
 ``make respin-checks`` counts 8, 2 and 2 spare cells and no instance added, removed, moved or resized, finds the front-end layers of both GDS files equal, proves the synthesized patched RTL equal to the patched RTL and the respin's netlist equal to that synthesis (with the reused flop given the patched RTL's name ``poisoned``), and shifts all 17 scan chains of the respin's netlist.
 
+Respins of the derived builds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 the 1.2 GHz grade and both derivatives have a respin of their own, so that a controller built on any of them can take the late changes. Each is made exactly as the base's: the same script on the build's own final database (``make fast-respin``, ``make compact-respin``, ``make lp-respin``, each in ``build/GRADE/respin``), the same three changes from the build's own spares, and the same rules and checks. Their sign-off names are ``pembroke_sgl_fast_respin``, ``pembroke_sgl_compact_respin`` and ``pembroke_sgl_lp_respin``, with their build's locked limits and period.
+
+The patches ``eco/rtl.patch`` and ``eco/tb.patch`` apply unchanged to a copy of each build's sources. The grade's copy is synthesized at 833 ps, and the low-power derivative's copy takes its own macro wrappers from its file list. The compact derivative has the base's netlist, so its respin is proved against the base's patched RTL and its synthesis. Each respin's testbench runs at its build's period.
+
+The script finds every edit point by its RTL name or by a query, never by a netlist name, since each synthesis names its cells afresh. The cells whose connections a respin changes differ from build to build, so the script writes them out, and the respin's sign-off configuration includes that list as its frozen exceptions (``signoff/NAME.except.toml``, generated). ``make respin-except`` fails when the committed list is not the last run's.
+
+One case is new in the derived builds. In the compact derivative, two inverters in series behind ``guard_take``'s QN feed both the scan chain and logic. They stay on the chain, and their logic loads move to the inverse of the new select, which one more spare INV gives. Guard-continue there takes 9 spares. The base, the grade and the low-power derivative have no such inverter.
+
+Each respin also gets three checks that the base's respin now runs too. ``make respin-paths`` gives the worst setup at SS and hold at FF through every net that the respin adds, on its extracted wires, with the routed length against the pins' box. A net that no timed path crosses passes only when a tie cell, or an inverter on a tie cell, drives it. ``make respin-clock-tree`` holds the frozen tree to the clock tree limits, and ``make respin-views`` writes the respin's views, whose LEF must equal its build's pin for pin.
+
 1.2 GHz grade
 -------------
 
@@ -650,14 +663,14 @@ Both targets in cycles hold at either grade, since no stage of the pipeline chan
 
 A host that takes longer than 183 ns to return a read costs the 1.2 GHz grade its rate sooner than the base, because the tags cover 220 cycles in either grade.
 
-The grade's build differs from the base's only in the period and in the power that the drop estimate at placement counts. Synthesis runs again at 833 ps, since the adders and compare trees that it builds depend on the clock, and every later stage takes the same scripts and settings. The constraints read the period from the grade, so both grades use one SDC per mode. The respin reserves of ``flow/reserve.tcl`` hold in the grade too, as 120 ps and 200 ps of slack at 833 ps, and the own respin margin check measures the grade against them. The grade has no respin of its own in this release.
+The grade's build differs from the base's only in the period and in the power that the drop estimate at placement counts. Synthesis runs again at 833 ps, since the adders and compare trees that it builds depend on the clock, and every later stage takes the same scripts and settings. The constraints read the period from the grade, so both grades use one SDC per mode. The respin reserves of ``flow/reserve.tcl`` hold in the grade too, as 120 ps and 200 ps of slack at 833 ps, and the own respin margin check measures the grade against them. The grade's respin is described under Late changes (Respins of the derived builds).
 
 The walker decision keeps its one cycle. Of the 833 ps, 806 ps remain after the setup uncertainty. In the grade's first layout the worst path was again the walker's count update. Since its clock tree has its quadrants balanced, the worst setup path at SS is the input ``desc_valid`` into the descriptor queue's count, at +53.8 ps in the release run of release 1.3 (runs/ 1.2 GHz grade record).
 
 Compact derivative
 ------------------
 
-A controller whose floorplan gives the block less room takes a compact derivative of the base. It has the base's RTL of release 1.1 (commit a8242be) and the base's netlist, synthesized for ``core_clk`` at 909 ps with the same settings, and every limit of the base except the die area: the same clocks, port budgets, modes, scan, insertion and skew, SLVT share, layers, drop target, spare rules and cycle targets. The same 12 macros are placed in a new arrangement, and the pins keep their edges and their order along each edge at new positions. Its abstract is its own. The derivative keeps every respin provision of the base (the spares, the kept nets, the tie cells of the revision field and the reserves), measured on its own layout. Its own respin is not part of this release.
+A controller whose floorplan gives the block less room takes a compact derivative of the base. It has the base's RTL of release 1.1 (commit a8242be) and the base's netlist, synthesized for ``core_clk`` at 909 ps with the same settings, and every limit of the base except the die area: the same clocks, port budgets, modes, scan, insertion and skew, SLVT share, layers, drop target, spare rules and cycle targets. The same 12 macros are placed in a new arrangement, and the pins keep their edges and their order along each edge at new positions. Its abstract is its own. The derivative keeps every respin provision of the base (the spares, the kept nets, the tie cells of the revision field and the reserves), measured on its own layout. Its respin is described under Late changes (Respins of the derived builds).
 
 Outline
 ~~~~~~~
@@ -829,7 +842,7 @@ The derivative is built with ``GRADE=compact``. It reads the base's netlist and 
 Low-power derivative
 --------------------
 
-A controller with a tighter power budget takes a low-power derivative of the base. It has the base's function, interfaces, outline, pins and macros at 1.1 GHz, and every limit of the base, with its power at the sustained workload (test=workload) at 100 mW or less, at least 20% under the base's 126.0 mW. Its abstract has every pin of the base's at the same place, layer and shape. The derivative keeps every respin provision of the base (spares, kept nets, the tie cells of the revision field and the reserves), measured on its own layout. Its own respin is not part of this release.
+A controller with a tighter power budget takes a low-power derivative of the base. It has the base's function, interfaces, outline, pins and macros at 1.1 GHz, and every limit of the base, with its power at the sustained workload (test=workload) at 100 mW or less, at least 20% under the base's 126.0 mW. Its abstract has every pin of the base's at the same place, layer and shape. The derivative keeps every respin provision of the base (spares, kept nets, the tie cells of the revision field and the reserves), measured on its own layout. Its respin is described under Late changes (Respins of the derived builds).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
