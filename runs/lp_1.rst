@@ -97,7 +97,7 @@ Other checks
 - Testbench on the derivative's RTL and netlists: all ten runs pass, 130 cycles a block and 10 cycles head of line. Coverage 99.9% of lines and 99.1% of branches. Mutants: 30 of 30 and 20 of 20 caught, two of them on the new gates' enables (inverted at the staging read and metadata write gates).
 - Equivalence: the derivative's synthesized netlist against its RTL, and the sign-off's own proofs, pass.
 - Own scripts: scan shift of all 17 chains in the placed and routed netlists, the reset check of the RTL and of the placed netlist, the floorplan and layout checks (53.1% at the floorplan, 62.2% at the end, SLVT 3.0% of 56,674 cells, 1,314 spares or 2.17% of 60,618 instances with all 36 squares served), the trunk layers, and the respin margin check at placement and on the routed derivative (guard compare and insert select 202.5 ps, ``guard_take`` select 345.2 ps, command stop 215.9 ps, against reserves of 120, 120, 200 and 120 ps).
-- Static drop: 1.06% on VDD and 1.08% on VSS in so-lp-1, against the base's 1.16% and 1.01% (the estimate at placement gave 1.09% on each rail). The worst point of both rails lies at (152, 33) um, at the north end of the channel between staging lane 2's macros. Why the drop did not fall with the power was not looked into, since it is far under the 3% target.
+- Static drop: 1.06% on VDD and 1.08% on VSS in so-lp-1, against the base's 1.16% and 1.01% (the estimate at placement gave 1.09% on each rail). The drop at the macros did fall with the power. The drop count takes each macro at its Liberty power at the workload plus the specification's figure (3.0, 1.5 and 4.0 mW, the same in the base's and the derivative's limits), so a staging macro counts 5.8 to 6.0 mW against the base's 9.07 mW, and the worst macro pin went from 8.13 to 5.23 mV on VDD and from 7.07 to 4.53 mV on VSS. The worst point of both rails moved to the cells at (152, 33) um, at the east ends of the rows at the north end of the channel between staging lane 2's macros. These row ends are fed along their M1 and M2 rails from the nearest via stack of each rail, about 5 um to the west. In those rows the base has the south-east quadrant's tap buffer and one macro clock buffer, and the derivative the same tap buffer, lane 2's odd read and write gates, four leaf and branch buffers of that quadrant and seven INVx4 drivers of staging write masks. The clock cells switch on every cycle of ``core_clk`` and the write masks with the writes, as in the base, so the gating does not lower them. The cells east of those stacks draw 197 uW against 107 uW in the base (101 uW against 58 uW of it in clock cells), the stacks carry 0.43 mA on VSS and 0.42 mA on VDD against 0.21 and 0.19 mA, and the drop at the row ends rose from 5.5 to 7.4 mV on VDD and from 5.6 to 7.6 mV on VSS. The estimate at placement spreads the logic's power by cell area before the clock tree exists, so it saw 2.4 mV there. The macros' share of that point's drop was not split out, since that takes a new run. These figures come from the ir and power folders of the whole runs of the base and the derivative in the release 1.4 run, whose derivative layout is lp-1's, and are estimates.
 - Views: written into ``build/views/lp`` and checked. The LEF has the base's size and every pin as in the base's LEF.
 
 The base's, the 1.2 GHz grade's and the compact derivative's final DEFs, rebuilt after the clock tree script gained the gate sizing step, equal those of the release 1.3 run (``make released-check``).
