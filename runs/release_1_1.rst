@@ -3,6 +3,11 @@ Release 1.1: the base closed again and the respin redone
 
 Release 1.1 reopens the base's RTL for the provision of design review row R3-1 (a kept select term into the guard byte select, driven from registers in the respin) and for the revision field of row R3-5, closes the base again at the locked outline, and redoes the respin on it. The RTL is that of commit a8242be. Each layout below is a full build from synthesis to GDS at ``THREADS=8``, judged by the router's timing with extracted wires, the own respin margin check and, from the third on, ``make respin`` with its checks.
 
+Status at release
+-----------------
+
+The tag ``v1.1`` marks the release commit, b3ee813, which the release run below built. It signed off the base, and the respin on all but the ``cells_added`` ``tool:`` row. With the revision field the base reads ID 0x50530001 and the respin 0x50530002.
+
 Base builds
 -----------
 

@@ -3,6 +3,13 @@ Release 1.2: the 1.2 GHz grade
 
 Release 1.2 adds a grade of the base for ``core_clk`` at 1.2 GHz, built from the base's RTL of release 1.1 (commit a8242be) at the same outline and pins. The base and the respin are those of release 1.1. How the grade was closed is in the 1.2 GHz grade record.
 
+Status at release
+-----------------
+
+The grade (sign-off name ``pembroke_sgl_fast``) is synthesized and laid out for ``core_clk`` at 833 ps with the base's scripts and settings. Besides the outline and pins, its layers, power grid, scan chains, spares, respin provisions and reserves are the base's, and ``make views`` checks its LEF against the base's. The constraints take the period from the grade (``CORE_CLK_PERIOD``), which each sign-off configuration passes to its modes, and the floorplan takes the outline fixed at RTL freeze as a setting. The interface note now bounds, for both grades, when accesses to core registers stop being refused after a core reset.
+
+The commits after the release commit change documents, run records, pictures and one make rule that the sign-off target does not use (``views-pins-bad``). They also add the grade's figures that the run recorded to ``runs/signoff.csv``, which a later whole run compares with its own. Figures that rest on the macros' typical-only views (power, IR drop, macro paths) are estimates.
+
 The release run
 ---------------
 
@@ -70,7 +77,7 @@ The own scripts of the grade passed in the same run: the scan shift of its place
 The respin's ``cells_added``
 ----------------------------
 
-The respin's frozen check, run again with the sign-off command's current version (1.6d), still counts the two spare TIEHI cells ``spare_104_7`` and ``spare_78_7`` as added, because they have no connected pin in the base. The ``tool:`` row stays, now in ``tb/pending``, and ``make respin-gates`` stands in (no instance added, removed, moved or resized).
+The respin's frozen check, run again with the sign-off command's current version (1.6d), still counts the two spare TIEHI cells ``spare_104_7`` and ``spare_78_7`` as added, because they have no connected pin in the base, though both layouts hold them at the same place. The ``tool:`` row stays as in release 1.1, now in ``tb/pending``, and ``make respin-gates`` stands in (no instance added, removed, moved or resized).
 
 One list of open items
 ----------------------

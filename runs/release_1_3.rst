@@ -3,6 +3,19 @@ Release 1.3: the compact derivative
 
 Release 1.3 adds a compact derivative of the base: the base's netlist of release 1.1 (commit a8242be) at 1.1 GHz, laid out in 18.2% less die area. The base and the respin are those of release 1.2. The 1.2 GHz grade was laid out again with the clock tree's quadrant balance (run fast-2). How the derivative was planned and laid out is in the specification (Compact derivative) and the compact-1 record, and the grade's new tree in the 1.2 GHz grade record (Clock skew).
 
+Status at release
+-----------------
+
+The derivative (sign-off name ``pembroke_sgl_compact``) is a set of settings on the base's scripts (``flow/grade_compact.tcl``, chosen by ``GRADE=compact``) with build folders of its own. Its macros are arranged anew. The descriptor pair abuts the north staging row, the south staging row stands 16 um off the east edge so that the engine gets a strip of rows along it, and the metadata pair abuts the south staging row. Its pins keep the base's edges, layers and order at positions of their own, which ``make views`` checks against the base's LEF. The review of its plan gave rows R5-1 to R5-7 of the design review.
+
+Three faults that every build could meet were fixed in the shared scripts, each without changing the base's layout:
+
+- The clock tree balances its four quadrant trees by pad buffers. The grade's skew went from 46.6 ps to 20.0 ps at SS (1.2 GHz grade record).
+- The spares are counted against the instances of the finished layout.
+- The repair on the routed database repairs slew again after hold.
+
+The open items are those of release 1.2, in ``tb/pending``: the respin's ``tool:`` row and the bench's reset order (mutant 91 of the review draw). Nothing of the derivative is open. The commits after the release commit change documents, run records and pictures, and add the figures that the run recorded for the grade and the derivative to ``runs/signoff.csv``, which the following whole runs compare with their own. Figures that rest on the macros' typical-only views (power, IR drop, macro paths) are estimates.
+
 The release run
 ---------------
 
@@ -89,6 +102,6 @@ The respin's ``cells_added``
 
 The respin's frozen check, run again with the sign-off command's version 1.6d, still counts the two spare TIEHI cells ``spare_104_7`` and ``spare_78_7`` as added, because they have no connected pin in the base. The ``tool:`` row stays in ``tb/pending``, and ``make respin-gates`` stands in (no instance added, removed, moved or resized).
 
-The sign-off command found no locked limits beside the clean checkout, so its lock check had nothing to compare (``signoff lock`` in the working checkout passes, 8 files). ``--record`` wrote the figures of all four to ``runs/signoff.csv``, which the following whole runs compare with their own.
+The sign-off command found no locked limits beside the clean checkout, so its lock check had nothing to compare (``signoff lock`` in the working checkout passes, 8 files). ``--record`` wrote the figures of all four builds.
 
 Not run here: ``make model`` (the protocol models do not change), the review draw of mutants, and a respin of the grade or of the derivative, which are not part of this release.

@@ -1,7 +1,7 @@
-Release run
-===========
+Release 1.0: the release run
+============================
 
-This record is release 1.0's release run. Release 1.1's is in runs/ release 1.1 record.
+Release 1.1's release run is in runs/ release 1.1 record.
 
 The release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout of
 commit 9d9b43c, with an empty build folder. It rebuilt the base from synthesis to GDS and the
@@ -10,6 +10,13 @@ wrote the hand-off views of both revisions, and then ran the whole sign-off of e
 ``--record`` option wrote the figures of both runs to ``runs/signoff.csv``, since the grid
 change had moved the base's wire length by 2.1% and the respin had no figures yet; the record
 check of each run is therefore not applicable in this run, and later runs compare against it.
+
+Status at release
+-----------------
+
+This run's commit is release 1.0, and the tag ``v1.0`` marks commit a227dde, which holds its
+documents. The release's respin left a block that failed on its tag alone with a valid guard.
+Release 1.0 stays buildable from its commit.
 
 Verdicts
 --------
