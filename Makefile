@@ -126,7 +126,7 @@ signoff-build-base signoff-build-fast signoff-build-compact signoff-build-lp: si
 	$(MAKE) GRADE=$* respin-views THREADS=$(SIGNOFF_THREADS)
 
 # Each whole run has its own folder, named for its level.
-signoff-run-%:
+$(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; \
 	  status=$$?; tail -n 3 $(SIGNOFF_DIR)/$*.log; exit $$status
