@@ -11,6 +11,7 @@ include scripts/checks.mk
 -include model/model.mk
 include eco/eco.mk
 include tb/bench.mk
+include tests/read_return.mk
 
 .PHONY: test function bench mutants early lint signoff lock released-check released-hashes released-check-bad power-split power-split-bad
 
