@@ -3,6 +3,14 @@ Release 1.4: the low-power derivative
 
 Release 1.4 adds a low-power derivative of the base: the base's function with each of the 22 macro clock pins behind a clock gate that the macro's access enables, synthesized and laid out again in the base's outline, at 82.7 mW at the workload against the base's 126.0 mW. The base, the respin, the 1.2 GHz grade and the compact derivative are those of release 1.3. How the derivative was planned and laid out is in the specification (Low-power derivative) and the lp-1 record.
 
+Status at release
+-----------------
+
+- The derivative draws 82.7 mW at the workload, 34.4% under the base's 126.0 mW and under the 100 mW goal. Its 22 macro clock pins, each behind a clock gate that the macro's access enables, take 21.8 mW against the base's 65.1 mW. The rest is the base's: 35.0 mW of specified macro power, 1.8 mW of other macro power and 24.1 mW of logic and clock network. Every other limit is the base's. The plan is in the specification (Low-power derivative), its reviews in the design review (rows R6-1 to R6-10), and its first layout in runs/ lp-1 record.
+- Its RTL differs from the base's only in the macro wrappers of ``rtl/lp/``, which its own file list ``design_lp.json`` names, so no file of the base's list changed. It has its own synthesis and equivalence proof, and the clock tree stage sizes each macro gate to drive its pin directly. Its power split (``make lp-power-split``, with ``--gated``) is seen failing on the base's run.
+- CI runs the four builds side by side, with the derivative's testbench, and passed in 10.4 minutes on a clean clone.
+- The open items, in ``tb/pending``, are those of release 1.3: the respin's ``tool:`` row (the frozen check, run again with the command's version 1.6d, still counts two spare TIEHI cells as added, and ``make respin-gates`` stands in) and the bench's reset order (mutant 91 of the review draw). Nothing of the derivative is open.
+
 The release run
 ---------------
 

@@ -43,3 +43,11 @@ release-1.4 respin,routed ECO (respin),36.6,0.0,10.0,0,0,9103.5,56879,release ru
 release-1.4 fast,final,7.1,0.0,10.2,0,0,9274.2,58478,release run of release 1.4; the same final DEF as release 1.3; SIGNOFF PASS pembroke_sgl_fast (setup +53.8 ps; hold +9.7 ps; 138.2 mW)
 release-1.4 compact,final,39.5,0.0,10.0,0,0,9122.8,57162,release run of release 1.4; the same final DEF as release 1.3; SIGNOFF PASS pembroke_sgl_compact (setup +52.3 ps; hold +9.5 ps; die 20185 um2)
 release-1.4 lp,final,60.5,0.0,10.0,0,0,9087.0,56313,release run of release 1.4; the same final DEF as lp-1; SIGNOFF PASS pembroke_sgl_lp (setup +75.3 ps; hold +9.4 ps; 82.70 mW against 125.99 mW for the base)
+release-1.5 base,final,36.6,0.0,10.0,0,0,9103.5,56879,release run of release 1.5 on a clean checkout of 641717b; the same final DEF as release 1.4; SIGNOFF PASS (setup +42.3 ps; hold +9.7 ps)
+release-1.5 respin,routed ECO (respin),36.6,0.0,10.0,0,0,9103.5,56879,release run of release 1.5; the same final DEF as release 1.4 from the ECO that now writes its own exception list (42 cells); SIGNOFF OPEN on the cells_added tool row alone
+release-1.5 fast,final,7.1,0.0,10.2,0,0,9274.2,58478,release run of release 1.5; the same final DEF as release 1.4; SIGNOFF PASS pembroke_sgl_fast (setup +53.8 ps; hold +9.7 ps)
+release-1.5 fast respin,routed ECO (respin),7.1,0.0,10.2,0,0,9274.2,58478,first respin of the 1.2 GHz grade; 8+2+2 spares; 34 cells change connections; 32 nets routed again; changed nets +176.3 ps setup and +41.7 ps hold; SIGNOFF OPEN on its cells_added tool row alone
+release-1.5 compact,final,39.5,0.0,10.0,0,0,9122.8,57162,release run of release 1.5; the same final DEF as release 1.4; SIGNOFF PASS pembroke_sgl_compact (setup +52.3 ps; hold +9.5 ps)
+release-1.5 compact respin,routed ECO (respin),39.5,0.0,10.0,0,0,9122.8,57162,first respin of the compact derivative; 9+2+2 spares (one INV more for two scan-serving inverters); 36 cells change connections; 33 nets routed again; changed nets +162.4 ps setup and +38.5 ps hold; SIGNOFF OPEN on its cells_added tool row alone
+release-1.5 lp,final,60.5,0.0,10.0,0,0,9087.0,56313,release run of release 1.5; the same final DEF as release 1.4; SIGNOFF PASS pembroke_sgl_lp (setup +75.3 ps; hold +9.4 ps; 82.70 mW), from a second whole run after the first was stopped out of memory
+release-1.5 lp respin,routed ECO (respin),60.5,0.0,10.0,0,0,9087.0,56313,first respin of the low-power derivative; 8+2+2 spares; 37 cells change connections; 30 nets routed again; changed nets +199.9 ps setup and +46.9 ps hold; SIGNOFF OPEN on its cells_added tool row alone

@@ -29,6 +29,21 @@ pembroke_sgl_compact,setup_slack_ns,0.05231
 pembroke_sgl_compact,synth_cells,43444
 pembroke_sgl_compact,timed_endpoints,52632
 pembroke_sgl_compact,wire_length_um,452436
+pembroke_sgl_compact_respin,bench_block_cycles,130
+pembroke_sgl_compact_respin,bench_hol_cycles,10
+pembroke_sgl_compact_respin,cell_area_um2,9140.09
+pembroke_sgl_compact_respin,core_area_um2,19559.1
+pembroke_sgl_compact_respin,die_area_um2,20185.3
+pembroke_sgl_compact_respin,excepted_endpoints,624
+pembroke_sgl_compact_respin,exceptions,14
+pembroke_sgl_compact_respin,hold_slack_ns,0.009498
+pembroke_sgl_compact_respin,max_delays_ns,10.909
+pembroke_sgl_compact_respin,period_ns,0.909
+pembroke_sgl_compact_respin,power_mw,125.976
+pembroke_sgl_compact_respin,setup_slack_ns,0.05231
+pembroke_sgl_compact_respin,synth_cells,43027
+pembroke_sgl_compact_respin,timed_endpoints,52632
+pembroke_sgl_compact_respin,wire_length_um,452613
 pembroke_sgl_fast,bench_block_cycles,130
 pembroke_sgl_fast,bench_hol_cycles,10
 pembroke_sgl_fast,cell_area_um2,9288.64
@@ -44,6 +59,21 @@ pembroke_sgl_fast,setup_slack_ns,0.053762
 pembroke_sgl_fast,synth_cells,43807
 pembroke_sgl_fast,timed_endpoints,52568
 pembroke_sgl_fast,wire_length_um,466372
+pembroke_sgl_fast_respin,bench_block_cycles,130
+pembroke_sgl_fast_respin,bench_hol_cycles,10
+pembroke_sgl_fast_respin,cell_area_um2,9288.64
+pembroke_sgl_fast_respin,core_area_um2,23988.2
+pembroke_sgl_fast_respin,die_area_um2,24681
+pembroke_sgl_fast_respin,excepted_endpoints,624
+pembroke_sgl_fast_respin,exceptions,14
+pembroke_sgl_fast_respin,hold_slack_ns,0.009744
+pembroke_sgl_fast_respin,max_delays_ns,10.833
+pembroke_sgl_fast_respin,period_ns,0.833
+pembroke_sgl_fast_respin,power_mw,138.179
+pembroke_sgl_fast_respin,setup_slack_ns,0.053762
+pembroke_sgl_fast_respin,synth_cells,43290
+pembroke_sgl_fast_respin,timed_endpoints,52568
+pembroke_sgl_fast_respin,wire_length_um,466582
 pembroke_sgl_lp,bench_block_cycles,130
 pembroke_sgl_lp,bench_hol_cycles,10
 pembroke_sgl_lp,cell_area_um2,9102.75
@@ -59,6 +89,21 @@ pembroke_sgl_lp,setup_slack_ns,0.0753
 pembroke_sgl_lp,synth_cells,43265
 pembroke_sgl_lp,timed_endpoints,52620
 pembroke_sgl_lp,wire_length_um,460683
+pembroke_sgl_lp_respin,bench_block_cycles,130
+pembroke_sgl_lp_respin,bench_hol_cycles,10
+pembroke_sgl_lp_respin,cell_area_um2,9102.75
+pembroke_sgl_lp_respin,core_area_um2,23988.2
+pembroke_sgl_lp_respin,die_area_um2,24681
+pembroke_sgl_lp_respin,excepted_endpoints,624
+pembroke_sgl_lp_respin,exceptions,14
+pembroke_sgl_lp_respin,hold_slack_ns,0.009418
+pembroke_sgl_lp_respin,max_delays_ns,10.909
+pembroke_sgl_lp_respin,period_ns,0.909
+pembroke_sgl_lp_respin,power_mw,82.6974
+pembroke_sgl_lp_respin,setup_slack_ns,0.073856
+pembroke_sgl_lp_respin,synth_cells,43020
+pembroke_sgl_lp_respin,timed_endpoints,52620
+pembroke_sgl_lp_respin,wire_length_um,460906
 pembroke_sgl_respin,bench_block_cycles,130
 pembroke_sgl_respin,bench_hol_cycles,10
 pembroke_sgl_respin,cell_area_um2,9117.62
