@@ -79,10 +79,10 @@ lint:
 # with or share, then each build's scripts, views and respin. Synthesis, layout and the ECOs
 # keep THREADS threads each, since the released results were made at 8 and a placement at
 # another count can differ, and the checks take SIGNOFF_THREADS. The eight whole runs then go
-# side by side, SIGNOFF_RUNS at a time with -j SIGNOFF_THREADS each (three of five fill the 15
-# cores, and each peaks near 12 GB of the 47 GB memory), and the target fails if
-# any fails. SIGNOFF_ARGS passes options to all eight, such as --record after a change that
-# moves figures.
+# side by side, SIGNOFF_RUNS at a time with -j SIGNOFF_THREADS each, and the target fails if
+# any fails. Three runs of five threads fill the 15 cores and took 29 GB of the 47 GB at their
+# peak, so another job beside them can run the machine out of memory. SIGNOFF_ARGS passes
+# options to all eight, such as --record after a change that moves figures.
 BUILDS = base fast compact lp
 SIGNOFF_THREADS ?= 5
 SIGNOFF_RUNS ?= 3
