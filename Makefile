@@ -13,12 +13,19 @@ include eco/eco.mk
 include tb/bench.mk
 include tests/read_return.mk
 
-.PHONY: test function bench mutants early lint signoff lock released-check released-hashes released-check-bad power-split power-split-bad
+.PHONY: test unit-tests function bench mutants early lint signoff lock released-check released-hashes released-check-bad power-split power-split-bad
 
 # CONTINUOUS INTEGRATION
-# The function checks and the layout side run side by side; each fails the target on its own.
+# The function checks, the unit tests and the layout side run side by side; each fails the
+# target on its own.
 test:
-	$(MAKE) -j2 function layout-checks
+	$(MAKE) -j3 function unit-tests layout-checks
+
+# UNIT TESTS
+# Each unit test runs on the RTL and must fail on its mutant copy.
+unit-tests:
+	$(MAKE) read-return-test
+	$(MAKE) read-return-test-bad
 
 # Every build goes through placement and its early run, the base with its equivalence proof and
 # the CI scripts, the 1.2 GHz grade and the low-power derivative with their own synthesis and
@@ -70,8 +77,8 @@ lint:
 # SIGN-OFF
 # The base, the 1.2 GHz grade and both derivatives are rebuilt to GDS by the flow
 # (flow/flow.mk), and each build's respin by its ECO on the build's final database
-# (flow/respin.mk). The project's own scripts, the respins' checks and the hand-off views come
-# before the command, and a failing script stops the target unless its key stands in tb/pending.
+# (flow/respin.mk). The project's own scripts, the respins' checks, the hand-off views and the
+# unit tests come before the command, and a failing script stops the target unless its key stands in tb/pending.
 # The grade's and the low-power derivative's views must keep the base's pins, the compact
 # derivative's their edges, layers and order, and each respin's views its build's pins.
 # Independent builds run side by side: the base's synthesis first, which the compact derivative
@@ -101,6 +108,7 @@ signoff:
 	$(MAKE) -j4 signoff-layout-fast signoff-layout-compact signoff-layout-lp signoff-shared
 	$(MAKE) -j4 $(addprefix signoff-build-,$(BUILDS))
 	$(MAKE) released-check
+	$(MAKE) unit-tests
 	$(MAKE) -k -j$(SIGNOFF_RUNS) $(addprefix signoff-run-,$(LEVELS))
 	$(MAKE) GRADE=lp power-split POWER_RUN=$(SIGNOFF_DIR)/pembroke_sgl_lp POWER_SPLIT_ARGS=--gated
 	$(MAKE) power-split-bad POWER_RUN=$(SIGNOFF_DIR)/pembroke_sgl
