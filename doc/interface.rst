@@ -428,11 +428,46 @@ The AXI, command, descriptor, media and completion interfaces share ``core_rst_n
 
 Register accesses cross to the core by a four-phase request and acknowledge. Each side also has a reset flag, raised by its own reset, that the other side must acknowledge before the handshake is used again:
 
-- After a core reset, every APB access to a core register completes at once with ``apb_pslverr`` high and ``apb_prdata`` zero, until the pclk side has seen the core's flag, ended any pending access with ``apb_pslverr`` and acknowledged, and the core has seen the acknowledgement. BRIDGE_STATUS.CORE_IN_RESET is high over that time; it follows the core's flag through the synchronizer, so it rises up to three pclk cycles after the core reset asserts, and after a reset of both domains it reads 0 for up to four pclk cycles after ``presetn`` rises. An access that ends with PSLVERR this way may have been done before the reset; its effect is then undone by the reset.
+- After a core reset, every APB access to a core register completes at once with ``apb_pslverr`` high and ``apb_prdata`` zero, until the pclk side has seen the core's flag, ended any pending access with ``apb_pslverr`` and acknowledged, and the core has seen the acknowledgement. BRIDGE_STATUS.CORE_IN_RESET is high over that time, and the bounds on both of its edges and on CORE_RESET_SEEN are given below. An access that ends with PSLVERR this way may have been done before the reset; its effect is then undone by the reset.
 - After a pclk reset, the first access to a core register waits (``apb_pready`` low) until the core has acknowledged the pclk side's flag, and is then done normally. An access cut short by the pclk reset is done at most once.
 - An access in the first cycle after either reset ends is therefore either refused with PSLVERR (core reset) or delayed (pclk reset), and is never replayed.
 
-After ``core_rst_n`` rises, the last access to a core register that can still be refused completes at most one ``core_clk`` cycle and seven ``pclk`` cycles later, 35.9 ns with the 1.1 GHz ``core_clk`` and 35.8 ns with the 1.2 GHz one. Only a reset shorter than one ``core_clk`` cycle that meets an access in flight comes near this bound, and a longer one ends its refusals within seven ``pclk`` cycles (35 ns). A second core reset while the first is still being acknowledged does not lengthen the bound, counted from its own release. After a reset of both domains the bound is eight ``pclk`` cycles (40 ns) from the later release. These figures are derived from the RTL. Wire delays, which the constraints bound by one ``core_clk`` period on each reset path and each crossing, add at most two ``core_clk`` cycles. Software that must not see a refusal polls BRIDGE_STATUS.CORE_IN_RESET until it reads 0 before its first access to a core register, and trusts only a read that completes at least three ``pclk`` cycles after the core reset asserts, or at least five after ``presetn`` rises.
+After ``core_rst_n`` rises, the last access to a core register that can still be refused completes at most one ``core_clk`` cycle and seven ``pclk`` cycles later, 35.9 ns with the 1.1 GHz ``core_clk`` and 35.8 ns with the 1.2 GHz one. Only a reset shorter than one ``core_clk`` cycle that meets an access in flight comes near this bound, and a longer one ends its refusals within seven ``pclk`` cycles (35 ns). A second core reset while the first is still being acknowledged does not lengthen the bound, counted from its own release. After a reset of both domains the bound is eight ``pclk`` cycles (40 ns) from the later release. These figures are derived from the RTL. Wire delays, which the constraints bound by one ``core_clk`` period on each reset path and each crossing, add at most two ``core_clk`` cycles. Software that must not see a refusal polls BRIDGE_STATUS.CORE_IN_RESET until it reads 0 before its first access to a core register, and trusts only a read that completes late enough to see the bit rise (table below).
+
+The two bits of BRIDGE_STATUS are set from the core's flag, and their bounds follow from the synchronizers and the handshake:
+
+- The core's flag rises at the first ``core_clk`` edge of a core reset, at most one ``core_clk`` cycle after ``core_rst_n`` falls.
+- The pclk side's two-flop synchronizer takes the flag at the first ``pclk`` edge after it has risen and shows it one ``pclk`` cycle later. While ``presetn`` is asserted, and up to the second ``pclk`` edge after it rises, the synchronizer is held clear, so after a reset of both domains the flag is taken at the third ``pclk`` edge after ``presetn`` rises at the earliest.
+- CORE_IN_RESET is the synchronizer's output (or the pclk side's acknowledge, which follows it), and CORE_RESET_SEEN is set from that output one ``pclk`` cycle later.
+- A read of BRIDGE_STATUS returns the bits as they were before the ``pclk`` edge that completes it, which adds one ``pclk`` cycle.
+
+We therefore count from the later of two times, one ``core_clk`` cycle after ``core_rst_n`` falls and two ``pclk`` cycles after ``presetn`` rises (where ``presetn`` was also asserted). Every read of BRIDGE_STATUS that completes three ``pclk`` cycles or more after that time reads CORE_IN_RESET as 1, until the handshake has recovered, and every read that completes four ``pclk`` cycles or more after it reads CORE_RESET_SEEN as 1, until software clears the bit or a pclk reset comes. CORE_IN_RESET is high in exactly the cycles in which an access to a core register would be refused, so it reads 0 in every read that completes after the refusal bound above. The bounds hold when ``presetn``, if it is asserted at all, asserts no later than ``core_rst_n`` rises. A pclk reset that comes after the handshake has recovered clears CORE_RESET_SEEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - reads 1 in every read that completes at or after
+     - 1.1 GHz ``core_clk``
+     - 1.2 GHz ``core_clk``
+   * - CORE_IN_RESET, core reset alone
+     - one ``core_clk`` and three ``pclk`` cycles after ``core_rst_n`` falls
+     - 15.9 ns
+     - 15.8 ns
+   * - CORE_RESET_SEEN, core reset alone
+     - one ``core_clk`` and four ``pclk`` cycles after ``core_rst_n`` falls
+     - 20.9 ns
+     - 20.8 ns
+   * - CORE_IN_RESET, reset of both domains
+     - five ``pclk`` cycles after ``presetn`` rises, or the figure above if later
+     - 25 ns
+     - 25 ns
+   * - CORE_RESET_SEEN, reset of both domains
+     - six ``pclk`` cycles after ``presetn`` rises, or the figure above if later
+     - 30 ns
+     - 30 ns
+
+Like the refusal bound, these figures are derived from the RTL, and wire delays add at most two ``core_clk`` cycles to them.
 
 An APB access to BRIDGE_STATUS always completes without wait states.
 
