@@ -85,6 +85,27 @@ eco-bench: eco-rtl eco-tb
 	done < <($(ECO_BENCH_RUNS) $(ECO_DESIGN)); \
 	test $$failed -eq 0 || { echo "eco-bench: a run failed"; exit 1; }
 
+# RESPIN BENCH ON HAND-MADE MUTANTS
+# The hand-made mutants of tb/bench.mk, on the patched RTL with the patched testbench, at the
+# respin's own period.
+ECO_BENCH_MUTANTS ?= regs_flag_no_ack:$(ECO_DIR)/rtl/regs.sv read_return_shared_tag:$(ECO_DIR)/rtl/read_return.sv
+ECO_BENCH_MUTANT_DIR ?= $(ECO_DIR)/bench_mutants
+
+.PHONY: eco-bench-mutants
+
+eco-bench-mutants: eco-rtl eco-tb
+	rm -rf $(ECO_BENCH_MUTANT_DIR)
+	mkdir -p $(ECO_BENCH_MUTANT_DIR)
+	$(ECO_BENCH_LIST) $(ECO_DESIGN) $(sort $(wildcard $(ECO_DIR)/rtl/macro_models/*.sv)) > $(ECO_BENCH_MUTANT_DIR)/files.f
+	$(ECO_BENCH_RUNS) $(ECO_DESIGN) > $(ECO_BENCH_MUTANT_DIR)/runs.txt
+	status=0; \
+	for mutant in $(ECO_BENCH_MUTANTS); do \
+	  name=$${mutant%%:*}; \
+	  scripts/bench_mutant.sh $(ECO_BENCH_MUTANT_DIR)/files.f $${mutant#*:} tests/cases/$$name.sed \
+	    $(ECO_BENCH_MUTANT_DIR)/$$name $(ECO_BENCH_MUTANT_DIR)/runs.txt $(CHECK_THREADS) $(ECO_BENCH_PERIOD) || status=1; \
+	done; \
+	test $$status -eq 0 || { echo "eco-bench-mutants: a mutant survived or a run could not be judged"; exit 1; }
+
 # RESPIN FORMAL
 # STATUS bit 1 of the patched regs module alone, proved by k-induction (task prove), with a cover run
 # from reset (task cover) that reaches a clearing write with and without meta_short. Each task must
