@@ -12,6 +12,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include tb/bench.mk
 include tests/read_return.mk
+include tests/formal/mutants.mk
 
 .PHONY: test unit-tests function bench mutants early lint signoff lock released-check released-hashes released-check-bad power-split power-split-bad
 
@@ -22,10 +23,12 @@ test:
 	$(MAKE) -j3 function unit-tests layout-checks
 
 # UNIT TESTS
-# Each unit test runs on the RTL and must fail on its mutant copy.
+# The read_return unit test, the bench on its hand-made mutants at both grades' periods, and the
+# proofs of the mutants that cannot be told from the design. Each test and proof must also fail
+# on its bad copy.
 unit-tests:
-	$(MAKE) read-return-test
-	$(MAKE) read-return-test-bad
+	$(MAKE) -j3 read-return-test bench-mutants mutant-proofs
+	$(MAKE) -j2 read-return-test-bad mutant-proofs-bad
 
 # Every build goes through placement and its early run, the base with its equivalence proof and
 # the CI scripts, the 1.2 GHz grade and the low-power derivative with their own synthesis and
