@@ -27,22 +27,29 @@ read-return-test:
 	    tail -5 $(READ_RETURN_DIR)/good/sim.log; echo "read-return: FAIL (exit $$status)"; exit 1; \
 	  fi
 
-# The mutant's failed bits are shared by all tags. The bench must stop on it with its own FAIL
-# line; a copy that the sed left unchanged, a build error or a time-out fails the target.
-read-return-test-bad:
-	rm -rf $(READ_RETURN_DIR)/bad
-	mkdir -p $(READ_RETURN_DIR)/bad
-	sed -f tests/cases/read_return_shared_tag.sed rtl/read_return.sv > $(READ_RETURN_DIR)/bad/read_return.sv
-	@if cmp -s rtl/read_return.sv $(READ_RETURN_DIR)/bad/read_return.sv \
-	  || ! grep -q "if (1'b1) begin" $(READ_RETURN_DIR)/bad/read_return.sv; then \
-	  echo "read-return-bad: the sed did not make the mutant"; exit 1; \
+# Mutant copies: the failed bits shared by all tags, and the bit of tag 16 alone set and cleared
+# by every tag. The test must stop on each with its own FAIL line; a copy that the sed left
+# unchanged, a build error or a time-out fails the target.
+READ_RETURN_BAD_CASES = read_return_shared_tag read_return_tag16_shared
+READ_RETURN_BAD_TARGETS = $(addprefix read-return-bad-,$(READ_RETURN_BAD_CASES))
+
+.PHONY: $(READ_RETURN_BAD_TARGETS)
+
+read-return-test-bad: $(READ_RETURN_BAD_TARGETS)
+
+$(READ_RETURN_BAD_TARGETS): read-return-bad-%:
+	rm -rf $(READ_RETURN_DIR)/bad/$*
+	mkdir -p $(READ_RETURN_DIR)/bad/$*
+	sed -f tests/cases/$*.sed rtl/read_return.sv > $(READ_RETURN_DIR)/bad/$*/read_return.sv
+	@if cmp -s rtl/read_return.sv $(READ_RETURN_DIR)/bad/$*/read_return.sv; then \
+	  echo "read-return-bad: $*.sed did not make the mutant"; exit 1; \
 	fi
-	$(call read_return_run,$(READ_RETURN_DIR)/bad/read_return.sv,$(READ_RETURN_DIR)/bad)
-	@grep '^read_return_tb: ' $(READ_RETURN_DIR)/bad/sim.log; \
-	  status=$$(cat $(READ_RETURN_DIR)/bad/status); \
-	  if [ "$$status" != 0 ] && [ "$$status" != 124 ] && grep -q '^read_return_tb: FAIL' $(READ_RETURN_DIR)/bad/sim.log \
-	    && ! grep -q '^read_return_tb: FAIL, no end' $(READ_RETURN_DIR)/bad/sim.log; then \
-	    echo "read-return-bad: pass, the bench fails on the mutant"; \
+	$(call read_return_run,$(READ_RETURN_DIR)/bad/$*/read_return.sv,$(READ_RETURN_DIR)/bad/$*)
+	@grep '^read_return_tb: ' $(READ_RETURN_DIR)/bad/$*/sim.log | tail -n 2; \
+	  status=$$(cat $(READ_RETURN_DIR)/bad/$*/status); \
+	  if [ "$$status" != 0 ] && [ "$$status" != 124 ] && grep -q '^read_return_tb: FAIL' $(READ_RETURN_DIR)/bad/$*/sim.log \
+	    && ! grep -q '^read_return_tb: FAIL, no end' $(READ_RETURN_DIR)/bad/$*/sim.log; then \
+	    echo "read-return-bad: pass, the test fails on $*"; \
 	  else \
-	    tail -5 $(READ_RETURN_DIR)/bad/sim.log; echo "read-return-bad: FAIL, the bench did not catch the mutant (exit $$status)"; exit 1; \
+	    echo "read-return-bad: FAIL, the test did not catch $* (exit $$status)"; exit 1; \
 	  fi

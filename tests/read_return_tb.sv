@@ -1,7 +1,7 @@
 module read_return_tb;
   import pembroke_pkg::*;
 
-  localparam int TIMEOUT_CYCLES = 500;
+  localparam int TIMEOUT_CYCLES = 2000;
   localparam int RETURN_CYCLES = 4;            // from the R handshake to rec_update
 
   localparam logic [4:0] TAG_A = 5'd3;
@@ -215,6 +215,39 @@ module read_return_tb;
     issue(TAG_B, 6'd15, 13'h0900, 9'd32, 5'd0);
     send("B beat 0", TAG_B, OKAY, 1'b1, 32, 1'b0);
     send("A beat 0", TAG_A, OKAY, 1'b1, 32, 1'b0);
+    idle(RETURN_CYCLES + 4);
+
+    // Every data tag beside another
+    // Each tag has a read in flight while its partner fails and ends, and then fails while its
+    // partner runs to its last beat, so that a failed bit that any other tag can set or clear
+    // shows on the tag's own beats.
+    for (int tag = 0; tag < NUM_TAGS; tag++) begin
+      automatic logic [4:0] own = 5'(tag);
+      automatic logic [4:0] partner = 5'((tag + 1) % NUM_TAGS);
+      automatic logic [STG_OFF_W-1:0] own_start = STG_OFF_W'(tag * 256);
+      automatic logic [STG_OFF_W-1:0] partner_start = STG_OFF_W'(tag * 256 + 128);
+
+      phase = $sformatf("tag %0d beside failing tag %0d", own, partner);
+      issue(own, REC_W'(tag), own_start, 9'd96, 5'd0);
+      issue(partner, REC_W'(tag + 32), partner_start, 9'd96, 5'd0);
+      send("own beat 0", own, OKAY, 1'b0, 32, 1'b0);
+      send("partner beat 0", partner, SLVERR, 1'b0, 0, 1'b1);
+      send("own beat 1", own, OKAY, 1'b0, 64, 1'b0);
+      send("partner beat 1", partner, OKAY, 1'b0, 0, 1'b1);
+      send("partner beat 2", partner, OKAY, 1'b1, 0, 1'b1);
+      send("own beat 2", own, OKAY, 1'b1, 96, 1'b0);
+
+      phase = $sformatf("tag %0d failing beside tag %0d", own, partner);
+      issue(own, REC_W'(tag), own_start, 9'd96, 5'd0);
+      issue(partner, REC_W'(tag + 32), partner_start, 9'd96, 5'd0);
+      send("own beat 0", own, DECERR, 1'b0, 0, 1'b1);
+      send("partner beat 0", partner, OKAY, 1'b0, 32, 1'b0);
+      send("partner beat 1", partner, OKAY, 1'b0, 64, 1'b0);
+      send("partner beat 2", partner, OKAY, 1'b1, 96, 1'b0);
+      send("own beat 1", own, OKAY, 1'b0, 0, 1'b1);
+      send("own beat 2", own, OKAY, 1'b1, 0, 1'b1);
+      idle(2);
+    end
     idle(RETURN_CYCLES + 4);
 
     // RESULT
