@@ -88,7 +88,8 @@ eco-bench: eco-rtl eco-tb
 # RESPIN BENCH ON HAND-MADE MUTANTS
 # The hand-made mutants of tb/bench.mk, on the patched RTL with the patched testbench, at the
 # respin's own period.
-ECO_BENCH_MUTANTS ?= regs_flag_no_ack:$(ECO_DIR)/rtl/regs.sv read_return_shared_tag:$(ECO_DIR)/rtl/read_return.sv
+ECO_BENCH_MUTANTS ?= regs_flag_no_ack:$(ECO_DIR)/rtl/regs.sv read_return_shared_tag:$(ECO_DIR)/rtl/read_return.sv \
+  read_return_tag16_shared:$(ECO_DIR)/rtl/read_return.sv
 ECO_BENCH_MUTANT_DIR ?= $(ECO_DIR)/bench_mutants
 
 .PHONY: eco-bench-mutants

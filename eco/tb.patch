@@ -130,7 +130,7 @@
            media_queue.push_back(accepted);
            cpl_queue.push_back(accepted);
          end
-@@ -1025,6 +1035,67 @@
+@@ -1156,6 +1166,67 @@
        end
    endfunction
  
@@ -198,7 +198,7 @@
    // One data beat of the current line: disjoint from the bytes already sent, above them, and
    // below `limit` bytes into the block. Returns 1 when the line is complete.
    function automatic bit data_piece(bench_command c, int limit, string where);
-@@ -1057,6 +1128,10 @@
+@@ -1188,6 +1259,10 @@
          break;
        end
      end
@@ -209,7 +209,7 @@
      c.media_covered = c.media_covered | media_be;
      if (c.media_covered == 32'hFFFF_FFFF) begin
        c.media_line++;
-@@ -1089,6 +1164,7 @@
+@@ -1220,6 +1295,7 @@
      block_end_r_idle.push_back(r_idle_cycles);
      c.media_block++;
      c.media_line = 0;
@@ -217,7 +217,7 @@
      if (c.media_block == c.nblocks)
        finish_media(c);
    endfunction
-@@ -1134,8 +1210,8 @@
+@@ -1265,8 +1341,8 @@
          hol_start.delete(i);
        end
  
@@ -228,7 +228,7 @@
        if (media_be == 0) begin
          void'(check_flags(c, {where, " closing beat"}, 1, 1, 1));
          finish_media(c);
-@@ -1158,18 +1234,17 @@
+@@ -1289,18 +1365,17 @@
      end
  
      // metadata beat
@@ -252,7 +252,7 @@
    endfunction
  
    function automatic void completion();
-@@ -1189,21 +1264,30 @@
+@@ -1320,21 +1395,30 @@
        short_data_status++;
      end
      if (cpl_data !== c.completion_word()) begin
@@ -287,7 +287,7 @@
        if (c.data_next_low > c.data_needed() || c.data_next_high < c.data_needed())
          bench_env::fail($sformatf("command %0d: data reads reach stream byte %0d to %0d, the command needs %0d", c.serial,
                         c.data_next_low, c.data_next_high, c.data_needed()));
-@@ -1298,9 +1382,9 @@
+@@ -1429,9 +1513,9 @@
      run_done = 1;
      total = bench_env::errors + port_violations;
      $display("stimulus digest %016h, test stream at %016h", bench_env::stimulus_digest, rng::main.state);
@@ -300,7 +300,7 @@
      if (total == 0) begin
        $display("BENCH PASS");
        $finish;
-@@ -1429,6 +1513,7 @@
+@@ -1560,6 +1644,7 @@
          apb_result_aborted = 1;
        end else begin
          apb_setup_time = $realtime;
@@ -308,7 +308,7 @@
          #(DRIVE_DELAY);
          apb_psel = 1;
          apb_penable = 0;
-@@ -1626,8 +1711,9 @@
+@@ -1757,8 +1842,9 @@
      if (count !== 32'(log_head0_model.size()))
        bench_env::fail($sformatf("%s: ERRLOG_COUNT %0d, expected %0d", what, count, log_head0_model.size()));
      reg_read(REG_STATUS, status);
@@ -320,7 +320,7 @@
      if (log_head0_model.size() == 0) begin
        reg_expect(REG_HEAD0, 32'h0, {what, ", empty log head"});
        reg_expect(REG_HEAD1, 32'h0, {what, ", empty log head"});
-@@ -1660,16 +1746,21 @@
+@@ -1791,16 +1877,21 @@
        reg_read(REG_COUNT, count);
      end
      if (log_overflow_model) begin
@@ -345,7 +345,7 @@
  
    task automatic bench_start();
      logic [31:0] status;
-@@ -2073,10 +2164,10 @@
+@@ -2204,10 +2295,10 @@
      if (c.guard[0][15:0] !== GUARD16_DATA_AHEAD)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0][15:0], GUARD16_DATA_AHEAD));
      c = bench_env::vector_command(0, 1, {48'h0, GUARD16_DATA_AHEAD});
@@ -358,7 +358,7 @@
        bench_env::fail("reference model: a guard over the data alone checks");
  
      // 16-byte PI last in 32 bytes of metadata
-@@ -2084,10 +2175,10 @@
+@@ -2215,10 +2306,10 @@
      if (c.guard[0] !== GUARD64_DATA_AHEAD)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0], GUARD64_DATA_AHEAD));
      c = bench_env::vector_command(1, 1, GUARD64_DATA_AHEAD);
@@ -371,7 +371,7 @@
        bench_env::fail("reference model: a 64-bit guard over the data alone checks");
  
      // PI first: the guard covers the data alone
-@@ -2095,7 +2186,7 @@
+@@ -2226,7 +2317,7 @@
      if (c.guard[0][15:0] !== GUARD16_DATA)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0][15:0], GUARD16_DATA));
      c = bench_env::vector_command(3, 1, GUARD64_DATA);
@@ -380,7 +380,7 @@
        bench_env::fail("reference model: the independent 64-bit guard with PI first does not check");
    endtask
  
-@@ -3010,6 +3101,47 @@
+@@ -3141,6 +3232,47 @@
        void'(bench_env::quick_command(i % 4, 3, rng::below(3)));
      wait_idle("after reset under media back-pressure");
      reg_write(REG_BRIDGE, 32'h1);
@@ -428,7 +428,7 @@
    endtask
  
    // TEST: APB RESET
-@@ -3067,6 +3199,35 @@
+@@ -3198,6 +3330,35 @@
      end
      wait_idle("traffic across pclk resets");
  
@@ -464,7 +464,7 @@
      // an access in the first cycle after a pclk reset waits, and is done once
      for (int i = 0; i < 8; i++) begin
        logic [31:0] value;
-@@ -3474,6 +3635,455 @@
+@@ -3644,6 +3805,455 @@
      random_fault_summary();
    endtask
  
@@ -920,7 +920,7 @@
    // RUN
  
    initial begin
-@@ -3487,6 +4097,9 @@
+@@ -3657,6 +4267,9 @@
      bench_env::command_serial = 0;
      commands_completed = 0;
      commands_stopped = 0;
@@ -930,7 +930,7 @@
      short_data_status = 0;
      short_meta_status = 0;
      core_reset_count = 0;
-@@ -3513,6 +4126,7 @@
+@@ -3683,6 +4296,7 @@
      r_idle_cycles = 0;
      enable_written = 0;
      log_overflow_model = 0;
@@ -938,7 +938,7 @@
      r_on_bus = null;
      r_last_chosen = null;
      for (int i = 0; i < 4; i++)
-@@ -3584,6 +4198,8 @@
+@@ -3754,6 +4368,8 @@
        "core_reset":   run_core_reset();
        "apb_reset":    run_apb_reset();
        "random":       run_random();
