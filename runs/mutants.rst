@@ -88,3 +88,106 @@ Five survivors stay. For four of them no stimulus at the ports or registers tell
      - A stop request has length 0, so every count and address that the update moves stays as it
        is. The one exception is the wrap of ``data_bound`` from 0 to 256. ``data_bound`` lies
        between 1 and 256 once a data descriptor has been taken, and every stop comes after a take.
+
+Release 1.6
+-----------
+
+Release 1.6 changes the testbench only: every reset runs in both release orders, a failed read's
+beats are sent between other tags' beats with every tag in flight, the random runs draw PI
+mismatches of every kind and format, and the reset bounds are those of the interface note
+(section Resets and the register access handshake). The same review draw (seed 7) ran on the
+release 1.5 RTL, before and after the change, on the base at 909 ps and on the 1.2 GHz grade at
+833 ps (``signoff run signoff/pembroke_sgl.toml --only mutants --seed 7`` and the same for
+``pembroke_sgl_fast``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - build
+     - testbench
+     - all modules
+     - control logic
+     - survivors
+   * - base, before
+     - base, 909 ps
+     - release 1.5
+     - 28 of 30
+     - 17 of 20
+     - 3, 18, 91, 93, 103
+   * - grade, before
+     - 1.2 GHz grade, 833 ps
+     - release 1.5
+     - 28 of 30
+     - 18 of 20
+     - 3, 18, 93, 103
+   * - base, after
+     - base, 909 ps
+     - release 1.6
+     - 28 of 30
+     - 18 of 20
+     - 3, 18, 93, 103
+   * - grade, after
+     - 1.2 GHz grade, 833 ps
+     - release 1.6
+     - 28 of 30
+     - 18 of 20
+     - 3, 18, 93, 103
+
+In every run the command itself proved mutants 9 and 20 equivalent. After the change, mutant 91 is
+caught at both periods by test=workload, the first run of the list: the start of every run now
+releases the two domains in a drawn order, and a write in the first ``pclk`` cycle after the later
+release must be refused.
+
+What each of the earlier survivors got:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - got
+     - how
+   * - 91 (``regs``, the flag falls without the acknowledge)
+     - a test
+     - Each reset test runs in both release orders with a gap of at least one ``pclk`` cycle
+       either way, and checks the note's bounds on CORE_IN_RESET and CORE_RESET_SEEN. The
+       seed-7 draw catches it at both periods, and ``make bench-mutants`` builds the bench on the
+       sed case ``tests/cases/regs_flag_no_ack.sed`` and needs a failing run at 909 and 833 ps
+       (caught by test=workload, errors, core_reset and apb_reset at both).
+   * - 97 of the grade respin's sign-off draw (``read_return``, tag 16's compare of the failed bit
+       stuck at 1)
+     - a test, and the unit test
+     - A planned read failure lets the block fill its tags first, then every read in flight sends
+       a beat before any other read's last beat, and each random run fails unless all 30 data IDs
+       have sent such a beat once. The sed case ``tests/cases/read_return_tag16_shared.sed`` makes
+       the same change as the draw (the same digest), and random seeds 1 and 2 catch it at 909 and
+       833 ps, on the base RTL and on each respin's patched RTL (``make bench-mutants``,
+       ``eco-bench-mutants``). Each build's and each respin's sign-off draw catches mutant 97 with
+       test=random, seed=1. The read_return unit test now sweeps all 30 data tags beside a failing
+       partner and fails on this copy too; it runs in CI and ``make signoff``.
+   * - 3 (``read_issue``, bit 2 of ``tag_free_id`` stuck at 0 in the compare with NUM_TAGS)
+     - a proof
+     - ``make mutant-proofs``: the unit and its mutant side by side from one reset with the same
+       inputs, proved to give the same outputs by k-induction, with no assumption. The proof fails
+       (``make mutant-proofs-bad``) on a nearby change that shows, with the metadata tag check
+       failing in the base case.
+   * - 103 (``walker``, ``data_update`` also in the cycle after a stop request)
+     - a proof
+     - As mutant 3, on ``walker``; the bad copy fails on the count check in the base case.
+   * - 18 (``staging``, read clock of lane 3's even macro inverted)
+     - a listed reason
+     - The reason above stands, not proved. A k-induction proof on ``staging`` alone fails, since
+       its inputs, left free, can read and write lines in an order that the block's other units
+       never give it; with an assumption on that order the proof was undecided after 900 s.
+       Neither proof is kept as a target. The reason rests on the drain order of ``reseq``.
+       ``make mutant-proofs`` checks that the sed case still changes the RTL.
+   * - 93 (``regs``, the flag hold cut to 8 cycles)
+     - a listed reason
+     - The reason above stands, not proved. Only the end of the refusals moves earlier, within the
+       note's bound, which the bench checks. A sweep of 7,680 reset scenarios on the sed case, run
+       by hand and not kept as a test, showed no other difference at the ports. ``make
+       mutant-proofs`` checks that the sed case still changes the RTL.
+
+The sign-off draws of all eight levels, with the release 1.6 testbench at each level's period,
+caught 30 of 30 mutants and 20 of 20 control mutants each (``signoff run ... --only mutants`` per
+level, run before the release run; the release run's figures are in runs/ release 1.6 record).
