@@ -51,3 +51,11 @@ release-1.5 compact,final,39.5,0.0,10.0,0,0,9122.8,57162,release run of release 
 release-1.5 compact respin,routed ECO (respin),39.5,0.0,10.0,0,0,9122.8,57162,first respin of the compact derivative; 9+2+2 spares (one INV more for two scan-serving inverters); 36 cells change connections; 33 nets routed again; changed nets +162.4 ps setup and +38.5 ps hold; SIGNOFF OPEN on its cells_added tool row alone
 release-1.5 lp,final,60.5,0.0,10.0,0,0,9087.0,56313,release run of release 1.5; the same final DEF as release 1.4; SIGNOFF PASS pembroke_sgl_lp (setup +75.3 ps; hold +9.4 ps; 82.70 mW), from a second whole run after the first was stopped out of memory
 release-1.5 lp respin,routed ECO (respin),60.5,0.0,10.0,0,0,9087.0,56313,first respin of the low-power derivative; 8+2+2 spares; 37 cells change connections; 30 nets routed again; changed nets +199.9 ps setup and +46.9 ps hold; SIGNOFF OPEN on its cells_added tool row alone
+release-1.6 base,final,36.6,0.0,10.0,0,0,9103.5,56879,release run of release 1.6 on a clean checkout of fc6f7a7; the same final DEF as release 1.5; SIGNOFF PASS pembroke_sgl (125.93 mW at the workload with the new bench; mutants 30/30 and 20/20)
+release-1.6 respin,routed ECO (respin),36.6,0.0,10.0,0,0,9103.5,56879,release run of release 1.6; the same final DEF as release 1.5; SIGNOFF OPEN on its cells_added tool row alone
+release-1.6 fast,final,7.1,0.0,10.2,0,0,9274.2,58478,release run of release 1.6; the same final DEF as release 1.5; SIGNOFF PASS pembroke_sgl_fast (138.11 mW; mutants 30/30 and 20/20)
+release-1.6 fast respin,routed ECO (respin),7.1,0.0,10.2,0,0,9274.2,58478,release run of release 1.6; the same final DEF as release 1.5; control mutant 97 caught by random seed 1; SIGNOFF OPEN on its cells_added tool row alone
+release-1.6 compact,final,39.5,0.0,10.0,0,0,9122.8,57162,release run of release 1.6; the same final DEF as release 1.5; SIGNOFF PASS pembroke_sgl_compact (125.92 mW; mutants 30/30 and 20/20)
+release-1.6 compact respin,routed ECO (respin),39.5,0.0,10.0,0,0,9122.8,57162,release run of release 1.6; the same final DEF as release 1.5; SIGNOFF OPEN on its cells_added tool row alone
+release-1.6 lp,final,60.5,0.0,10.0,0,0,9087.0,56313,release run of release 1.6; the same final DEF as release 1.5; SIGNOFF PASS pembroke_sgl_lp (82.56 mW; mutants 30/30 and 20/20)
+release-1.6 lp respin,routed ECO (respin),60.5,0.0,10.0,0,0,9087.0,56313,release run of release 1.6; the same final DEF as release 1.5; SIGNOFF OPEN on its cells_added tool row alone

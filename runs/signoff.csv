@@ -9,7 +9,7 @@ pembroke_sgl,exceptions,14
 pembroke_sgl,hold_slack_ns,0.00965
 pembroke_sgl,max_delays_ns,10.909
 pembroke_sgl,period_ns,0.909
-pembroke_sgl,power_mw,125.992
+pembroke_sgl,power_mw,125.934
 pembroke_sgl,setup_slack_ns,0.042266
 pembroke_sgl,synth_cells,43444
 pembroke_sgl,timed_endpoints,52560
@@ -24,7 +24,7 @@ pembroke_sgl_compact,exceptions,14
 pembroke_sgl_compact,hold_slack_ns,0.009498
 pembroke_sgl_compact,max_delays_ns,10.909
 pembroke_sgl_compact,period_ns,0.909
-pembroke_sgl_compact,power_mw,125.974
+pembroke_sgl_compact,power_mw,125.916
 pembroke_sgl_compact,setup_slack_ns,0.05231
 pembroke_sgl_compact,synth_cells,43444
 pembroke_sgl_compact,timed_endpoints,52632
@@ -39,7 +39,7 @@ pembroke_sgl_compact_respin,exceptions,14
 pembroke_sgl_compact_respin,hold_slack_ns,0.009498
 pembroke_sgl_compact_respin,max_delays_ns,10.909
 pembroke_sgl_compact_respin,period_ns,0.909
-pembroke_sgl_compact_respin,power_mw,125.976
+pembroke_sgl_compact_respin,power_mw,125.917
 pembroke_sgl_compact_respin,setup_slack_ns,0.05231
 pembroke_sgl_compact_respin,synth_cells,43027
 pembroke_sgl_compact_respin,timed_endpoints,52632
@@ -54,7 +54,7 @@ pembroke_sgl_fast,exceptions,14
 pembroke_sgl_fast,hold_slack_ns,0.009744
 pembroke_sgl_fast,max_delays_ns,10.833
 pembroke_sgl_fast,period_ns,0.833
-pembroke_sgl_fast,power_mw,138.177
+pembroke_sgl_fast,power_mw,138.107
 pembroke_sgl_fast,setup_slack_ns,0.053762
 pembroke_sgl_fast,synth_cells,43807
 pembroke_sgl_fast,timed_endpoints,52568
@@ -69,7 +69,7 @@ pembroke_sgl_fast_respin,exceptions,14
 pembroke_sgl_fast_respin,hold_slack_ns,0.009744
 pembroke_sgl_fast_respin,max_delays_ns,10.833
 pembroke_sgl_fast_respin,period_ns,0.833
-pembroke_sgl_fast_respin,power_mw,138.179
+pembroke_sgl_fast_respin,power_mw,138.108
 pembroke_sgl_fast_respin,setup_slack_ns,0.053762
 pembroke_sgl_fast_respin,synth_cells,43290
 pembroke_sgl_fast_respin,timed_endpoints,52568
@@ -84,7 +84,7 @@ pembroke_sgl_lp,exceptions,14
 pembroke_sgl_lp,hold_slack_ns,0.009417
 pembroke_sgl_lp,max_delays_ns,10.909
 pembroke_sgl_lp,period_ns,0.909
-pembroke_sgl_lp,power_mw,82.6961
+pembroke_sgl_lp,power_mw,82.5613
 pembroke_sgl_lp,setup_slack_ns,0.0753
 pembroke_sgl_lp,synth_cells,43265
 pembroke_sgl_lp,timed_endpoints,52620
@@ -99,7 +99,7 @@ pembroke_sgl_lp_respin,exceptions,14
 pembroke_sgl_lp_respin,hold_slack_ns,0.009418
 pembroke_sgl_lp_respin,max_delays_ns,10.909
 pembroke_sgl_lp_respin,period_ns,0.909
-pembroke_sgl_lp_respin,power_mw,82.6974
+pembroke_sgl_lp_respin,power_mw,82.5627
 pembroke_sgl_lp_respin,setup_slack_ns,0.073856
 pembroke_sgl_lp_respin,synth_cells,43020
 pembroke_sgl_lp_respin,timed_endpoints,52620
@@ -114,7 +114,7 @@ pembroke_sgl_respin,exceptions,14
 pembroke_sgl_respin,hold_slack_ns,0.009649
 pembroke_sgl_respin,max_delays_ns,10.909
 pembroke_sgl_respin,period_ns,0.909
-pembroke_sgl_respin,power_mw,125.994
+pembroke_sgl_respin,power_mw,125.935
 pembroke_sgl_respin,setup_slack_ns,0.042262
 pembroke_sgl_respin,synth_cells,43027
 pembroke_sgl_respin,timed_endpoints,52560
