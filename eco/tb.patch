@@ -8,11 +8,13 @@
      bit cancelled;                // cut by a core reset
      bit media_done;
      longint media_done_cycle;
-@@ -131,10 +132,12 @@
+@@ -131,12 +132,14 @@
      int media_line;
      logic [31:0] media_covered;
      logic [255:0] media_expected;
 +    logic [63:0] media_crc;       // over the current block's data as sent
+ 
+     string probe_label;           // names the case of a head-of-line measurement
  
      function new();
        serial = 0;
@@ -21,7 +23,7 @@
        cancelled = 0;
        media_done = 0;
        media_done_cycle = 0;
-@@ -150,6 +153,7 @@
+@@ -152,6 +155,7 @@
        media_line = 0;
        media_covered = '0;
        media_expected = '0;
@@ -29,7 +31,7 @@
        described = 0;
      endfunction
  
-@@ -160,9 +164,10 @@
+@@ -162,9 +166,10 @@
        if (described)
          return;
        described = 1;
@@ -42,7 +44,7 @@
        foreach (data_list[i])
          $display("    data %0d: stream byte %0d, addr %h, length %0d", i, data_start[i], data_list[i].addr,
                   data_list[i].length);
-@@ -459,10 +464,9 @@
+@@ -461,10 +466,9 @@
          digest(c.data_error_addr[i]);
        foreach (c.meta_error_addr[i])
          digest(~c.meta_error_addr[i]);
@@ -56,7 +58,7 @@
      endfunction
  
      static function bench_command quick_command(int index, int nblocks, int action_code);
-@@ -537,9 +541,17 @@
+@@ -539,9 +543,17 @@
        return c;
      endfunction
  
@@ -88,7 +90,7 @@
  
    localparam int ERROR_LIMIT = 20;
  
-@@ -293,12 +295,16 @@
+@@ -295,12 +297,16 @@
    bench_command cpl_queue[$];     // accepted, completion not seen
    int commands_completed;
    int commands_stopped;
@@ -105,7 +107,7 @@
  
    host_read reads_out[$];         // outstanding, in issue order
    host_read id_table [32];
-@@ -338,6 +344,7 @@
+@@ -341,6 +347,7 @@
    longint media_beats_total;
    int apb_reset_count;
    real apb_setup_time;
@@ -130,8 +132,8 @@
            media_queue.push_back(accepted);
            cpl_queue.push_back(accepted);
          end
-@@ -1156,6 +1166,67 @@
-       end
+@@ -1195,6 +1205,67 @@
+         hol_probes.delete(i);
    endfunction
  
 +  // GUARD AS SENT
@@ -198,7 +200,7 @@
    // One data beat of the current line: disjoint from the bytes already sent, above them, and
    // below `limit` bytes into the block. Returns 1 when the line is complete.
    function automatic bit data_piece(bench_command c, int limit, string where);
-@@ -1188,6 +1259,10 @@
+@@ -1227,6 +1298,10 @@
          break;
        end
      end
@@ -209,7 +211,7 @@
      c.media_covered = c.media_covered | media_be;
      if (c.media_covered == 32'hFFFF_FFFF) begin
        c.media_line++;
-@@ -1220,6 +1295,7 @@
+@@ -1259,6 +1334,7 @@
      block_end_r_idle.push_back(r_idle_cycles);
      c.media_block++;
      c.media_line = 0;
@@ -217,8 +219,8 @@
      if (c.media_block == c.nblocks)
        finish_media(c);
    endfunction
-@@ -1265,8 +1341,8 @@
-         hol_start.delete(i);
+@@ -1335,8 +1411,8 @@
+         hol_probes.delete(i);
        end
  
 -    // failing block of a stop without PI mismatch
@@ -228,7 +230,7 @@
        if (media_be == 0) begin
          void'(check_flags(c, {where, " closing beat"}, 1, 1, 1));
          finish_media(c);
-@@ -1289,18 +1365,17 @@
+@@ -1359,18 +1435,17 @@
      end
  
      // metadata beat
@@ -252,7 +254,7 @@
    endfunction
  
    function automatic void completion();
-@@ -1320,21 +1395,30 @@
+@@ -1390,21 +1465,30 @@
        short_data_status++;
      end
      if (cpl_data !== c.completion_word()) begin
@@ -287,7 +289,7 @@
        if (c.data_next_low > c.data_needed() || c.data_next_high < c.data_needed())
          bench_env::fail($sformatf("command %0d: data reads reach stream byte %0d to %0d, the command needs %0d", c.serial,
                         c.data_next_low, c.data_next_high, c.data_needed()));
-@@ -1429,9 +1513,9 @@
+@@ -1499,9 +1583,9 @@
      run_done = 1;
      total = bench_env::errors + port_violations;
      $display("stimulus digest %016h, test stream at %016h", bench_env::stimulus_digest, rng::main.state);
@@ -300,7 +302,7 @@
      if (total == 0) begin
        $display("BENCH PASS");
        $finish;
-@@ -1560,6 +1644,7 @@
+@@ -1630,6 +1714,7 @@
          apb_result_aborted = 1;
        end else begin
          apb_setup_time = $realtime;
@@ -308,7 +310,7 @@
          #(DRIVE_DELAY);
          apb_psel = 1;
          apb_penable = 0;
-@@ -1757,8 +1842,9 @@
+@@ -1832,8 +1917,9 @@
      if (count !== 32'(log_head0_model.size()))
        bench_env::fail($sformatf("%s: ERRLOG_COUNT %0d, expected %0d", what, count, log_head0_model.size()));
      reg_read(REG_STATUS, status);
@@ -320,7 +322,7 @@
      if (log_head0_model.size() == 0) begin
        reg_expect(REG_HEAD0, 32'h0, {what, ", empty log head"});
        reg_expect(REG_HEAD1, 32'h0, {what, ", empty log head"});
-@@ -1791,16 +1877,21 @@
+@@ -1866,16 +1952,21 @@
        reg_read(REG_COUNT, count);
      end
      if (log_overflow_model) begin
@@ -345,7 +347,7 @@
  
    task automatic bench_start();
      logic [31:0] status;
-@@ -2204,10 +2295,10 @@
+@@ -2429,10 +2520,10 @@
      if (c.guard[0][15:0] !== GUARD16_DATA_AHEAD)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0][15:0], GUARD16_DATA_AHEAD));
      c = bench_env::vector_command(0, 1, {48'h0, GUARD16_DATA_AHEAD});
@@ -358,7 +360,7 @@
        bench_env::fail("reference model: a guard over the data alone checks");
  
      // 16-byte PI last in 32 bytes of metadata
-@@ -2215,10 +2306,10 @@
+@@ -2440,10 +2531,10 @@
      if (c.guard[0] !== GUARD64_DATA_AHEAD)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0], GUARD64_DATA_AHEAD));
      c = bench_env::vector_command(1, 1, GUARD64_DATA_AHEAD);
@@ -371,7 +373,7 @@
        bench_env::fail("reference model: a 64-bit guard over the data alone checks");
  
      // PI first: the guard covers the data alone
-@@ -2226,7 +2317,7 @@
+@@ -2451,7 +2542,7 @@
      if (c.guard[0][15:0] !== GUARD16_DATA)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0][15:0], GUARD16_DATA));
      c = bench_env::vector_command(3, 1, GUARD64_DATA);
@@ -380,7 +382,7 @@
        bench_env::fail("reference model: the independent 64-bit guard with PI first does not check");
    endtask
  
-@@ -3141,6 +3232,47 @@
+@@ -3366,6 +3457,47 @@
        void'(bench_env::quick_command(i % 4, 3, rng::below(3)));
      wait_idle("after reset under media back-pressure");
      reg_write(REG_BRIDGE, 32'h1);
@@ -428,7 +430,7 @@
    endtask
  
    // TEST: APB RESET
-@@ -3198,6 +3330,35 @@
+@@ -3423,6 +3555,35 @@
      end
      wait_idle("traffic across pclk resets");
  
@@ -464,7 +466,7 @@
      // an access in the first cycle after a pclk reset waits, and is done once
      for (int i = 0; i < 8; i++) begin
        logic [31:0] value;
-@@ -3644,6 +3805,455 @@
+@@ -3869,6 +4030,455 @@
      random_fault_summary();
    endtask
  
@@ -920,7 +922,7 @@
    // RUN
  
    initial begin
-@@ -3657,6 +4267,9 @@
+@@ -3882,6 +4492,9 @@
      bench_env::command_serial = 0;
      commands_completed = 0;
      commands_stopped = 0;
@@ -930,7 +932,7 @@
      short_data_status = 0;
      short_meta_status = 0;
      core_reset_count = 0;
-@@ -3683,6 +4296,7 @@
+@@ -3908,6 +4521,7 @@
      r_idle_cycles = 0;
      enable_written = 0;
      log_overflow_model = 0;
@@ -938,7 +940,7 @@
      r_on_bus = null;
      r_last_chosen = null;
      for (int i = 0; i < 4; i++)
-@@ -3754,6 +4368,8 @@
+@@ -3979,6 +4593,8 @@
        "core_reset":   run_core_reset();
        "apb_reset":    run_apb_reset();
        "random":       run_random();
