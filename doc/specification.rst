@@ -188,6 +188,20 @@ The last R beat of the oldest outstanding read must reach the media port within 
 
 One cycle is spare, and the staging hold on a read and write of one word can take it. The budget holds only because the record's earlier lines have already drained and a partly written last line may leave as a partial beat.
 
+When the oldest outstanding read is a metadata read, its last beat leads to the block's metadata beat, which has nine stages as well:
+
+1. R port register
+2. tag lookup
+3. rotator stage 1, whose register passes the read's end to the ring's written pointer
+4. rotator stage 2 and the lane write register, the macro write, in whose cycle the engine sees the pointer and starts the fetch
+5. metadata macro read
+6. word capture
+7. PI fields and tag checks, and the guard's step over metadata ahead of the PI
+8. guard compare and the metadata beat
+9. media register
+
+Metadata of 24 or 32 bytes takes a second macro read and so the spare cycle. The step over metadata ahead of the PI starts from the captured words, so it adds no cycle.
+
 Walker decision
 ~~~~~~~~~~~~~~~
 

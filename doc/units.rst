@@ -61,13 +61,13 @@ Each request takes two cycles: in the decision cycle the walker picks the reques
    * - data read
      - host ``rd_addr``, ``rd_len`` bytes, ``rd_key``, staging offset ``rd_offset``
 
-A stop record goes first, then a metadata read, then a data read. A metadata read is picked only when ``meta_room`` is high, so a request on ``rd_*`` never waits for a metadata tag or metadata ring space while a data read could go.
+A stop record goes first, then a metadata read, then a data read. A metadata read is picked only when ``meta_room`` is high, so a request on ``rd_*`` never waits for a metadata tag or metadata ring space while a data read could go. It is also picked only when ``meta_pace`` is high: the count of covered blocks has caught up with the metadata reads and lies less than 16 KiB of data ahead of the data reads. A command's first metadata read therefore goes at once, and its second waits until the data reads near the end of the first one's blocks, so the two do not reach R together with the command's first data.
 
 A read is at most 256 bytes. A metadata read ends at a 256-byte host boundary, its descriptor's end or the end of the command's metadata. A data read ends at a 256-byte host boundary, its descriptor's end, the command's end, or the end of the last block whose metadata reads have all been issued (when the command has a metadata list). It does not end at any other block end. The count of covered blocks follows the metadata reads by one block every other cycle, and a data read that this count would cut short waits until the count has caught up.
 
 ``rd_cmd_last`` marks the command's last record: its last data read or its stop record. ``rd_meta_tail`` then gives ``meta_tail`` after the command, with its wrap bit and before the walker rounds it up to a word (meta_staging). With no metadata list (``meta_list`` 0) the command reserves no metadata ring bytes.
 
-The ring tails move in the update cycle, before the request is shown, so ``stg_tail`` and ``meta_tail`` already count the request on ``rd_*``. After the command's last record the walker rounds ``stg_tail`` up to the next 32-byte line. Metadata reads run ahead of the data reads by up to the 1 KiB ring, less the 256 bytes that ``meta_room`` keeps free.
+The ring tails move in the update cycle, before the request is shown, so ``stg_tail`` and ``meta_tail`` already count the request on ``rd_*``. After the command's last record the walker rounds ``stg_tail`` up to the next 32-byte line. Metadata reads run ahead of the data reads by one read beyond 16 KiB of data at most, and never further than the 1 KiB ring less the 256 bytes that ``meta_room`` keeps free.
 
 Stops:
 
@@ -107,7 +107,7 @@ read_return keeps a beat count and a failed bit for each tag, both cleared by th
 
 ``rec_update`` is valid for every data beat, in the cycle in which its staging write is presented or, for a failed beat, would be. ``written`` counts the read's bytes in staging after the beat and ``last`` marks the beat with ``axi_rlast``. From the first beat with an RRESP error (2 or 3) on, ``error`` is 1, no beat of the read is written and ``written`` stays at the count before the failed beat, whatever RRESP the later beats carry.
 
-Metadata beats write ``meta_wr_*`` with byte enables, on one even and one odd word at most. ``meta_wr_error`` is high for a failed beat and every later beat of that read; its byte enables still mark the words that it touches, and meta_staging writes nothing for it. ``meta_done`` marks the last beat of a metadata read, with its ID (``meta_done_tag``, 0 for ID 30) and the ring offset after its last byte (``meta_done_end``, without a wrap bit).
+Metadata beats write ``meta_wr_*`` with byte enables, on one even and one odd word at most. ``meta_wr_error`` is high for a failed beat and every later beat of that read; its byte enables still mark the words that it touches, and meta_staging writes nothing for it. ``meta_done`` marks the last beat of a metadata read, with its ID (``meta_done_tag``, 0 for ID 30) and the ring offset after its last byte (``meta_done_end``, without a wrap bit). It comes from the rotator stage 1 register, one cycle before that beat's write is presented.
 
 staging
 -------
@@ -121,7 +121,7 @@ Two 64x64 two-port macros hold the even and the odd words. A write with ``wr_err
 
 Both this hazard and the word-wide error bits need every command's metadata to start on a word boundary of the ring. Each word then holds the metadata of one block alone, which lies below ``written`` and is written by no read in flight when the engine fetches it, and an error bit names exactly the blocks that the failed beats touch. The walker must therefore round ``meta_tail`` up to a word after a command's last record, as it rounds ``stg_tail`` up to a line.
 
-``written`` moves in issue order of the metadata reads (ID 30, 31, 30 and so on, 30 first after reset). Each ``done`` keeps its read's end for that ID until its turn comes, and the end becomes ``written`` in the cycle after, so ``written`` moves two cycles after a read's last write at the earliest. meta_staging takes the ring offset from ``done_end`` and sets the wrap bit itself, which needs each read to end less than 1,024 bytes past the end of the read before it.
+``written`` moves in issue order of the metadata reads (ID 30, 31, 30 and so on, 30 first after reset). A ``done`` in its read's turn becomes ``written`` at the end of its cycle. Any other ``done`` keeps its read's end for that ID until its turn comes. Since ``done`` comes a cycle ahead of the last write, ``written`` covers a word from the cycle in which the word is written. The engine reads the ring a cycle after it sees ``written`` at the earliest, so it never reads a word in the cycle of its write. meta_staging takes the ring offset from ``done_end`` and sets the wrap bit itself, which needs each read to end less than 1,024 bytes past the end of the read before it.
 
 ``word_error`` holds one bit a word, set by a write with ``wr_error`` on every word that its byte enables touch. ``freed`` follows ``head`` one word a cycle in whole words and clears each word's bit as it passes the word. It stops at the start of the word that holds ``head``, so a word that is partly consumed stays reserved and its bit cannot be set by a later read while bytes of an earlier one are in it.
 
@@ -178,11 +178,11 @@ The engine copies the next command from ``cmd`` when it is idle or as its curren
 
 Items of one line are merged into an assembly register, and the line enters the guard unit once whole. The guard units are ``crc16_t10dif`` and ``crc64_nvme``, each in two stages. Stage 1 has one XOR tree for each 64-bit lane and registers the four partial results. Stage 2 adds them to the state, which has been moved across 32 bytes by its own matrix. The matrices are built by functions at elaboration. Without a prefix step (below), the guard of a block is in the state register one cycle after its last line has left the engine.
 
-The metadata of a block is fetched as soon as ``meta_written`` covers it, usually while its data still streams. The engine reads up to three pairs of words (any byte alignment), aligns the bytes, takes out the host PI fields and works out the application and reference tag checks. For an insert it also writes those two tags into the metadata line. The guard compare, the insert select of the guard bytes and the stop decision take only registers as inputs, to leave room for a later change there. The compare drives only the flags of the metadata beat and a register, so a block ends in the cycle of its metadata beat whatever the compare gives, and the stop and the switch to the next command start at registers. For the same reason the block counters and the reference tag step in the cycle after a block ends, and the reference tag of a new command is loaded in the cycle after the command, so that the compare does not reach their wide inputs. After the metadata beat the engine advances ``meta_head`` by the block's metadata. With no metadata, ``media_last`` goes on the beat that completes the block.
+The metadata of a block is fetched as soon as ``meta_written`` covers it, usually while its data still streams. The engine reads one pair of words, or two for 24 or 32 bytes of metadata, captures them, and in the next cycle takes out the host PI fields and works out the application and reference tag checks. For an insert it also writes those two tags into the metadata line in that cycle. The guard compare, the insert select of the guard bytes and the stop decision take only registers as inputs, to leave room for a later change there. The compare drives only the flags of the metadata beat and a register, so a block ends in the cycle of its metadata beat whatever the compare gives, and the stop and the switch to the next command start at registers. For the same reason the block counters and the reference tag step in the cycle after a block ends, and the reference tag of a new command is loaded in the cycle after the command, so that the compare does not reach their wide inputs. After the metadata beat the engine advances ``meta_head`` by the block's metadata. With no metadata, ``media_last`` goes on the beat that completes the block.
 
-Metadata that does not start on a word boundary shares its last word with the next block's metadata, and a later metadata read may write that word while the engine reads it (meta_staging). Such offsets arise only behind a metadata list that ends short at a length that is not a multiple of 8.
+Every block's metadata starts on a word of the ring, since every command's metadata does and a block's metadata is whole words, and the engine reads it without byte alignment. After a stop the head is set to the command's tail rounded up to a word. An assertion checks the head at every fetch.
 
-When the PI sits in the last bytes of a larger metadata, the guard also covers the metadata bytes ahead of it. We place those bytes at the end of a line, fold the data state into their first bytes and pass that line through the lane trees from a zero state, which gives the same result as running the CRC on over them. CRC-16 does this in one cycle. CRC-64 takes both stages, since its wide trees cannot also take the final sum in one cycle.
+When the PI sits in the last bytes of a larger metadata, the guard also covers the metadata bytes ahead of it. We place those bytes at the end of a line, fold the data state into their first bytes and pass that line through the lane trees from a zero state, which gives the same result as running the CRC on over them. The line is taken straight from the captured words, as soon as the words ahead of the PI are in (the first pair, or both pairs for 24 bytes ahead of the PI), so the step runs alongside the PI fields. CRC-16 does this in one cycle. CRC-64 takes both stages, since its wide trees cannot also take the final sum in one cycle.
 
 .. list-table::
    :header-rows: 1

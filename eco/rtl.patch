@@ -28,7 +28,7 @@
      .clk             (core_clk),
 --- a/rtl/pi_engine.sv
 +++ b/rtl/pi_engine.sv
-@@ -151,7 +151,7 @@
+@@ -150,7 +150,7 @@
    logic in_data;
    logic skid_valid;
    logic result_held;
@@ -37,7 +37,7 @@
    logic block_last;
    logic [6:0] line_index;
    logic line_last;                               // the next line to complete is the block's last
-@@ -164,7 +164,7 @@
+@@ -163,7 +163,7 @@
      if (engine_state == ENG_DISCARD) begin
        item_ready = 1'b1;
      end else if (in_data) begin
@@ -46,7 +46,7 @@
      end
    end
  
-@@ -484,32 +484,31 @@
+@@ -490,32 +490,31 @@
    assign guard_ready = !cmd_guard | (!crc_busy & (!prefix_wanted | prefix_done));
  
    // GUARD COMPARE AND METADATA BEAT
@@ -89,7 +89,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -521,9 +520,9 @@
+@@ -527,9 +526,9 @@
  
    always_comb begin
      if (cmd_pi16) begin
@@ -101,7 +101,7 @@
      end
    end
  
-@@ -531,7 +530,7 @@
+@@ -537,7 +536,7 @@
  
    always_comb begin
      for (int byte_index = 0; byte_index < 32; byte_index++) begin
@@ -110,7 +110,7 @@
          meta_beat_line[8*byte_index +: 8] = guard_line[8*byte_index +: 8];
        end else begin
          meta_beat_line[8*byte_index +: 8] = meta_line[8*byte_index +: 8];
-@@ -541,28 +540,25 @@
+@@ -547,28 +546,25 @@
  
    assign guard_bad = cmd_pi16 ? (crc64_state != guard_expect) : (crc16_state != guard_expect[15:0]);
    assign tag_bad = cmd_check & (apptag_bad | reftag_bad);
@@ -144,7 +144,7 @@
  
    always_ff @(posedge clk) begin
      if (meta_step) begin
-@@ -585,14 +581,12 @@
+@@ -591,14 +587,12 @@
    logic [16:0] blocks_before;                    // blocks sent whole ahead of the current one
    logic        result_beat_done;
    logic        result_tail_done;
@@ -161,7 +161,7 @@
        if (item_reason == STOP_META_SHORT) begin
          stop_status = ST_META_SGL_SHORT;
        end else begin
-@@ -601,11 +595,10 @@
+@@ -607,11 +601,10 @@
      end
    end
  
@@ -175,7 +175,7 @@
    assign fetch_stop = stop_now | block_advance;
    assign end_accepted = media_valid & media_ready & media_end;
    assign result_valid = result_held & result_beat_done & result_tail_done;
-@@ -616,7 +609,6 @@
+@@ -622,7 +615,6 @@
        result_beat_done <= 1'b0;
        result_tail_done <= 1'b0;
      end else begin
@@ -183,7 +183,7 @@
        if (stop_now || normal_end) begin
          result_held <= 1'b1;
          result_beat_done <= end_accepted;
-@@ -635,13 +627,14 @@
+@@ -641,13 +633,14 @@
      end
    end
  
@@ -203,7 +203,7 @@
  
    clock_gate u_result_gate (
      .clk         (clk),
-@@ -768,9 +761,7 @@
+@@ -769,9 +762,7 @@
          ENG_IDLE: begin
          end
          ENG_DATA: begin

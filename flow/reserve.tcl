@@ -48,5 +48,5 @@ set_max_delay [expr {[get_property [get_clocks core_clk] period] - $select_reser
   -from [reserve_registers guard_take*] -to [reserve_registers {media_beat* skid_beat*}]
 set_max_delay $limit -from [reserve_registers $stop_inputs] -to [reserve_registers {
   engine_state* result* line_index* line_last* block_index* block_last* ref_tag* meta_head*
-  prefix_loaded* prefix_done* last_seen* cmd_*
+  prefix_done* last_seen* cmd_*
 }]

@@ -72,14 +72,19 @@ module meta_staging
   assign rd_hi = odd_first ? even_data : odd_data;
 
   // WRITTEN POINTER IN ISSUE ORDER
-  // A read may finish before the one issued ahead of it, so each tag keeps its end until its turn comes.
+  // A read may finish before the one issued ahead of it, so each tag keeps its end until its turn
+  // comes. A read that finishes in its turn moves the pointer at once.
   logic [1:0]                  done_pending;
   logic [1:0][META_OFF_W-1:0]  done_offset;
   logic                        turn;
+  logic                        turn_done;
+  logic                        turn_direct;      // the read in turn ends in this cycle
   logic [META_OFF_W-1:0]       turn_end;
   logic                        turn_wraps;
 
-  assign turn_end = done_offset[turn];
+  assign turn_direct = done & (done_tag == turn) & !done_pending[turn];
+  assign turn_done = done_pending[turn] | turn_direct;
+  assign turn_end = done_pending[turn] ? done_offset[turn] : done_end;
   assign turn_wraps = (turn_end <= written[META_OFF_W-1:0]);
 
   always_ff @(posedge clk) begin
@@ -88,12 +93,12 @@ module meta_staging
       turn <= 1'b0;
       written <= '0;
     end else begin
-      if (done_pending[turn]) begin
+      if (turn_done) begin
         written <= {written[META_OFF_W] ^ turn_wraps, turn_end};
         done_pending[turn] <= 1'b0;
         turn <= !turn;
       end
-      if (done) begin
+      if (done && !turn_direct) begin
         done_pending[done_tag] <= 1'b1;
       end
     end

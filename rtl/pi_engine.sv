@@ -59,7 +59,6 @@ module pi_engine
   typedef enum logic [2:0] {
     FETCH_IDLE,
     FETCH_READ,
-    FETCH_ALIGN,
     FETCH_FIELDS,
     FETCH_READY
   } fetch_state_t;
@@ -177,18 +176,20 @@ module pi_engine
   assign cmd_take = item_take & in_data & !cmd_started;
 
   // LINE ASSEMBLY
-  // Bytes below item_lo come from earlier items of the line. Outside the data state the held line passes whole, which the prefix step uses.
+  // Bytes below item_lo come from earlier items of the line. Outside the data state the guard units
+  // take the prefix line instead, built straight from the fetched words.
   logic [255:0] assembly;
   logic [255:0] merged;
   logic [255:0] prefix_line;
   logic [31:0]  item_mask;
   logic         assembly_keep;
-  logic         assembly_prefix;
   logic         assembly_clk;
 
   always_comb begin
     for (int byte_index = 0; byte_index < 32; byte_index++) begin
-      if (in_data && 5'(byte_index) >= item_lo) begin
+      if (!in_data) begin
+        merged[8*byte_index +: 8] = prefix_line[8*byte_index +: 8];
+      end else if (5'(byte_index) >= item_lo) begin
         merged[8*byte_index +: 8] = item_data[8*byte_index +: 8];
       end else begin
         merged[8*byte_index +: 8] = assembly[8*byte_index +: 8];
@@ -201,17 +202,13 @@ module pi_engine
 
   clock_gate u_assembly_gate (
     .clk         (clk),
-    .enable      (assembly_keep | assembly_prefix | !rst_n),
+    .enable      (assembly_keep | !rst_n),
     .test_enable (scan_en),
     .gclk        (assembly_clk)
   );
 
   always_ff @(posedge assembly_clk) begin
-    if (assembly_prefix) begin
-      assembly <= prefix_line;
-    end else begin
-      assembly <= merged;
-    end
+    assembly <= merged;
   end
 
   // GUARD UNITS
@@ -247,20 +244,20 @@ module pi_engine
   );
 
   // METADATA FETCH
+  // Every command's metadata starts on a word of the ring and a block's metadata is whole words, so
+  // the head is on a word whenever a block is fetched (assertion below).
   logic             fetch_go;
   logic             fetch_rd;
   logic [6:0]       fetch_word;
-  logic [1:0]       fetch_slot;
-  logic [1:0]       fetch_last_slot;
-  logic [2:0]       fetch_byte;                  // offset of the block's metadata in its first word
-  logic [2:0]       fetch_words;
-  logic [2:0]       start_words;
+  logic             fetch_slot;
+  logic             fetch_last_slot;
   logic             capture_valid;
-  logic [1:0]       capture_slot;
+  logic             capture_slot;
   logic             capture_last;
   logic [1:0]       capture_error;
-  logic [4:0][63:0] raw;                         // words of the block's metadata, at most five
-  logic [319:0]     raw_bytes;
+  logic [3:0][63:0] raw;                         // words of the block's metadata, at most four
+  logic [255:0]     raw_bytes;
+  logic             raw_low;                     // words 0 and 1 are in raw
   logic             raw_clk;
   logic             meta_error;
   logic             meta_ready;
@@ -277,10 +274,15 @@ module pi_engine
   assign meta_behind = meta_present[META_OFF_W] & meta_present[META_OFF_W-1];
   assign meta_avail = !meta_behind & (meta_present >= (META_OFF_W + 1)'({cmd_md_words, 3'b000}));
   assign meta_ready = (fetch_state == FETCH_READY);
-  assign start_words = cmd_md_words + 3'(meta_head[2:0] != 3'd0);
   assign fetch_go = (fetch_state == FETCH_IDLE) & cmd_build & (in_data | (engine_state == ENG_GUARD)) & (!cmd_fetch | meta_avail);
   assign meta_rd_valid = fetch_rd;
   assign meta_rd_word = fetch_word;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && fetch_go && cmd_fetch) begin
+      assert (meta_head[2:0] == 3'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -301,18 +303,16 @@ module pi_engine
   always_ff @(posedge clk) begin
     if (fetch_go) begin
       fetch_word <= meta_head[META_OFF_W-1:3];
-      fetch_slot <= 2'd0;
-      fetch_last_slot <= 2'((start_words - 3'd1) >> 1);
-      fetch_byte <= meta_head[2:0];
-      fetch_words <= start_words;
+      fetch_slot <= 1'b0;
+      fetch_last_slot <= (cmd_md_words > 3'd2);
     end else if (fetch_rd) begin
       fetch_word <= fetch_word + 7'd2;
-      fetch_slot <= fetch_slot + 2'd1;
+      fetch_slot <= 1'b1;
     end
     capture_slot <= fetch_slot;
     capture_last <= (fetch_slot == fetch_last_slot);
-    capture_error[0] <= meta_word_error[fetch_word] && ({fetch_slot, 1'b0} < fetch_words);
-    capture_error[1] <= meta_word_error[fetch_word + 7'd1] && ({fetch_slot, 1'b1} < fetch_words);
+    capture_error[0] <= meta_word_error[fetch_word] && ({1'b0, fetch_slot, 1'b0} < cmd_md_words);
+    capture_error[1] <= meta_word_error[fetch_word + 7'd1] && ({1'b0, fetch_slot, 1'b1} < cmd_md_words);
   end
 
   clock_gate u_raw_gate (
@@ -323,13 +323,21 @@ module pi_engine
   );
 
   always_ff @(posedge raw_clk) begin
-    for (int slot = 0; slot < 3; slot++) begin
-      if (capture_slot == 2'(slot)) begin
-        raw[2*slot] <= meta_rd_lo;
-        if (slot < 2) begin
-          raw[2*slot+1] <= meta_rd_hi;
-        end
-      end
+    if (capture_slot) begin
+      raw[2] <= meta_rd_lo;
+      raw[3] <= meta_rd_hi;
+    end else begin
+      raw[0] <= meta_rd_lo;
+      raw[1] <= meta_rd_hi;
+    end
+  end
+
+  // A capture in the cycle after a stop belongs to the stopped fetch and does not count.
+  always_ff @(posedge clk) begin
+    if (!rst_n || fetch_go || fetch_stop) begin
+      raw_low <= 1'b0;
+    end else if (capture_valid && !capture_slot && fetch_state == FETCH_READ) begin
+      raw_low <= 1'b1;
     end
   end
 
@@ -357,14 +365,14 @@ module pi_engine
   always_comb begin
     for (int byte_index = 0; byte_index < 32; byte_index++) begin
       if (cmd_fetch && cmd_md_mask[byte_index]) begin
-        meta_aligned[8*byte_index +: 8] = raw_bytes[8*(int'(fetch_byte) + byte_index) +: 8];
+        meta_aligned[8*byte_index +: 8] = raw_bytes[8*byte_index +: 8];
       end else begin
         meta_aligned[8*byte_index +: 8] = 8'h00;
       end
     end
   end
 
-  assign pi_window = 128'({128'h0, meta_line} >> (64 * cmd_pi_word));
+  assign pi_window = 128'({128'h0, meta_aligned} >> (64 * cmd_pi_word));
 
   always_comb begin
     if (cmd_pi16) begin
@@ -383,7 +391,7 @@ module pi_engine
   end
 
   always_comb begin
-    meta_inserted = meta_line;
+    meta_inserted = meta_aligned;
 
     // Destination bytes are indexed by constants, one candidate word position at a time.
     for (int word = 0; word < 4; word++) begin
@@ -400,7 +408,7 @@ module pi_engine
     end
   end
 
-  assign meta_line_write = (fetch_state == FETCH_ALIGN) | ((fetch_state == FETCH_FIELDS) & cmd_insert);
+  assign meta_line_write = (fetch_state == FETCH_FIELDS);
 
   clock_gate u_meta_line_gate (
     .clk         (clk),
@@ -410,10 +418,10 @@ module pi_engine
   );
 
   always_ff @(posedge meta_line_clk) begin
-    if (fetch_state == FETCH_ALIGN) begin
-      meta_line <= meta_aligned;
-    end else begin
+    if (cmd_insert) begin
       meta_line <= meta_inserted;
+    end else begin
+      meta_line <= meta_aligned;
     end
   end
 
@@ -436,7 +444,7 @@ module pi_engine
       case (fetch_state)
         FETCH_IDLE: begin
           if (fetch_go) begin
-            fetch_state <= cmd_fetch ? FETCH_READ : FETCH_ALIGN;
+            fetch_state <= cmd_fetch ? FETCH_READ : FETCH_FIELDS;
             meta_error <= 1'b0;
           end
         end
@@ -444,12 +452,9 @@ module pi_engine
           if (capture_valid) begin
             meta_error <= meta_error | (|capture_error);
             if (capture_last) begin
-              fetch_state <= FETCH_ALIGN;
+              fetch_state <= FETCH_FIELDS;
             end
           end
-        end
-        FETCH_ALIGN: begin
-          fetch_state <= FETCH_FIELDS;
         end
         FETCH_FIELDS: begin
           fetch_state <= FETCH_READY;
@@ -464,23 +469,24 @@ module pi_engine
   // The metadata bytes ahead of the PI end the line, so that a zero state runs over the leading zeros unchanged.
   always_comb begin
     case (cmd_prefix_words)
-      2'd1:    prefix_line = {meta_line[63:0], 192'h0};
-      2'd2:    prefix_line = {meta_line[127:0], 128'h0};
-      2'd3:    prefix_line = {meta_line[191:0], 64'h0};
+      2'd1:    prefix_line = {raw_bytes[63:0], 192'h0};
+      2'd2:    prefix_line = {raw_bytes[127:0], 128'h0};
+      2'd3:    prefix_line = {raw_bytes[191:0], 64'h0};
       default: prefix_line = '0;
     endcase
   end
 
   // GUARD STEP
+  // The prefix step starts as soon as its words are fetched, alongside the PI fields.
   logic crc_busy;                                // the block's last line, or the CRC-64 prefix step, is in stage 2
-  logic prefix_loaded;
   logic prefix_done;
   logic prefix_wanted;
+  logic prefix_fetched;
   logic guard_ready;
 
   assign prefix_wanted = (cmd_prefix_words != 2'd0);
-  assign assembly_prefix = prefix_wanted & !prefix_loaded & meta_ready & !meta_error & (engine_state == ENG_GUARD);
-  assign prefix_step = (engine_state == ENG_GUARD) & prefix_wanted & prefix_loaded & !prefix_done & !crc_busy;
+  assign prefix_fetched = (cmd_prefix_words[1] & cmd_prefix_words[0]) ? (fetch_state == FETCH_FIELDS || meta_ready) : (raw_low || fetch_state == FETCH_FIELDS || meta_ready);
+  assign prefix_step = (engine_state == ENG_GUARD) & prefix_wanted & prefix_fetched & !meta_error & !prefix_done & !crc_busy;
   assign guard_ready = !cmd_guard | (!crc_busy & (!prefix_wanted | prefix_done));
 
   // GUARD COMPARE AND METADATA BEAT
@@ -741,14 +747,10 @@ module pi_engine
       cmd_started <= 1'b0;
       last_seen <= 1'b0;
       crc_busy <= 1'b0;
-      prefix_loaded <= 1'b0;
       prefix_done <= 1'b0;
       meta_head <= '0;
     end else begin
       crc_busy <= (block_done & cmd_guard & cmd_build) | (prefix_step & cmd_pi16);
-      if (assembly_prefix) begin
-        prefix_loaded <= 1'b1;
-      end
       if (prefix_step) begin
         prefix_done <= 1'b1;
       end
@@ -760,7 +762,6 @@ module pi_engine
       end
       meta_head <= meta_head_next;
       if (block_advance) begin
-        prefix_loaded <= 1'b0;
         prefix_done <= 1'b0;
       end
 
@@ -799,7 +800,6 @@ module pi_engine
         engine_state <= ENG_DATA;
         cmd_started <= 1'b0;
         last_seen <= 1'b0;
-        prefix_loaded <= 1'b0;
         prefix_done <= 1'b0;
       end
     end

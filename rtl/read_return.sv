@@ -364,13 +364,11 @@ module read_return
       stg_wr_odd <= 1'b0;
       rec_update_valid <= 1'b0;
       meta_wr <= 1'b0;
-      meta_done <= 1'b0;
     end else begin
       stg_wr_even <= data_write & (|even_be);
       stg_wr_odd <= data_write & (|odd_be);
       rec_update_valid <= shift_valid & !shift_meta;
       meta_wr <= shift_valid & shift_meta;
-      meta_done <= shift_valid & shift_meta & shift_last;
     end
   end
 
@@ -391,8 +389,13 @@ module read_return
     meta_wr_even_data <= meta_even_data;
     meta_wr_odd_data <= meta_odd_data;
     meta_wr_error <= shift_failed;
-    meta_done_tag <= shift_tag;
-    meta_done_end <= shift_meta_end;
   end
+
+  // METADATA READ END
+  // A read's end is given a cycle ahead of its last write. Its words are written at the end of the
+  // next cycle, and the engine reads the ring a cycle after it sees the end at the earliest.
+  assign meta_done = shift_valid & shift_meta & shift_last;
+  assign meta_done_tag = shift_tag;
+  assign meta_done_end = shift_meta_end;
 
 endmodule

@@ -67,6 +67,7 @@ module walker
   logic [28:0] data_allow;                       // data bytes whose blocks have all their metadata read
   logic [8:0]  data_allow_cap;
   logic [21:0] meta_issued;
+  logic        meta_pace;                        // the data reads are near the end of the blocks whose metadata is read
   logic [21:0] meta_next_block;                  // metadata bytes that complete the next block
 
   // CURRENT DESCRIPTORS
@@ -169,6 +170,19 @@ module walker
     end
   end
 
+  // METADATA PACE
+  // A metadata read goes only while the data reads are less than 16 KiB from the end of the blocks
+  // whose metadata has been read, once the block count has caught up. A command's second metadata
+  // read then does not land on R together with its first, which R could not absorb at full rate.
+  // The flag is a cycle late, which at most moves a metadata read by a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_pace <= 1'b1;
+    end else begin
+      meta_pace <= (data_allow < 29'd16384) && !block_pending && !block_step && !meta_update && !meta_fresh;
+    end
+  end
+
   // DECISION
   logic data_done;                               // data list consumed up to its last descriptor
   logic meta_done;
@@ -186,7 +200,7 @@ module walker
 
   // While the block count catches up with a metadata read, a read that the stale count would cut short waits, so that data reads end at no block end but the real limit.
   assign data_go = active && !stopped && !data_empty && data_left_cap != '0 && data_allow_cap != '0 && (data_allow_cap == 9'd256 || blocks_settled);
-  assign meta_go = active && !stopped && !meta_empty && meta_left_cap != '0 && meta_room;
+  assign meta_go = active && !stopped && !meta_empty && meta_left_cap != '0 && meta_room && meta_pace;
   assign stop_data = active && !stopped && data_left_cap != '0 && data_done;
 
   // A metadata stop waits until the data list is known to go on, so that a data list that ends on the same block reports the data stop.

@@ -49,7 +49,7 @@ set stop_inputs [concat $compare_inputs {meta_error* cmd_check*}]
 set beat_registers {media_beat* skid_beat*}
 set stop_registers {
   engine_state* result* line_index* line_last* block_index* block_last* ref_tag* meta_head*
-  prefix_loaded* prefix_done* last_seen* cmd_*
+  prefix_done* last_seen* cmd_*
 }
 
 # Everything in the engine but the CRC units, whose own state feeds back inside them.
