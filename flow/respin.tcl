@@ -214,16 +214,21 @@ proc serves_scan {iterm} {
   return 0
 }
 
-# The inverse of a new net, from one more spare inverter, made once. The inverse of that is the
-# new net itself.
+# The inverse of a new net, made once, from one more spare inverter or from the command that a
+# change gives for it in complements. The inverse of that is the new net itself.
 set inverses [dict create]
+set complements [dict create]
 
 proc inverse {change net near} {
-  global inverses
+  global inverses complements
   set name [$net getName]
   if {![dict exists $inverses $name]} {
     set output [string range $name [string length respin_${change}_] end]_inverse
-    set inverted [gate $change [cell INVx1] $near $output [list A $net]]
+    if {[dict exists $complements $name]} {
+      set inverted [{*}[dict get $complements $name] $change $near $output]
+    } else {
+      set inverted [gate $change [cell INVx1] $near $output [list A $net]]
+    }
     dict set inverses $name $inverted
     dict set inverses [$inverted getName] $net
   }
@@ -304,7 +309,16 @@ gate guard [cell AO22x1] [driver_name $engine.result_load] result_load \
   [list A1 $result_load A2 $poisoned_n B1 $check_step B2 $poisoned_n] $load_next
 
 # The kept select term's register gives way to ~(poisoned | tag_bad), which then drives the
-# register's whole buffer tree, so every select pin and both inversions take it.
+# register's whole buffer tree, so every select pin and both inversions take it. Where an
+# inverter behind the register also feeds the scan chain, the loads behind it take
+# poisoned | tag_bad from an AO22 of the same terms, beside the AOI22 rather than behind it, to
+# keep a gate off the select path.
+proc take_complement {change near output} {
+  global tag_bad poisoned
+  return [gate $change [cell AO22x1] $near $output [list A1 $tag_bad A2 $tag_bad B1 $poisoned B2 $poisoned]]
+}
+dict set complements respin_guard_take_n take_complement
+
 set take_flop [flop_of $engine.guard_take]
 set take_n [take_flop_loads $take_flop guard take_n]
 gate guard [cell AOI22x1] $take_flop take_n [list A1 $tag_bad A2 $tag_bad B1 $poisoned B2 $poisoned] $take_n
