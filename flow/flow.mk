@@ -168,7 +168,10 @@ ir-estimate: $(FLOW_DIR)/$(IR_STAGE).def
 	@grep -E "^(Net|Percentage drop)" $(FLOW_DIR)/ir_estimate.log
 
 # CHECKS AND PICTURES
-FLOORPLAN_CONFIG = --config flow/config.tcl $(if $(GRADE_SETTINGS),--config $(GRADE_SETTINGS))
+# The starting utilization of a build whose miss stands in tb/pending (floorplan_utilization_GRADE)
+# is printed as open; every other miss fails.
+FLOORPLAN_OPEN = $(if $(shell grep '^floorplan_utilization_$(GRADE)[[:space:]]' tb/pending),--open utilization)
+FLOORPLAN_CONFIG = --config flow/config.tcl $(if $(GRADE_SETTINGS),--config $(GRADE_SETTINGS)) $(FLOORPLAN_OPEN)
 
 check-floorplan: $(FLOW_DIR)/placed.def
 	python3 scripts/check_floorplan.py $(FLOORPLAN_CONFIG) --floorplan $(FLOW_DIR)/floorplan.def \

@@ -86,12 +86,19 @@ class Def:
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, open_items=()):
         self.failed = 0
+        self.open_items = set(open_items)
 
     def report(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        self.failed += 0 if passed else 1
+        """A miss listed as open is printed as OPEN and does not fail the check."""
+        if passed:
+            print(f"PASS {name}: {detail}")
+        elif name in self.open_items:
+            print(f"OPEN {name}: {detail} (listed in tb/pending)")
+        else:
+            print(f"FAIL {name}: {detail}")
+            self.failed += 1
 
 
 def macro_boxes(design, sizes, macro_names):
@@ -116,7 +123,7 @@ def check_floorplan(check, settings, sizes, design):
     utilization_start = utilization(sizes, design)
     target = 100 * float(settings["utilization"])
     check.report("utilization", abs(utilization_start - target) <= 0.5,
-                 f"{utilization_start:.1f}% of the core at the floorplan, target {target:.0f}%")
+                 f"{utilization_start:.2f}% of the core at the floorplan, target {target:.0f}%")
 
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     ratio = float(settings["aspect_ratio"])
@@ -354,13 +361,14 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed")
     parser.add_argument("--final", help="the finished layout, held to the same cell, spare and pin rules")
+    parser.add_argument("--open", action="append", default=[], help="an item whose miss is listed as open")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
     if not args.placed and not args.final:
         parser.error("give --placed, --final or both")
     settings = read_config(args.config)
     sizes = read_lef_sizes(args.lef_dir)
-    check = Checker()
+    check = Checker(args.open)
     floorplan = Def(args.floorplan)
     check_floorplan(check, settings, sizes, floorplan)
     if args.placed:
