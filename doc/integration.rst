@@ -85,7 +85,7 @@ A core reset clears the LBA formats, CTRL, STATUS and the error log, and the blo
 4. Write CTRL with ENABLE set. ``cmd_ready`` can rise from then on.
 5. Read BRIDGE_STATUS again. If CORE_RESET_SEEN is 1, the core was reset during the reload, and the sequence starts again.
 
-A pclk reset clears CORE_RESET_SEEN as well. After a pclk reset, firmware therefore reads CTRL, and ENABLE at 0 means that the core needs the sequence above. An error log pop that a pclk reset cuts short is done at most once. Firmware reads ERRLOG_HEAD0 again before it pops again, and compares the command identifier.
+A pclk reset clears CORE_RESET_SEEN as well. After a pclk reset, firmware therefore reads CTRL, and ENABLE at 0 means that the core needs the sequence above. An error log pop that a pclk reset cuts short is done at most once. Firmware reads ERRLOG_HEAD0 and ERRLOG_HEAD1 again before it pops again and compares them with the entry it read. When the next entry equals it in identifier, status and block, firmware cannot tell whether the cut pop was done.
 
 Scan
 ----

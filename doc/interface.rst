@@ -202,9 +202,9 @@ Each descriptor is the NVMe keyed SGL data block descriptor: address in bytes 0 
 
 Every command has a data list. It has a metadata list unless the format's metadata size is 0, or the PI action is insert and the metadata size equals the PI size; then the engine builds the whole metadata and the host sends no metadata descriptors. A list may be longer than the command needs. Descriptors beyond the command's length are consumed up to ``desc_last`` and ignored.
 
-The descriptors of a command follow its context on the port, both lists merged in walk order: each descriptor is placed by the block in which its first byte falls (data bytes for the data list, metadata bytes for the metadata list), in ascending block order, and a metadata descriptor goes before a data descriptor that starts in the same block. Within each list the order is the list's own. Descriptors beyond the command's length go after all others of the command, in either order. With this order both 128-entry queues drain whatever the list lengths. ``desc_ready`` is high when both queues have room.
+The descriptors of a command follow its context on the port, both lists merged in walk order: each descriptor is placed by the block in which its first byte falls (data bytes for the data list, metadata bytes for the metadata list), in ascending block order, and a metadata descriptor goes before a data descriptor that starts in the same block. Within each list the order is the list's own. Descriptors beyond the command's length go after all others of the command, in either order. With this order both 128-entry queues drain whatever the list lengths. ``desc_ready`` is high when both queues have room, except in the first cycle after the core reset synchronizer releases, when it is still low.
 
-The command and descriptor ports are independent, so a command's descriptors may arrive before its context is accepted, and a context may be accepted before the previous command's descriptors have all arrived. A descriptor of length 0 takes the place of the block where its list's previous descriptor ended (block 0 for the list's first).
+The command and descriptor ports are independent, so a command's descriptors may arrive before its context is accepted, and a context may be accepted before the previous command's descriptors have all arrived. A descriptor of length 0 takes the place of the block where its list's previous descriptor ended (block 0 for the list's first). When that descriptor ends on a block end, either that block or the next one is allowed.
 
 LBA formats
 -----------
@@ -256,11 +256,27 @@ No application or reference tag value disables the checks.
 Host reads
 ----------
 
-Data reads take 32-byte beats (``axi_arsize`` = 5) and metadata reads 8-byte beats (``axi_arsize`` = 3). A read never crosses a 256-byte host address boundary or a descriptor's end, and carries at most 256 bytes. It may cross a block end. The first beat's address is the read's byte address and may be unaligned, as AXI4 allows for INCR bursts. A narrow metadata beat carries its 8 bytes on the byte lanes of its own address. A data read for block b is issued only after the metadata reads that cover block b's metadata have been issued, when the command has a metadata list. A command's first metadata read is issued before its first data read. Each later one is issued once the data reads come within 16 KiB of data of the end of the blocks whose metadata has been read, and no metadata read runs further ahead than the 128-word metadata ring allows.
+Data reads take 32-byte beats (``axi_arsize`` = 5) and metadata reads 8-byte beats (``axi_arsize`` = 3). A read never crosses a 256-byte host address boundary or a descriptor's end, and carries at most 256 bytes. When the command has a metadata list, a data read also ends at the end of the last block whose metadata reads have all been issued, so no data read reaches a block before that block's metadata reads. It crosses every other block end. The first beat's address is the read's byte address and may be unaligned, as AXI4 allows for INCR bursts. A narrow metadata beat carries its 8 bytes on the byte lanes of its own address. A command's first metadata read is issued before its first data read. Each later one is issued once the data reads come within 16 KiB of data of the end of the blocks whose metadata has been read, and no metadata read runs further ahead than the 128-word metadata ring allows.
 
 Reads of both kinds are issued in walk order, and every read of a command is issued before any read of the next command. Completions may return in any order between IDs, and beats of different IDs may interleave. ``axi_rready`` is high whenever the block is out of reset, since every read has its staging space reserved at issue.
 
-Host read latency is counted from the cycle of the AR handshake to the cycle of the read's last R beat. At 220 cycles of latency, 4,096 + 8 byte blocks with 8-byte PI leave at one block per 130 cycles in steady state, with data descriptors that lie on 256-byte boundaries or are at least 16 KiB long at any byte alignment, metadata descriptors that do not cross a 256-byte boundary, and the media port always ready. A one-block command whose metadata descriptor crosses a 256-byte boundary takes two metadata reads, and the two metadata IDs then hold the next command's reads back. A 4 KiB descriptor off a 256-byte boundary takes 17 reads, which 28 tags carry at 135 cycles a block. The last R beat of the oldest outstanding read reaches the media port in at most 10 cycles when nothing else contends. When that read is a metadata read, the metadata beat of the block that waits for it is accepted 9 cycles after the last R beat with 8 or 16 bytes of metadata and 10 cycles after it with 24 or 32 bytes. A beat of another read that is written to the same staging line within two cycles of that last beat counts as contention, since the line is then held back a cycle to avoid reading and writing one SRAM word at once.
+Host read latency is counted from the cycle of the AR handshake to the cycle of the read's last R beat. At 220 cycles of latency, 4,096 + 8 byte blocks with 8-byte PI leave at one block per 130 cycles in steady state, with data descriptors that lie on 256-byte boundaries or are at least 16 KiB long at any byte alignment, metadata descriptors that do not cross a 256-byte boundary, and the media port always ready. For this figure a read's last beat is due 220 cycles after its AR handshake, and comes later only while R carries beats of older reads. A one-block command whose metadata descriptor crosses a 256-byte boundary takes two metadata reads, and the two metadata IDs then hold the next command's reads back. A 4 KiB descriptor off a 256-byte boundary takes 17 reads, which 28 tags carry at 135 cycles a block. The last R beat of the oldest outstanding read reaches the media port in at most 10 cycles when nothing else contends. When that read is a metadata read, the metadata beat of the block that waits for it is accepted 9 cycles after the last R beat with 8 or 16 bytes of metadata and 10 cycles after it with 24 or 32 bytes. A beat of another read that is written to the same staging line within two cycles of that last beat counts as contention, since the line is then held back a cycle to avoid reading and writing one SRAM word at once. So do the metadata beat of a block that ends inside the read and the guard steps ahead of it.
+
+The last byte of a read that crosses the end of a block with metadata then reaches the media port in the cycles below, counted from the read's last R beat when nothing else contends, with the check action.
+
+.. list-table::
+   :header-rows: 1
+
+   * - metadata and PI
+     - cycles from the last R beat to the media port
+   * - no PI, 8 to 32 bytes
+     - 10
+   * - PI first, or a PI that is the whole metadata
+     - 11
+   * - 8-byte PI last behind 8, 16 or 24 bytes (16 to 32 bytes of metadata)
+     - 12
+   * - 16-byte PI last behind 8 or 16 bytes (24 or 32 bytes of metadata)
+     - 13
 
 An RRESP error on a beat marks that beat and the rest of its read failed. The command stops at the block that holds the first byte of the first failed beat (see Stops).
 
@@ -441,7 +457,7 @@ The two bits of BRIDGE_STATUS are set from the core's flag, and their bounds fol
 - CORE_IN_RESET is the synchronizer's output (or the pclk side's acknowledge, which follows it), and CORE_RESET_SEEN is set from that output one ``pclk`` cycle later.
 - A read of BRIDGE_STATUS returns the bits as they were before the ``pclk`` edge that completes it, which adds one ``pclk`` cycle.
 
-We therefore count from the later of two times, one ``core_clk`` cycle after ``core_rst_n`` falls and two ``pclk`` cycles after ``presetn`` rises (where ``presetn`` was also asserted). Every read of BRIDGE_STATUS that completes three ``pclk`` cycles or more after that time reads CORE_IN_RESET as 1, until the handshake has recovered, and every read that completes four ``pclk`` cycles or more after it reads CORE_RESET_SEEN as 1, until software clears the bit or a pclk reset comes. CORE_IN_RESET is high in exactly the cycles in which an access to a core register would be refused, so it reads 0 in every read that completes after the refusal bound above. The bounds hold when ``presetn``, if it is asserted at all, asserts no later than ``core_rst_n`` rises. A pclk reset that comes after the handshake has recovered clears CORE_RESET_SEEN.
+We therefore count from the later of two times, one ``core_clk`` cycle after ``core_rst_n`` falls and two ``pclk`` cycles after ``presetn`` rises (where ``presetn`` was also asserted). Every read of BRIDGE_STATUS that completes three ``pclk`` cycles or more after that time reads CORE_IN_RESET as 1, until the handshake has recovered, and every read that completes four ``pclk`` cycles or more after it reads CORE_RESET_SEEN as 1, until software clears the bit or a pclk reset comes. A clear while CORE_IN_RESET reads 1 may leave CORE_RESET_SEEN set. CORE_IN_RESET is high in exactly the cycles in which an access to a core register would be refused, so it reads 0 in every read that completes after the refusal bound above. The bounds hold when ``presetn``, if it is asserted at all, asserts no later than ``core_rst_n`` rises. A pclk reset that comes after the handshake has recovered clears CORE_RESET_SEEN.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +552,7 @@ META_SHORT
      - a command's metadata list ended short of the command's metadata
 
 - The bit is set once for each command whose metadata list is used up with metadata of the command left. Descriptors dropped after a stop still count against the command, so a command stopped earlier for another cause sets the bit as well if its metadata list is short. A command without a metadata list never sets it.
-- The walker runs ahead of the media stream, so the bit may rise before the completion of the command that sets it.
+- The bit rises once the block has taken the metadata list's last descriptor. Because the walker runs ahead of the media stream, that can be before the completion of the command that sets it, and for a stopped command it can be after that completion. It always rises before the next command's completion.
 - A write with bit 1 set clears the bit. A set in the same cycle as the clearing write wins, so the bit stays set, as LOG_OVERFLOW does.
 - A core reset clears the bit, and a pclk reset alone keeps it. After a core reset every core access is refused until the handshake has recovered (section Resets and the register access handshake), and the bit then reads 0. The first access after a pclk reset waits for the handshake and then reads the bit as kept.
 - LOG_OVERFLOW keeps its bit and bits 31:2 read 0, so firmware that tests or clears only LOG_OVERFLOW works as before. Firmware that clears STATUS by writing all ones also clears META_SHORT.

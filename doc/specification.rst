@@ -133,12 +133,12 @@ Throughput
 
 A 4,096-byte block with 8 bytes of metadata needs 128 data beats and one metadata beat on R, 128 staging reads and 129 media beats. At one block every 130 cycles (target, measured by test=workload) R and the media port are busy 129 cycles in 130, and the spare cycle lets the guard reach the metadata beat. That is 4,096 bytes of host data every 130 cycles, or 34.7 GB/s at 1.1 GHz.
 
-The figure holds in steady state with 8-byte PI and no metadata bytes ahead of it, the media port always ready, a host read latency of 220 cycles, and data descriptors as in the next section. Other formats are not held to it. For example, 32 bytes of metadata take four metadata beats on R, and R alone then needs 132 cycles a block.
+The figure holds in steady state with 8-byte PI and no metadata bytes ahead of it, the media port always ready, a host read latency of 220 cycles that grows only while R carries beats of older reads, and data descriptors as in the next section. Other formats are not held to it. For example, 32 bytes of metadata take four metadata beats on R, and R alone then needs 132 cycles a block.
 
 Read tags
 ~~~~~~~~~
 
-We define the host read latency as the cycles from the AR handshake to the read's last R beat, and the testbench's host model uses the same definition. A tag is held one cycle longer than that before the handshake (the AR register) and two cycles after it (the R register and the lookup), 223 cycles at 220 cycles of latency. A data descriptor takes one read for each 256-byte window of host addresses that it touches, and one that starts or ends off a 256-byte boundary can add a read. The data tags needed are the reads per block times 223 divided by 130:
+We define the host read latency as the cycles from the AR handshake to the read's last R beat, and the testbench's host model uses the same definition. A tag is held one cycle longer than that before the handshake (the AR register) and two cycles after it (the R register and the lookup), 223 cycles at 220 cycles of latency. A data descriptor takes one read for each 256-byte window of host addresses that it touches once the metadata reads run ahead of the data, and one that starts or ends off a 256-byte boundary can add a read. The data tags needed are the reads per block times 223 divided by 130:
 
 .. list-table::
    :header-rows: 1
