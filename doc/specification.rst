@@ -158,7 +158,7 @@ We define the host read latency as the cycles from the AR handshake to the read'
 
 The ID space has 32 IDs and the metadata reads take two, so at most 30 data tags fit. NUM_TAGS below 28 misses the first two rows. NUM_TAGS is set at first synthesis within 28 to 30, to come nearest the planned 50,000 cells. The first synthesis gave 43,207, 43,097 and 43,353 cells at 28, 29 and 30 tags, so NUM_TAGS is 30 (runs/ synthesis record), and the planned size is about 6,000 cells high.
 
-At 28 tags the block keeps the rate up to 28 x 130 / 223 = 16.32 reads a block, for example with descriptors of 16 KiB or more at any 32-byte alignment (16.25 reads). The last row then takes 17 x 223 / 28 = 135 cycles a block, or holds 130 cycles only up to 211 cycles of latency. Only NUM_TAGS = 30 covers it. The throughput target therefore applies to data descriptors on 256-byte boundaries or of at least 16 KiB, and to 32-byte aligned 4 KiB descriptors only when NUM_TAGS is 30.
+At 28 tags the block keeps the rate up to 28 x 130 / 223 = 16.32 reads a block, for example with descriptors of 16 KiB or more at any 32-byte alignment (16.25 reads). The last row then takes 17 x 223 / 28 = 135 cycles a block, or holds 130 cycles only up to 211 cycles of latency. Only NUM_TAGS = 30 covers it. The throughput target therefore applies to data descriptors on 256-byte boundaries or of at least 16 KiB on 32-byte boundaries, and to 32-byte aligned 4 KiB descriptors only when NUM_TAGS is 30.
 
 Metadata reads have two separate tags. Back-to-back one-block commands need one metadata read a block, which is 223 / 130 = 1.7 tags. Two tags allow one metadata read every 112 cycles, which limits back-to-back one-block commands of 512-byte blocks to one command every 112 cycles. That case is not a target.
 
