@@ -219,7 +219,7 @@
      if (c.media_block == c.nblocks)
        finish_media(c);
    endfunction
-@@ -1339,8 +1415,8 @@
+@@ -1346,8 +1422,8 @@
          hol_probes.delete(i);
        end
  
@@ -230,7 +230,7 @@
        if (media_be == 0) begin
          void'(check_flags(c, {where, " closing beat"}, 1, 1, 1));
          finish_media(c);
-@@ -1363,18 +1439,17 @@
+@@ -1370,18 +1446,17 @@
      end
  
      // metadata beat
@@ -254,7 +254,7 @@
    endfunction
  
    function automatic void completion();
-@@ -1394,21 +1469,30 @@
+@@ -1401,21 +1476,30 @@
        short_data_status++;
      end
      if (cpl_data !== c.completion_word()) begin
@@ -289,7 +289,7 @@
        if (c.data_next_low > c.data_needed() || c.data_next_high < c.data_needed())
          bench_env::fail($sformatf("command %0d: data reads reach stream byte %0d to %0d, the command needs %0d", c.serial,
                         c.data_next_low, c.data_next_high, c.data_needed()));
-@@ -1503,9 +1587,9 @@
+@@ -1510,9 +1594,9 @@
      run_done = 1;
      total = bench_env::errors + port_violations;
      $display("stimulus digest %016h, test stream at %016h", bench_env::stimulus_digest, rng::main.state);
@@ -302,7 +302,7 @@
      if (total == 0) begin
        $display("BENCH PASS");
        $finish;
-@@ -1634,6 +1718,7 @@
+@@ -1641,6 +1725,7 @@
          apb_result_aborted = 1;
        end else begin
          apb_setup_time = $realtime;
@@ -310,7 +310,7 @@
          #(DRIVE_DELAY);
          apb_psel = 1;
          apb_penable = 0;
-@@ -1836,8 +1921,9 @@
+@@ -1843,8 +1928,9 @@
      if (count !== 32'(log_head0_model.size()))
        bench_env::fail($sformatf("%s: ERRLOG_COUNT %0d, expected %0d", what, count, log_head0_model.size()));
      reg_read(REG_STATUS, status);
@@ -322,7 +322,7 @@
      if (log_head0_model.size() == 0) begin
        reg_expect(REG_HEAD0, 32'h0, {what, ", empty log head"});
        reg_expect(REG_HEAD1, 32'h0, {what, ", empty log head"});
-@@ -1870,16 +1956,21 @@
+@@ -1877,16 +1963,21 @@
        reg_read(REG_COUNT, count);
      end
      if (log_overflow_model) begin
@@ -347,7 +347,7 @@
  
    task automatic bench_start();
      logic [31:0] status;
-@@ -2545,10 +2636,10 @@
+@@ -2555,10 +2646,10 @@
      if (c.guard[0][15:0] !== GUARD16_DATA_AHEAD)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0][15:0], GUARD16_DATA_AHEAD));
      c = bench_env::vector_command(0, 1, {48'h0, GUARD16_DATA_AHEAD});
@@ -360,7 +360,7 @@
        bench_env::fail("reference model: a guard over the data alone checks");
  
      // 16-byte PI last in 32 bytes of metadata
-@@ -2556,10 +2647,10 @@
+@@ -2566,10 +2657,10 @@
      if (c.guard[0] !== GUARD64_DATA_AHEAD)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0], GUARD64_DATA_AHEAD));
      c = bench_env::vector_command(1, 1, GUARD64_DATA_AHEAD);
@@ -373,7 +373,7 @@
        bench_env::fail("reference model: a 64-bit guard over the data alone checks");
  
      // PI first: the guard covers the data alone
-@@ -2567,7 +2658,7 @@
+@@ -2577,7 +2668,7 @@
      if (c.guard[0][15:0] !== GUARD16_DATA)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0][15:0], GUARD16_DATA));
      c = bench_env::vector_command(3, 1, GUARD64_DATA);
@@ -382,7 +382,7 @@
        bench_env::fail("reference model: the independent 64-bit guard with PI first does not check");
    endtask
  
-@@ -3482,6 +3573,47 @@
+@@ -3492,6 +3583,47 @@
        void'(bench_env::quick_command(i % 4, 3, rng::below(3)));
      wait_idle("after reset under media back-pressure");
      reg_write(REG_BRIDGE, 32'h1);
@@ -430,7 +430,7 @@
    endtask
  
    // TEST: APB RESET
-@@ -3539,6 +3671,35 @@
+@@ -3549,6 +3681,35 @@
      end
      wait_idle("traffic across pclk resets");
  
@@ -466,7 +466,7 @@
      // an access in the first cycle after a pclk reset waits, and is done once
      for (int i = 0; i < 8; i++) begin
        logic [31:0] value;
-@@ -3985,6 +4146,455 @@
+@@ -3995,6 +4156,455 @@
      random_fault_summary();
    endtask
  
@@ -922,7 +922,7 @@
    // RUN
  
    initial begin
-@@ -3998,6 +4608,9 @@
+@@ -4008,6 +4618,9 @@
      bench_env::command_serial = 0;
      commands_completed = 0;
      commands_stopped = 0;
@@ -932,7 +932,7 @@
      short_data_status = 0;
      short_meta_status = 0;
      core_reset_count = 0;
-@@ -4024,6 +4637,7 @@
+@@ -4034,6 +4647,7 @@
      r_idle_cycles = 0;
      enable_written = 0;
      log_overflow_model = 0;
@@ -940,7 +940,7 @@
      r_on_bus = null;
      r_last_chosen = null;
      for (int i = 0; i < 4; i++)
-@@ -4096,6 +4710,8 @@
+@@ -4106,6 +4720,8 @@
        "core_reset":   run_core_reset();
        "apb_reset":    run_apb_reset();
        "random":       run_random();
