@@ -192,13 +192,13 @@ When the oldest outstanding read is a metadata read, its last beat leads to the 
 
 1. R port register
 2. tag lookup
-3. rotator stage 1, whose register passes the read's end to the ring's written pointer
-4. rotator stage 2 and the lane write register, the macro write, in whose cycle the engine sees the pointer and starts the fetch
-5. metadata macro read
-6. word capture
-7. PI fields and tag checks, and the guard's step over metadata ahead of the PI
-8. guard compare and the metadata beat
-9. media register
+3. rotator stage 1, whose register passes the read's end to the ring
+4. rotator stage 2, in which the ring's written pointer takes the read's end
+5. lane write register, the macro write, in whose cycle the engine sees the pointer and starts the fetch
+6. metadata macro read
+7. word capture
+8. PI fields and tag checks, and the guard's step over metadata ahead of the PI
+9. guard compare and the metadata beat, into the media register
 
 Metadata of 24 or 32 bytes takes a second macro read and so the spare cycle. The step over metadata ahead of the PI starts from the captured words, so it adds no cycle.
 
