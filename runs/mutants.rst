@@ -191,3 +191,15 @@ What each of the earlier survivors got:
 The sign-off draws of all eight levels, with the release 1.6 testbench at each level's period,
 caught 30 of 30 mutants and 20 of 20 control mutants each (``signoff run ... --only mutants`` per
 level, run before the release run; the release run's figures are in runs/ release 1.6 record).
+
+Release 1.7
+-----------
+
+The RTL of release 1.7 (the metadata head-of-line path and the pace of metadata reads) moves the sign-off's draw. On the first bench for it (commit e7627b9), CI's draw on the base caught 30 of 30 mutants and 18 of 20 control mutants, and left two alive:
+
+- control mutant 91 (``reseq``, ``complete`` inverted in ``join_next``): a record takes the next record's bytes into its last line before its own last beat has come. The data still arrives right, but the streams of data descriptors off 32-byte boundaries leave at 146 cycles a block, and that bench no longer held those streams in the sign-off's workload run.
+- control mutant 107 (``pi_engine``, ``fetch_last_slot`` stuck at 1): every block's fetch reads the ring twice, which costs a metadata read of 8 or 16 bytes a block one cycle of head of line, 10 instead of 9, within the 10 that the bench held.
+
+Commit b0da75e holds those streams to 131 cycles a block in the workload run and metadata reads of 8 or 16 bytes a block to the 9 cycles of the interface note. On copies of the RTL with each change made by hand, the workload run then fails at 146.00 cycles a block and the latency run on 16 measures. The review draw (seed 7) was not run on the release 1.7 RTL.
+
+The release run's draws, with the bench of b0da75e at each level's period, caught 30 of 30 mutants and 20 of 20 control mutants on all eight levels (runs/ release 1.7 record).

@@ -59,3 +59,18 @@ release-1.6 compact,final,39.5,0.0,10.0,0,0,9122.8,57162,release run of release 
 release-1.6 compact respin,routed ECO (respin),39.5,0.0,10.0,0,0,9122.8,57162,release run of release 1.6; the same final DEF as release 1.5; SIGNOFF OPEN on its cells_added tool row alone
 release-1.6 lp,final,60.5,0.0,10.0,0,0,9087.0,56313,release run of release 1.6; the same final DEF as release 1.5; SIGNOFF PASS pembroke_sgl_lp (82.56 mW; mutants 30/30 and 20/20)
 release-1.6 lp respin,routed ECO (respin),60.5,0.0,10.0,0,0,9087.0,56313,release run of release 1.6; the same final DEF as release 1.5; SIGNOFF OPEN on its cells_added tool row alone
+hol-1 base,placement,53.0,0.0,-13.9,0,not run,8071.8,45370,RTL of the metadata head-of-line path and metadata read pace; synthesis 41661 cells against 43444; starting utilization 52.32% at the outline set at RTL freeze
+hol-1 base,final,59.6,0.0,10.0,1,0,8889.4,54675,first layout of the changed RTL at eight threads; overflow 1 on one M6 gcell edge in the last global route table (with free tracks) and no marker after detailed routing; the same final DEF as the release build of release 1.7
+hol-1 fast,final,15.6,0.0,10.3,0,0,9029.4,56159,1.2 GHz grade on the changed RTL at four threads and again at eight; both gave the same final DEF
+hol-1 fast respin,routed ECO (respin),15.6,0.0,10.3,0,0,9029.4,56159,make respin-paths failed: respin_guard_take_n and its inverse -26.7 ps and respin_guard_poisoned -11.4 ps of setup at SS behind two scan-serving inverters on guard_take
+hol-2 fast respin,routed ECO (respin),15.6,0.0,10.3,0,0,9029.4,56159,the select's inverse from a spare AO22 beside the AOI22; changed nets +70.2 ps setup or more; every respin check passed
+hol-1 lp,final,46.2,0.0,10.0,0,0,8995.1,55534,low-power derivative on the changed RTL at six threads; the same final DEF as at eight
+hol-1 compact,final,35.1,0.0,9.9,0,0,8909.9,54862,compact derivative on the base's changed netlist at six threads; the same final DEF as at eight; starting utilization 64.17%
+release-1.7 base,final,64.7,0.0,6.5,1,0,8903.3,54994,release run of release 1.7 on a clean checkout of b0da75e; SIGNOFF PASS pembroke_sgl (127.01 mW; mutants 30/30 and 20/20)
+release-1.7 respin,routed ECO (respin),62.9,0.0,6.6,1,0,8903.3,54994,release run of release 1.7; 8+2+2 spares; 26 cells change connections; SIGNOFF OPEN on its cells_added tool row alone
+release-1.7 fast,final,41.2,0.0,9.9,0,0,9043.9,56491,release run of release 1.7; SIGNOFF PASS pembroke_sgl_fast (139.37 mW; mutants 30/30 and 20/20)
+release-1.7 fast respin,routed ECO (respin),40.1,0.0,9.9,0,0,9043.9,56491,release run of release 1.7; 9+2+2 spares with the AO22 inverse; 36 cells change connections; changed nets +70.2 ps setup; SIGNOFF OPEN on its cells_added tool row alone
+release-1.7 compact,final,39.8,0.0,8.9,0,0,8927.1,55255,release run of release 1.7; starting utilization 64.17% (open); SIGNOFF PASS pembroke_sgl_compact (126.76 mW; mutants 30/30 and 20/20)
+release-1.7 compact respin,routed ECO (respin),39.8,0.0,8.9,0,0,8927.1,55255,release run of release 1.7; 8+2+2 spares; 28 cells change connections; SIGNOFF OPEN on its cells_added tool row alone
+release-1.7 lp,final,65.9,0.0,9.5,0,0,9010.7,55891,release run of release 1.7; SIGNOFF PASS pembroke_sgl_lp (85.20 mW; mutants 30/30 and 20/20)
+release-1.7 lp respin,routed ECO (respin),67.5,0.0,9.5,0,0,9010.7,55891,release run of release 1.7; 8+2+2 spares; 33 cells change connections; SIGNOFF OPEN on its cells_added tool row alone
