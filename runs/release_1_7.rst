@@ -211,6 +211,8 @@ Each respin's one open item is ``goals: cells_added 2 (at most 0)``, its ``tool:
 
 Power rises by about 1.1 mW on the base and 2.6 mW on the low-power derivative against release 1.6 (125.93 and 82.56 mW). The power figure rests on the workload run, whose streams changed (three seeds of three streams and the 64-block commands, 73 us of simulated time against 11), so the two figures are not of the same activity. IR drop follows the macros' power at the workload and rests, like power, on the typical-only macro views: both are estimates.
 
+CI (``.ci/run`` on a clean clone with an empty home folder, alone on the machine) took 6.3 minutes on d66671f, and 7.3 minutes on e7627b9 beside the first start of the release run.
+
 The base's ten bench runs simulate 483 us in all (Verilator, ``make bench-both`` on a checkout of b0da75e), against 406 us in release 1.6: the workload 73 against 11 us and the latency run 21 against 6 us. Both simulators gave equal stimulus digests on all ten runs.
 
 Not run here
