@@ -24,6 +24,7 @@ module read_return
   // READ PROGRESS
   output logic                  rec_update_valid,
   output rec_update_t           rec_update,
+  output logic                  beat_busy,       // a beat is in a stage ahead of its write
 
   // STAGING WRITES
   output logic                  stg_wr_even,
@@ -390,6 +391,9 @@ module read_return
     meta_wr_odd_data <= meta_odd_data;
     meta_wr_error <= shift_failed;
   end
+
+  // BEATS IN FLIGHT
+  assign beat_busy = port_valid | look_valid | shift_valid;
 
   // METADATA READ END
   // A read's end is given a cycle ahead of its last write. Its words are written at the end of the

@@ -15,6 +15,7 @@ module reseq
   output logic [REC_W:0]        rec_free,
   input  logic                  update_valid,
   input  rec_update_t           update,
+  input  logic                  return_busy,     // an R beat is on its way to the rings
 
   // STAGING READS
   output logic                  stg_rd_valid,
@@ -232,6 +233,7 @@ module reseq
   logic [9:0]           need;                    // bytes of the oldest record that complete the line at drain_pos
   logic                 discard;                 // the command has stopped, so its later records pass no bytes
   logic                 spent;                   // the oldest record has passed its stop item
+  logic                 carried;                 // the line at drain_pos holds unsent bytes of retired records
   logic [STG_OFF_W:0]   head_end;
   logic [STG_OFF_W:0]   head_end_line;
   logic [STG_OFF_W:0]   retire_start;
@@ -251,6 +253,9 @@ module reseq
   logic         complete;
   logic         join_next;
   logic         joined;
+  logic         carry_next;
+  logic         carry;
+  logic         flush;
   logic         want_item;
   logic         want_retire;
   logic         item_read;
@@ -263,11 +268,14 @@ module reseq
   assign full_line = ({1'b0, head_now.written} >= need);
   assign complete = head_now.last & !head_now.error;
   assign join_next = complete & !head_fixed.cmd_last & next_valid & !next_fixed.stop & !next_fixed.cmd_last & ({1'b0, next_now.written} >= {4'b0000, join_need});
+  assign carry_next = complete & !head_fixed.cmd_last & next_valid & !next_fixed.stop & return_busy;
 
   always_comb begin
     want_item = 1'b0;
     want_retire = 1'b0;
     joined = 1'b0;
+    carry = 1'b0;
+    flush = 1'b0;
     item_read = 1'b0;
     error_stop = 1'b0;
     partial_error = 1'b0;
@@ -297,7 +305,9 @@ module reseq
         choice.cmd_last = head_fixed.cmd_last & want_retire;
       end else if (complete) begin
         want_retire = 1'b1;
-        if (drained != head_fixed.len) begin
+        if (drained != head_fixed.len && !join_next && carry_next) begin
+          carry = 1'b1;
+        end else if (drained != head_fixed.len) begin
           want_item = 1'b1;
           item_read = 1'b1;
           joined = join_next;
@@ -306,7 +316,7 @@ module reseq
         end
       end else if (head_now.error) begin
         want_item = 1'b1;
-        if (head_now.written != drained) begin
+        if (head_now.written != drained || carried) begin
           item_read = 1'b1;
           partial_error = 1'b1;
           choice.hi = {1'b0, written_low};
@@ -317,6 +327,11 @@ module reseq
           choice.error = 1'b1;
           choice.cmd_last = head_fixed.cmd_last;
         end
+      end else if (carried && !return_busy) begin
+        want_item = 1'b1;
+        item_read = 1'b1;
+        flush = 1'b1;
+        choice.hi = {1'b0, written_low};
       end
     end
   end
@@ -332,11 +347,16 @@ module reseq
       need <= 10'd32;
       discard <= 1'b0;
       spent <= 1'b0;
+      carried <= 1'b0;
     end else if (act) begin
+      carried <= carry;
       if (retire) begin
         drain_head <= retire_start;
         spent <= 1'b0;
-        if (joined) begin
+        if (carry) begin
+          drained <= '0;
+          need <= {5'b00000, join_need};
+        end else if (joined) begin
           drain_pos <= head_end_line[STG_OFF_W-1:0];
           drained <= {3'b000, join_need};
           need <= {4'b0000, join_need} + 10'd32;
@@ -345,11 +365,11 @@ module reseq
           drained <= '0;
           need <= 10'd32 - {5'b00000, retire_start[4:0]};
         end
-      end else if (item_read && !partial_error) begin
+      end else if (item_read && !partial_error && !flush) begin
         drain_pos <= {drain_pos[STG_OFF_W-1:5] + 1'b1, 5'b00000};
         drained <= need[8:0];
         need <= need + 10'd32;
-      end else if (partial_error) begin
+      end else if (partial_error || flush) begin
         drain_pos[4:0] <= written_low;
         drained <= head_now.written;
       end else if (error_stop) begin
@@ -363,64 +383,101 @@ module reseq
     end
   end
 
-  // READ REQUEST, READ DATA AND ITEM STAGES
-  // An item is read from staging only when the two item registers will have room for it, so the read data never needs to wait.
-  logic         req_valid;
-  logic         req_read;
-  logic [7:0]   req_line;
-  item_fields_t req_item;
-  logic         dat_valid;
-  item_fields_t dat_item;
-  logic         main_valid;
-  item_fields_t main_item;
-  logic [255:0] main_data;
-  logic         skid_valid;
-  item_fields_t skid_item;
-  logic [255:0] skid_data;
-  logic         pop;
-  logic         room;
-  logic         req_go;
+  // READ REQUESTS, READ DATA AND ITEM STAGES
+  // Requests wait in a short queue, so that the drain can run ahead while the engine holds its items
+  // and a later cycle that retires a record without an item costs no media beat. A request is read
+  // from staging only when the two item registers will have room for it, so the read data never
+  // needs to wait.
+  localparam int REQ_DEPTH = 4;
+
+  logic [2:0]          req_count;
+  logic [REQ_DEPTH-1:0] req_read;
+  logic [7:0]          req_line [REQ_DEPTH];
+  item_fields_t        req_item [REQ_DEPTH];
+  logic                req_push;
+  logic                dat_valid;
+  item_fields_t        dat_item;
+  logic                main_valid;
+  item_fields_t        main_item;
+  logic [255:0]        main_data;
+  logic                skid_valid;
+  item_fields_t        skid_item;
+  logic [255:0]        skid_data;
+  logic                pop;
+  logic                room;
+  logic                req_go;
 
   assign pop = main_valid & item_ready;
   assign room = ((2'(main_valid) + 2'(skid_valid) + 2'(dat_valid) - 2'(pop)) <= 2'd1);
-  assign req_go = req_valid & room & (!req_read | stg_rd_ready);
-  assign issue_ok = !req_valid | req_go;
-  assign stg_rd_valid = req_valid & req_read & room;
-  assign stg_rd_line = req_line;
-
-  // FREED STAGING
-  // A record retires when its last item enters the read request register, where the item can wait
-  // while the engine stalls. Until that read is done, the line just behind the oldest record stays
-  // reserved, so that no new read overwrites it.
-  logic [STG_OFF_W-5:0] back_line;               // line of the last byte before drain_head, with wrap bit
-  logic                 line_pending;
-
-  assign back_line = drain_head[STG_OFF_W:5] - (STG_OFF_W - 4)'(drain_head[4:0] == 5'd0);
-  assign line_pending = req_valid & req_read & (req_line == back_line[STG_OFF_W-6:0]);
-  assign stg_head = line_pending ? {back_line, 5'b00000} : drain_head;
+  assign req_go = (req_count != '0) & room & (!req_read[0] | stg_rd_ready);
+  assign issue_ok = (req_count != 3'(REQ_DEPTH));
+  assign req_push = act & want_item;
+  assign stg_rd_valid = (req_count != '0) & req_read[0] & room;
+  assign stg_rd_line = req_line[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid <= 1'b0;
+      req_count <= '0;
       dat_valid <= 1'b0;
     end else begin
-      if (act && want_item) begin
-        req_valid <= 1'b1;
-      end else if (req_go) begin
-        req_valid <= 1'b0;
-      end
+      req_count <= req_count + 3'(req_push) - 3'(req_go);
       dat_valid <= req_go;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (act && want_item) begin
-      req_read <= item_read;
-      req_line <= drain_pos[STG_OFF_W-1:5];
-      req_item <= choice;
+    for (int slot = 0; slot < REQ_DEPTH; slot++) begin
+      if (req_push && 3'(slot) == req_count - 3'(req_go)) begin
+        req_read[slot] <= item_read;
+        req_line[slot] <= drain_pos[STG_OFF_W-1:5];
+        req_item[slot] <= choice;
+      end else if (req_go && slot < REQ_DEPTH - 1) begin
+        req_read[slot] <= req_read[slot + 1];
+        req_line[slot] <= req_line[slot + 1];
+        req_item[slot] <= req_item[slot + 1];
+      end
     end
     if (req_go) begin
-      dat_item <= req_item;
+      dat_item <= req_item[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(req_push && req_count == 3'(REQ_DEPTH)));
+    end
+  end
+
+  // FREED STAGING
+  // A record retires when its last item enters the request queue, where the item can wait while
+  // the engine stalls. Until the oldest queued read is done, its line stays reserved, so that no
+  // new read overwrites it. Queued lines lie less than 128 lines from drain_head.
+  logic                 pending_found;
+  logic [7:0]           pending_line;
+  logic [7:0]           pending_back;            // lines from the oldest queued read to drain_head's line
+  logic                 pending_behind;
+
+  always_comb begin
+    pending_found = 1'b0;
+    pending_line = '0;
+    for (int slot = REQ_DEPTH - 1; slot >= 0; slot--) begin
+      if (3'(slot) < req_count && req_read[slot]) begin
+        pending_found = 1'b1;
+        pending_line = req_line[slot];
+      end
+    end
+  end
+
+  assign pending_back = drain_head[STG_OFF_W-1:5] - pending_line;
+  assign pending_behind = pending_found & !pending_back[7];
+
+  always_comb begin
+    if (pending_behind) begin
+      stg_head = {drain_head[STG_OFF_W:5] - {1'b0, pending_back}, 5'b00000};
+    end else if (carried) begin
+      stg_head = {drain_head[STG_OFF_W:5], drain_pos[4:0]};
+    end else begin
+      stg_head = drain_head;
     end
   end
 
