@@ -347,7 +347,7 @@
  
    task automatic bench_start();
      logic [31:0] status;
-@@ -2555,10 +2646,10 @@
+@@ -2693,10 +2784,10 @@
      if (c.guard[0][15:0] !== GUARD16_DATA_AHEAD)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0][15:0], GUARD16_DATA_AHEAD));
      c = bench_env::vector_command(0, 1, {48'h0, GUARD16_DATA_AHEAD});
@@ -360,7 +360,7 @@
        bench_env::fail("reference model: a guard over the data alone checks");
  
      // 16-byte PI last in 32 bytes of metadata
-@@ -2566,10 +2657,10 @@
+@@ -2704,10 +2795,10 @@
      if (c.guard[0] !== GUARD64_DATA_AHEAD)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0], GUARD64_DATA_AHEAD));
      c = bench_env::vector_command(1, 1, GUARD64_DATA_AHEAD);
@@ -373,7 +373,7 @@
        bench_env::fail("reference model: a 64-bit guard over the data alone checks");
  
      // PI first: the guard covers the data alone
-@@ -2577,7 +2668,7 @@
+@@ -2715,7 +2806,7 @@
      if (c.guard[0][15:0] !== GUARD16_DATA)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0][15:0], GUARD16_DATA));
      c = bench_env::vector_command(3, 1, GUARD64_DATA);
@@ -382,7 +382,7 @@
        bench_env::fail("reference model: the independent 64-bit guard with PI first does not check");
    endtask
  
-@@ -3492,6 +3583,47 @@
+@@ -3630,6 +3721,47 @@
        void'(bench_env::quick_command(i % 4, 3, rng::below(3)));
      wait_idle("after reset under media back-pressure");
      reg_write(REG_BRIDGE, 32'h1);
@@ -430,7 +430,7 @@
    endtask
  
    // TEST: APB RESET
-@@ -3549,6 +3681,35 @@
+@@ -3687,6 +3819,35 @@
      end
      wait_idle("traffic across pclk resets");
  
@@ -466,7 +466,7 @@
      // an access in the first cycle after a pclk reset waits, and is done once
      for (int i = 0; i < 8; i++) begin
        logic [31:0] value;
-@@ -3995,6 +4156,455 @@
+@@ -4133,6 +4294,455 @@
      random_fault_summary();
    endtask
  
@@ -922,7 +922,7 @@
    // RUN
  
    initial begin
-@@ -4008,6 +4618,9 @@
+@@ -4146,6 +4756,9 @@
      bench_env::command_serial = 0;
      commands_completed = 0;
      commands_stopped = 0;
@@ -932,7 +932,7 @@
      short_data_status = 0;
      short_meta_status = 0;
      core_reset_count = 0;
-@@ -4034,6 +4647,7 @@
+@@ -4172,6 +4785,7 @@
      r_idle_cycles = 0;
      enable_written = 0;
      log_overflow_model = 0;
@@ -940,7 +940,7 @@
      r_on_bus = null;
      r_last_chosen = null;
      for (int i = 0; i < 4; i++)
-@@ -4106,6 +4720,8 @@
+@@ -4244,6 +4858,8 @@
        "core_reset":   run_core_reset();
        "apb_reset":    run_apb_reset();
        "random":       run_random();
