@@ -137,6 +137,8 @@ module walker
   assign meta_desc_le_left = meta_desc_cap <= meta_left_cap;
   assign meta_bound_le_left = meta_bound <= meta_left_cap;
 
+  // A metadata read carries at most 128 bytes, 16 beats on R, so that the data in staging ahead of
+  // the media port covers the time that the read takes on R.
   always_comb begin
     if (meta_desc_le_bound && meta_desc_le_left) begin
       meta_step = meta_desc_cap;
@@ -144,6 +146,9 @@ module walker
       meta_step = meta_bound;
     end else begin
       meta_step = meta_left_cap;
+    end
+    if (meta_step > 9'd128) begin
+      meta_step = 9'd128;
     end
   end
 
