@@ -74,7 +74,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=long_streams"
     ]
   },
   "spec": "doc/interface.rst",

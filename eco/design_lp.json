@@ -75,6 +75,7 @@
       "+test=apb_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=long_streams",
       "+test=guard_continue",
       "+test=meta_short"
     ]
