@@ -256,11 +256,11 @@ No application or reference tag value disables the checks.
 Host reads
 ----------
 
-Data reads take 32-byte beats (``axi_arsize`` = 5) and metadata reads 8-byte beats (``axi_arsize`` = 3). A read never crosses a 256-byte host address boundary or a descriptor's end, and carries at most 256 bytes. When the command has a metadata list, a data read also ends at the end of the last block whose metadata reads have all been issued, so no data read reaches a block before that block's metadata reads. It crosses every other block end. The first beat's address is the read's byte address and may be unaligned, as AXI4 allows for INCR bursts. A narrow metadata beat carries its 8 bytes on the byte lanes of its own address. A command's first metadata read is issued before its first data read. Each later one is issued once the data reads come within 16 KiB of data of the end of the blocks whose metadata has been read, and no metadata read runs further ahead than the 128-word metadata ring allows.
+Data reads take 32-byte beats (``axi_arsize`` = 5) and metadata reads 8-byte beats (``axi_arsize`` = 3). A read never crosses a 256-byte host address boundary or a descriptor's end. A data read carries at most 256 bytes and a metadata read at most 128. When the command has a metadata list, a data read also ends at the end of the last block whose metadata reads have all been issued, so no data read reaches a block before that block's metadata reads. It crosses every other block end. The first beat's address is the read's byte address and may be unaligned, as AXI4 allows for INCR bursts. A narrow metadata beat carries its 8 bytes on the byte lanes of its own address. A command's first metadata read is issued before its first data read. Each later one is issued once the data reads come within 16 KiB of data of the end of the blocks whose metadata has been read, and no metadata read runs further ahead than the 128-word metadata ring allows.
 
 Reads of both kinds are issued in walk order, and every read of a command is issued before any read of the next command. Completions may return in any order between IDs, and beats of different IDs may interleave. ``axi_rready`` is high whenever the block is out of reset, since every read has its staging space reserved at issue.
 
-Host read latency is counted from the cycle of the AR handshake to the cycle of the read's last R beat. At 220 cycles of latency, 4,096 + 8 byte blocks with 8-byte PI leave at one block per 130 cycles in steady state, with data descriptors that lie on 256-byte boundaries or are at least 16 KiB long on 32-byte boundaries, metadata descriptors that do not cross a 256-byte boundary, and the media port always ready. For this figure a read's last beat is due 220 cycles after its AR handshake, and comes later only while R carries beats of older reads. Data descriptors at least 16 KiB long off 32-byte boundaries can take up to 131 cycles a block, because where one descriptor ends and the next starts inside a staging line, that line may leave as two beats or a cycle may pass without a beat (an open item). A one-block command whose metadata descriptor crosses a 256-byte boundary takes two metadata reads, and the two metadata IDs then hold the next command's reads back. A 4 KiB descriptor off a 256-byte boundary takes 17 reads, which 28 tags carry at 135 cycles a block. The last R beat of the oldest outstanding read reaches the media port in at most 10 cycles when nothing else contends. When that read is a metadata read, the metadata beat of the block that waits for it is accepted 9 cycles after the last R beat with 8 or 16 bytes of metadata and 10 cycles after it with 24 or 32 bytes. A beat of another read that is written to the same staging line within two cycles of that last beat counts as contention, since the line is then held back a cycle to avoid reading and writing one SRAM word at once. So do the metadata beat of a block that ends inside the read and the guard steps ahead of it.
+Host read latency is counted from the cycle of the AR handshake to the cycle of the read's last R beat. At 220 cycles of latency, 4,096 + 8 byte blocks with 8-byte PI leave at one block per 130 cycles in steady state, with data descriptors that lie on 256-byte boundaries or are at least 16 KiB long at any byte address and of any length, metadata descriptors that do not cross a 256-byte boundary, and the media port always ready. For this figure a read's last beat is due 220 cycles after its AR handshake, and comes later only while R carries beats of older reads. A one-block command whose metadata descriptor crosses a 256-byte boundary takes two metadata reads, and the two metadata IDs then hold the next command's reads back. A 4 KiB descriptor off a 256-byte boundary takes 17 reads, which 28 tags carry at 135 cycles a block. The last R beat of the oldest outstanding read reaches the media port in at most 10 cycles when nothing else contends. When that read is a metadata read, the metadata beat of the block that waits for it is accepted 9 cycles after the last R beat with 8 or 16 bytes of metadata and 10 cycles after it with 24 or 32 bytes. A beat of another read that is written to the same staging line within two cycles of that last beat counts as contention, since the line is then held back a cycle to avoid reading and writing one SRAM word at once. So do the metadata beat of a block that ends inside the read and the guard steps ahead of it.
 
 The last byte of a read that crosses the end of a block with metadata then reaches the media port in the cycles below, counted from the read's last R beat when nothing else contends, with the check action.
 

@@ -87,7 +87,7 @@ Units and data flow
 
 A command context enters ``cmd_intake`` and its LBA format is looked up in the LBAF registers as it is accepted. The walker and the engine each read the entry, and it is freed when both have taken it.
 
-The walker takes one command at a time and walks the data list and the metadata list in lockstep. From the remaining bytes of both current descriptors and of the block, it decides in one cycle which list advances and what the next read is. Data reads carry at most 256 bytes and never cross a 256-byte host boundary or a descriptor's end. They may cross a block end, because the staging ring is contiguous and the rotation is set for each read. Metadata reads follow the same boundary rules with 8-byte beats (``axi_arsize`` = 3), cover many blocks each, and run ahead of the data as far as the metadata ring allows. When the command has a metadata list, a data read for block b is issued only after the metadata reads covering block b.
+The walker takes one command at a time and walks the data list and the metadata list in lockstep. From the remaining bytes of both current descriptors and of the block, it decides in one cycle which list advances and what the next read is. Data reads carry at most 256 bytes and never cross a 256-byte host boundary or a descriptor's end. They may cross a block end, because the staging ring is contiguous and the rotation is set for each read. Metadata reads follow the same boundary rules with 8-byte beats (``axi_arsize`` = 3), carry at most 128 bytes, cover many blocks each, and run ahead of the data as far as the metadata ring allows. The cap of 128 bytes keeps a metadata read from holding data beats off R for more than 16 cycles, which the data in staging ahead of the media port covers. When the command has a metadata list, a data read for block b is issued only after the metadata reads covering block b.
 
 ``read_issue`` gives each read a tag (data IDs 0 to NUM_TAGS-1, metadata IDs 30 and 31), reserves its staging or metadata bytes and, for a data read, pushes a record into ``reseq``. A completion therefore always has a place. The rotation of a data read is (staging offset - host address) mod 32. A beat can fall across two lines, and since these are an even and an odd line in separate macros, both are written in the same cycle with their byte masks. A metadata beat lands in at most one even and one odd metadata word and is likewise written in one cycle. A tag is freed once the read's last beat has passed the lookup, and a finished read that waits for an older one holds no tag.
 
@@ -131,7 +131,7 @@ Budgets
 Throughput
 ~~~~~~~~~~
 
-A 4,096-byte block with 8 bytes of metadata needs 128 data beats and one metadata beat on R, 128 staging reads and 129 media beats. At one block every 130 cycles (target, measured by test=workload) R and the media port are busy 129 cycles in 130, and the spare cycle lets the guard reach the metadata beat. That is 4,096 bytes of host data every 130 cycles, or 34.7 GB/s at 1.1 GHz.
+A 4,096-byte block with 8 bytes of metadata needs 128 data beats and one metadata beat on R, 128 staging reads and 129 media beats. A data descriptor off 32-byte boundaries adds at most two R beats, and a staging line that holds the bytes of several reads still takes one staging read and one media beat. At one block every 130 cycles (target, measured by test=workload) R and the media port are busy 129 cycles in 130, and the spare cycle lets the guard reach the metadata beat. That is 4,096 bytes of host data every 130 cycles, or 34.7 GB/s at 1.1 GHz.
 
 The figure holds in steady state with 8-byte PI and no metadata bytes ahead of it, the media port always ready, a host read latency of 220 cycles that grows only while R carries beats of older reads, and data descriptors as in the next section. Other formats are not held to it. For example, 32 bytes of metadata take four metadata beats on R, and R alone then needs 132 cycles a block.
 
@@ -158,14 +158,14 @@ We define the host read latency as the cycles from the AR handshake to the read'
 
 The ID space has 32 IDs and the metadata reads take two, so at most 30 data tags fit. NUM_TAGS below 28 misses the first two rows. NUM_TAGS is set at first synthesis within 28 to 30, to come nearest the planned 50,000 cells. The first synthesis gave 43,207, 43,097 and 43,353 cells at 28, 29 and 30 tags, so NUM_TAGS is 30 (runs/ synthesis record), and the planned size is about 6,000 cells high.
 
-At 28 tags the block keeps the rate up to 28 x 130 / 223 = 16.32 reads a block, for example with descriptors of 16 KiB or more at any 32-byte alignment (16.25 reads). The last row then takes 17 x 223 / 28 = 135 cycles a block, or holds 130 cycles only up to 211 cycles of latency. Only NUM_TAGS = 30 covers it. The throughput target therefore applies to data descriptors on 256-byte boundaries or of at least 16 KiB on 32-byte boundaries, and to 32-byte aligned 4 KiB descriptors only when NUM_TAGS is 30.
+At 28 tags the block keeps the rate up to 28 x 130 / 223 = 16.32 reads a block, for example with descriptors of 16 KiB or more at any byte alignment (16.25 reads). The last row then takes 17 x 223 / 28 = 135 cycles a block, or holds 130 cycles only up to 211 cycles of latency. Only NUM_TAGS = 30 covers it. The throughput target therefore applies to data descriptors on 256-byte boundaries or of at least 16 KiB at any byte alignment and of any length, and to 32-byte aligned 4 KiB descriptors only when NUM_TAGS is 30.
 
 Metadata reads have two separate tags. Back-to-back one-block commands need one metadata read a block, which is 223 / 130 = 1.7 tags. Two tags allow one metadata read every 112 cycles, which limits back-to-back one-block commands of 512-byte blocks to one command every 112 cycles. That case is not a target.
 
 Staging space
 ~~~~~~~~~~~~~
 
-Staging bytes are reserved when a read is issued and freed when its record retires, that is, once all its lines have drained and its last beat has come. Reads under tags hold at most NUM_TAGS x 256 bytes, 7,168 bytes at 28 tags. Reads whose tag is free but whose last lines have not drained add the 10 cycles of the head-of-line path at 31.5 bytes a cycle (4,096 / 130), or 315 bytes. About 7.3 KiB (7,483 bytes) of the 8 KiB ring is then in use, which leaves 22 lines. At 30 tags the figure is 7,995 bytes and 6 lines are left. When the ring is full the walker waits for space, which lowers the rate but does not stall the stream.
+Staging bytes are reserved when a read is issued and freed when its record retires, that is, once all its lines have drained and its last beat has come. A line that waits to be read, or that holds bytes of retired reads for the next read's beat, stays reserved until it is read. Reads under tags hold at most NUM_TAGS x 256 bytes, 7,168 bytes at 28 tags. Reads whose tag is free but whose last lines have not drained add the 10 cycles of the head-of-line path at 31.5 bytes a cycle (4,096 / 130), or 315 bytes. About 7.3 KiB (7,483 bytes) of the 8 KiB ring is then in use, which leaves 22 lines. At 30 tags the figure is 7,995 bytes and 6 lines are left. When the ring is full the walker waits for space, which lowers the rate but does not stall the stream.
 
 The metadata ring of 1 KiB holds the metadata of 128 blocks at 8 bytes or 32 blocks at 32 bytes, far more than needed. The staging ring holds at most 16 blocks (of 512 bytes), whose metadata takes at most 512 bytes.
 

@@ -63,7 +63,7 @@ Each request takes two cycles: in the decision cycle the walker picks the reques
 
 A stop record goes first, then a metadata read, then a data read. A metadata read is picked only when ``meta_room`` is high, so a request on ``rd_*`` never waits for a metadata tag or metadata ring space while a data read could go. It is also picked only when ``meta_pace`` is high: the count of covered blocks has caught up with the metadata reads and lies less than 16 KiB of data ahead of the data reads. A command's first metadata read therefore goes at once, and its second waits until the data reads near the end of the first one's blocks, so the two do not reach R together with the command's first data.
 
-A read is at most 256 bytes. A metadata read ends at a 256-byte host boundary, its descriptor's end or the end of the command's metadata. A data read ends at a 256-byte host boundary, its descriptor's end, the command's end, or the end of the last block whose metadata reads have all been issued (when the command has a metadata list). It does not end at any other block end. The count of covered blocks follows the metadata reads by one block every other cycle, and a data read that this count would cut short waits until the count has caught up.
+A data read is at most 256 bytes and a metadata read at most 128. A metadata read ends at a 256-byte host boundary, its descriptor's end, the end of the command's metadata or after 128 bytes. A data read ends at a 256-byte host boundary, its descriptor's end, the command's end, or the end of the last block whose metadata reads have all been issued (when the command has a metadata list). It does not end at any other block end. The count of covered blocks follows the metadata reads by one block every other cycle, and a data read that this count would cut short waits until the count has caught up.
 
 ``rd_cmd_last`` marks the command's last record: its last data read or its stop record. ``rd_meta_tail`` then gives ``meta_tail`` after the command, with its wrap bit and before the walker rounds it up to a word (meta_staging). With no metadata list (``meta_list`` 0) the command reserves no metadata ring bytes.
 
@@ -105,6 +105,8 @@ A beat's bytes go to ring offset ``start + (host address - first host address)``
 
 read_return keeps a beat count and a failed bit for each tag, both cleared by the last beat, so a tag may be issued again in the cycle after ``tag_free``. Beats are placed from the tag entry and the count, and the end of a read is taken from ``axi_rlast``. A host that breaks the AXI4 rules (a wrong ``axi_rlast`` or an ID with no read) is not detected.
 
+``beat_busy`` is high while a beat of either kind is in the R port register, the lookup register or the rotator stage 1 register, that is, from the cycle after its handshake until its write is presented.
+
 ``rec_update`` is valid for every data beat, in the cycle in which its staging write is presented or, for a failed beat, would be. ``written`` counts the read's bytes in staging after the beat and ``last`` marks the beat with ``axi_rlast``. From the first beat with an RRESP error (2 or 3) on, ``error`` is 1, no beat of the read is written and ``written`` stays at the count before the failed beat, whatever RRESP the later beats carry.
 
 Metadata beats write ``meta_wr_*`` with byte enables, on one even and one odd word at most. ``meta_wr_error`` is high for a failed beat and every later beat of that read; its byte enables still mark the words that it touches, and meta_staging writes nothing for it. ``meta_done`` marks the last beat of a metadata read, with its ID (``meta_done_tag``, 0 for ID 30) and the ring offset after its last byte (``meta_done_end``, without a wrap bit). It comes from the rotator stage 1 register, one cycle before that beat's write is presented.
@@ -130,13 +132,15 @@ reseq
 
 The ring holds 64 records in issue order. A read record keeps the bytes written so far from ``rec_update``, whether its last beat has come and whether it failed. The two oldest records are also held in registers, and the update of the current cycle is passed around them, so a beat that completes the oldest line is read from staging in the next cycle. Records are contiguous in staging, so reseq does not use ``rec_push_data.start``.
 
-The oldest record drains a line at a time. For each line reseq loads a read request register (``stg_rd_line``), reads the line from staging and puts it, with its item fields, into the item register. A second item register takes the read data while the engine holds the first. A read is issued only when both registers will have room for its data, so read data never waits. ``item_data`` is the whole line with byte k in lane k, and bytes outside ``[item_lo, item_hi)`` are not defined.
+The oldest record drains a line at a time. For each line reseq queues a read request (``stg_rd_line``), reads the line from staging and puts it, with its item fields, into the item register. A second item register takes the read data while the engine holds the first. A read is issued only when both registers will have room for its data, so read data never waits. The request queue has four entries, so the drain runs ahead while the engine holds its items, and a later cycle in which a record retires without an item costs no media beat. ``item_data`` is the whole line with byte k in lane k, and bytes outside ``[item_lo, item_hi)`` are not defined.
 
-- A line leaves whole once the record's written bytes cover it.
-- When the record's last beat has come and it ends inside a line, its bytes of that line leave as a partial item. If the next record has written the rest of that line, its bytes are joined into the same item. We join only when the next record is a read that is not its command's last.
-- The record retires in the cycle in which its last item is issued, or when its last beat comes if all its bytes have gone. ``stg_head`` then moves past its bytes, and past the rest of the line at the command's last record. The item's line may still wait in the read request register while the engine stalls, so as long as that line lies just behind the oldest record, ``stg_head`` stays at the line's start and no new read can overwrite it.
+- A line leaves whole once the written bytes cover it.
+- When the record's last beat has come, it ends inside a line and the next record has written the rest of that line, the next record's bytes are joined into the same item. We join in one step only when the next record is a read that is not its command's last.
+- Otherwise, while an R beat is in the return path (``beat_busy``) and the next record is a read of the same command, the record retires without an item. Its bytes of the line are carried, and the line's item starts at the first carried byte and leaves with the next records' bytes, so a line shared by several reads leaves as one item.
+- Bytes of a line leave as a partial item when the record's last beat has come and no beat is in the return path, when carried bytes wait and the return path empties, and before the stop item of a failed read.
+- The record retires in the cycle in which its last item is queued, or when its last beat comes if all its bytes have gone or are carried. ``stg_head`` then moves past its bytes, and past the rest of the line at the command's last record. A queued line may lie behind the oldest record, and carried bytes always do, so ``stg_head`` stays at the start of the oldest queued read's line, or else at the first carried byte, and no new read can overwrite them.
 
-The head of line path takes four cycles. A ``rec_update`` in cycle n loads the read request register at the end of n, staging is read in n+1, the line is in the item register in n+3 and on the media port in n+4. The read request register, the macro read, the item register and the media register are the last four head-of-line stages of the specification (section Budgets), and the item register stands for its engine register. A beat that completes two lines gives the second line one cycle later.
+The head of line path takes four cycles. A ``rec_update`` in cycle n queues the read request at the end of n, staging is read in n+1 when the queue was empty, the line is in the item register in n+3 and on the media port in n+4. When nothing else contends no beat follows in the return path, so the last line of the oldest read leaves at once. The read request register, the macro read, the item register and the media register are the last four head-of-line stages of the specification (section Budgets), and the item register stands for its engine register. A beat that completes two lines gives the second line one cycle later.
 
 .. list-table::
    :header-rows: 1
