@@ -65,6 +65,7 @@ module read_return_tb;
     .tag_free_id       (),
     .rec_update_valid  (rec_update_valid),
     .rec_update        (rec_update),
+    .beat_busy         (),
     .stg_wr_even       (stg_wr_even),
     .stg_wr_even_line  (),
     .stg_wr_even_be    (),
