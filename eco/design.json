@@ -76,8 +76,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=long_streams",
-      "+test=guard_continue",
-      "+test=meta_short"
+      "+test=late_changes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -940,12 +940,16 @@
      r_on_bus = null;
      r_last_chosen = null;
      for (int i = 0; i < 4; i++)
-@@ -4244,6 +4858,8 @@
+@@ -4244,6 +4858,12 @@
        "core_reset":   run_core_reset();
        "apb_reset":    run_apb_reset();
        "random":       run_random();
 +      "guard_continue": run_guard_continue();
 +      "meta_short":   run_meta_short();
++      "late_changes": begin
++        run_guard_continue();
++        run_meta_short();
++      end
        default:        bench_env::fail($sformatf("unknown test %s", test_name));
      endcase
      if (!run_done) begin
