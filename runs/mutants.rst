@@ -203,3 +203,14 @@ The RTL of release 1.7 (the metadata head-of-line path and the pace of metadata 
 Commit b0da75e holds those streams to 131 cycles a block in the workload run and metadata reads of 8 or 16 bytes a block to the 9 cycles of the interface note. On copies of the RTL with each change made by hand, the workload run then fails at 146.00 cycles a block and the latency run on 16 measures. The review draw (seed 7) was not run on the release 1.7 RTL.
 
 The release run's draws, with the bench of b0da75e at each level's period, caught 30 of 30 mutants and 20 of 20 control mutants on all eight levels (runs/ release 1.7 record).
+
+Release 1.8
+-----------
+
+The RTL of release 1.8 (reseq's carried lines and request queue, read_return's ``beat_busy``, the walker's cap on metadata reads) moves the sign-off's draw again. On the release RTL, the draw of every level caught 29 of 30 mutants and 20 of 20 control mutants (the function checks on a clone of commit 1d55354, and the release run). The survivor is mutant 29 (``reseq``, ``complete & !head_fixed.cmd_last`` held at 1 in ``carry_next``):
+
+- ``carry_next`` is read only inside the branch where ``complete`` is already true, so that term changes nothing.
+- A command's last record never ends inside a staging line. A command's data starts on a line and is a whole number of 512-byte or 4,096-byte blocks, and a command cut short ends in a stop record of no bytes. So ``head_fixed.cmd_last`` is never true where the carry could act.
+- A copy of the RTL that prints every cycle in which a command's last record ends inside a line printed nothing in the ten sign-off runs of the time and in two more random seeds.
+
+The reason is worked out from the RTL, not proved. The review draw (seed 7) was not run on the release 1.8 RTL.
