@@ -74,3 +74,11 @@ release-1.7 compact,final,39.8,0.0,8.9,0,0,8927.1,55255,release run of release 1
 release-1.7 compact respin,routed ECO (respin),39.8,0.0,8.9,0,0,8927.1,55255,release run of release 1.7; 8+2+2 spares; 28 cells change connections; SIGNOFF OPEN on its cells_added tool row alone
 release-1.7 lp,final,65.9,0.0,9.5,0,0,9010.7,55891,release run of release 1.7; SIGNOFF PASS pembroke_sgl_lp (85.20 mW; mutants 30/30 and 20/20)
 release-1.7 lp respin,routed ECO (respin),67.5,0.0,9.5,0,0,9010.7,55891,release run of release 1.7; 8+2+2 spares; 33 cells change connections; SIGNOFF OPEN on its cells_added tool row alone
+release-1.8 base,final,62.3,0.0,9.6,0,0,9038,56109,release run of release 1.8; SIGNOFF PASS pembroke_sgl (127.27 mW; mutants 29/30 and 20/20)
+release-1.8 fast,final,26.8,0.0,9.7,0,0,9064,56023,release run of release 1.8; SIGNOFF PASS pembroke_sgl_fast (139.62 mW; mutants 29/30 and 20/20)
+release-1.8 compact,final,23.4,0.0,9.7,0,0,9125.4,57080,release run of release 1.8; SIGNOFF PASS pembroke_sgl_compact (127.52 mW; mutants 29/30 and 20/20)
+release-1.8 lp,final,57.5,0.0,9.4,0,0,9042.5,55959,release run of release 1.8; SIGNOFF PASS pembroke_sgl_lp (85.96 mW; mutants 29/30 and 20/20)
+release-1.8 base respin,routed ECO (respin),62.3,0.0,9.6,0,0,9038,56109,release run of release 1.8; SIGNOFF OPEN on its cells_added tool row alone
+release-1.8 fast respin,routed ECO (respin),26.4,0.0,9.7,0,0,9064,56023,release run of release 1.8; SIGNOFF OPEN on its cells_added tool row alone
+release-1.8 compact respin,routed ECO (respin),24.8,0.0,9.7,0,0,9125.4,57080,release run of release 1.8; SIGNOFF OPEN on its cells_added tool row alone
+release-1.8 lp respin,routed ECO (respin),57.2,0.0,9.4,0,0,9042.5,55959,release run of release 1.8; SIGNOFF OPEN on its cells_added tool row alone
