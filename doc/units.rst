@@ -105,7 +105,7 @@ A beat's bytes go to ring offset ``start + (host address - first host address)``
 
 read_return keeps a beat count and a failed bit for each tag, both cleared by the last beat, so a tag may be issued again in the cycle after ``tag_free``. Beats are placed from the tag entry and the count, and the end of a read is taken from ``axi_rlast``. A host that breaks the AXI4 rules (a wrong ``axi_rlast`` or an ID with no read) is not detected.
 
-``beat_busy`` is high while a beat of either kind is in the R port register, the lookup register or the rotator stage 1 register, that is, from the cycle after its handshake until its write is presented.
+``soon_valid`` and ``soon_rec`` give the records of the data beats whose writes are presented in the next cycle (bit 0, the rotator stage 1 register) and the one after (bit 1, the lookup register).
 
 ``rec_update`` is valid for every data beat, in the cycle in which its staging write is presented or, for a failed beat, would be. ``written`` counts the read's bytes in staging after the beat and ``last`` marks the beat with ``axi_rlast``. From the first beat with an RRESP error (2 or 3) on, ``error`` is 1, no beat of the read is written and ``written`` stays at the count before the failed beat, whatever RRESP the later beats carry.
 
@@ -136,11 +136,11 @@ The oldest record drains a line at a time. For each line reseq queues a read req
 
 - A line leaves whole once the written bytes cover it.
 - When the record's last beat has come, it ends inside a line and the next record has written the rest of that line, the next record's bytes are joined into the same item. We join in one step only when the next record is a read that is not its command's last.
-- Otherwise, while an R beat is in the return path (``beat_busy``) and the next record is a read of the same command, the record retires without an item. Its bytes of the line are carried, and the line's item starts at the first carried byte and leaves with the next records' bytes, so a line shared by several reads leaves as one item.
-- Bytes of a line leave as a partial item when the record's last beat has come and no beat is in the return path, when carried bytes wait and the return path empties, and before the stop item of a failed read.
+- Otherwise, when the next record is a read of the same command, the record can retire without an item. Its bytes of the line are carried, and the line's item starts at the first carried byte and leaves with the next records' bytes, so a line shared by several reads leaves as one item. Bytes are carried only where the head of line loses nothing by it: a beat of the next record is written within two cycles of the record's last beat (``soon_rec``), which the budget counts as contention, two or more read requests are queued ahead, or the next record's last beat has come and the record's own last beat was written two or more cycles before. Beats of other records never hold the line.
+- Bytes of a line leave as a partial item when the record's last beat has come and none of these holds, when carried bytes wait while the oldest record has no beat written in the next two cycles and fewer than two requests are queued, and before the stop item of a failed read.
 - The record retires in the cycle in which its last item is queued, or when its last beat comes if all its bytes have gone or are carried. ``stg_head`` then moves past its bytes, and past the rest of the line at the command's last record. A queued line may lie behind the oldest record, and carried bytes always do, so ``stg_head`` stays at the start of the oldest queued read's line, or else at the first carried byte, and no new read can overwrite them.
 
-The head of line path takes four cycles. A ``rec_update`` in cycle n queues the read request at the end of n, staging is read in n+1 when the queue was empty, the line is in the item register in n+3 and on the media port in n+4. When nothing else contends no beat follows in the return path, so the last line of the oldest read leaves at once. The read request register, the macro read, the item register and the media register are the last four head-of-line stages of the specification (section Budgets), and the item register stands for its engine register. A beat that completes two lines gives the second line one cycle later.
+The head of line path takes four cycles. A ``rec_update`` in cycle n queues the read request at the end of n, staging is read in n+1 when the queue was empty, the line is in the item register in n+3 and on the media port in n+4. The read request register, the macro read, the item register and the media register are the last four head-of-line stages of the specification (section Budgets), and the item register stands for its engine register. A beat that completes two lines gives the second line one cycle later.
 
 .. list-table::
    :header-rows: 1

@@ -313,7 +313,8 @@ module pembroke_sgl
   // READ RETURN, ROTATOR AND STAGING WRITES
   logic                  rec_update_valid;
   rec_update_t           rec_update;
-  logic                  return_busy;              // a beat is between the R register and its write
+  logic [1:0]            return_soon_valid;        // data beats written in the next two cycles
+  logic [1:0][REC_W-1:0] return_soon_rec;
   logic                  stg_wr_even;
   logic [6:0]            stg_wr_even_line;
   logic [31:0]           stg_wr_even_be;
@@ -348,7 +349,8 @@ module pembroke_sgl
     .tag_free_id       (tag_free_id),
     .rec_update_valid  (rec_update_valid),
     .rec_update        (rec_update),
-    .beat_busy         (return_busy),
+    .soon_valid        (return_soon_valid),
+    .soon_rec          (return_soon_rec),
     .stg_wr_even       (stg_wr_even),
     .stg_wr_even_line  (stg_wr_even_line),
     .stg_wr_even_be    (stg_wr_even_be),
@@ -447,7 +449,8 @@ module pembroke_sgl
     .rec_free       (rec_free),
     .update_valid   (rec_update_valid),
     .update         (rec_update),
-    .return_busy    (return_busy),
+    .soon_valid     (return_soon_valid),
+    .soon_rec       (return_soon_rec),
     .stg_rd_valid   (stg_rd_valid),
     .stg_rd_ready   (stg_rd_ready),
     .stg_rd_line    (stg_rd_line),

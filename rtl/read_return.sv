@@ -24,7 +24,8 @@ module read_return
   // READ PROGRESS
   output logic                  rec_update_valid,
   output rec_update_t           rec_update,
-  output logic                  beat_busy,       // a beat is in a stage ahead of its write
+  output logic [1:0]            soon_valid,      // a data beat is written in the next cycle (0) or the one after (1)
+  output logic [1:0][REC_W-1:0] soon_rec,
 
   // STAGING WRITES
   output logic                  stg_wr_even,
@@ -392,8 +393,11 @@ module read_return
     meta_wr_error <= shift_failed;
   end
 
-  // BEATS IN FLIGHT
-  assign beat_busy = port_valid | look_valid | shift_valid;
+  // DATA BEATS WRITTEN SOON
+  assign soon_valid[0] = shift_valid & !shift_meta;
+  assign soon_rec[0] = shift_rec;
+  assign soon_valid[1] = look_valid & !look_meta;
+  assign soon_rec[1] = look_rec;
 
   // METADATA READ END
   // A read's end is given a cycle ahead of its last write. Its words are written at the end of the

@@ -15,7 +15,8 @@ module reseq
   output logic [REC_W:0]        rec_free,
   input  logic                  update_valid,
   input  rec_update_t           update,
-  input  logic                  return_busy,     // an R beat is on its way to the rings
+  input  logic [1:0]            soon_valid,      // data beats written in the next two cycles
+  input  logic [1:0][REC_W-1:0] soon_rec,
 
   // STAGING READS
   output logic                  stg_rd_valid,
@@ -253,6 +254,15 @@ module reseq
   logic         complete;
   logic         join_next;
   logic         joined;
+  logic         last_update_valid;               // a read's last beat was written in the cycle before
+  logic [REC_W-1:0]   last_update_rec;
+  logic         fresh_now;                       // the oldest record's last beat is written in this cycle
+  logic         fresh_before;                    // or was written in the cycle before
+  logic         head_fresh;
+  logic         queue_ahead;
+  logic [2:0]   req_count;                       // drain requests queued
+  logic         head_soon;
+  logic         next_soon;
   logic         carry_next;
   logic         carry;
   logic         flush;
@@ -268,7 +278,29 @@ module reseq
   assign full_line = ({1'b0, head_now.written} >= need);
   assign complete = head_now.last & !head_now.error;
   assign join_next = complete & !head_fixed.cmd_last & next_valid & !next_fixed.stop & !next_fixed.cmd_last & ({1'b0, next_now.written} >= {4'b0000, join_need});
-  assign carry_next = complete & !head_fixed.cmd_last & next_valid & !next_fixed.stop & return_busy;
+  // A line with a read's last bytes is held for the next read only where the head of line loses nothing
+  // by it: a beat of the next read writes the line within two cycles of the last beat's write, which the
+  // budget counts as contention, at least two requests wait ahead of it, or the next read has all come
+  // and the last beat was written more than a cycle ago. Beats of other reads never hold it.
+  assign head_soon = (soon_valid[0] & (soon_rec[0] == head_index)) | (soon_valid[1] & (soon_rec[1] == head_index));
+  assign fresh_now = update_valid & update.last & (update.rec == head_index);
+  assign fresh_before = last_update_valid & (last_update_rec == head_index);
+  assign head_fresh = fresh_now | fresh_before;
+  assign next_soon = (soon_valid[0] & (soon_rec[0] == next_index) & head_fresh) | (soon_valid[1] & (soon_rec[1] == next_index) & fresh_now);
+  assign queue_ahead = (req_count >= 3'd2);
+  assign carry_next = complete & !head_fixed.cmd_last & next_valid & !next_fixed.stop & (next_soon | queue_ahead | (next_now.last & !head_fresh));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_update_valid <= 1'b0;
+    end else begin
+      last_update_valid <= update_valid & update.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_update_rec <= update.rec;
+  end
 
   always_comb begin
     want_item = 1'b0;
@@ -327,7 +359,7 @@ module reseq
           choice.error = 1'b1;
           choice.cmd_last = head_fixed.cmd_last;
         end
-      end else if (carried && !return_busy) begin
+      end else if (carried && !head_soon && !queue_ahead) begin
         want_item = 1'b1;
         item_read = 1'b1;
         flush = 1'b1;
@@ -390,7 +422,6 @@ module reseq
   // needs to wait.
   localparam int REQ_DEPTH = 4;
 
-  logic [2:0]          req_count;
   logic [REQ_DEPTH-1:0] req_read;
   logic [7:0]          req_line [REQ_DEPTH];
   item_fields_t        req_item [REQ_DEPTH];
