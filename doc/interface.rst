@@ -285,7 +285,7 @@ Media stream
 
 Extended LBAs leave in command order and, within a command, in block order. Each starts on a beat. Data byte i of a block travels in byte lane i mod 32.
 
-- A data line (32 bytes of one block) leaves as one beat with all byte enables high, or as several beats whose byte enables are disjoint, ascending and together cover the line. The block splits a line where a read ends inside it, since the rest of the line may belong to a read that has not returned. The receiver merges such beats by their byte enables.
+- A data line (32 bytes of one block) leaves as one beat with all byte enables high, or as several beats whose byte enables are disjoint, ascending and together cover the line. The block splits a line where a read ends inside it or where the bytes that have returned so far end, since the rest of the line may belong to a read or a beat that has not returned. The receiver merges such beats by their byte enables.
 - The metadata leaves as one beat after the block's data, in byte lanes 0 up, with byte enables only on the metadata bytes. It carries ``media_last``.
 - With no metadata, ``media_last`` is on the beat that completes the block's last data line.
 - ``media_end`` is high with ``media_last`` on the last block of the command, or on the closing beat of a stopped command.
