@@ -107,7 +107,7 @@
  
    host_read reads_out[$];         // outstanding, in issue order
    host_read id_table [32];
-@@ -343,6 +349,7 @@
+@@ -344,6 +350,7 @@
    longint media_beats_total;
    int apb_reset_count;
    real apb_setup_time;
@@ -115,7 +115,7 @@
    real core_reset_time;
    real apb_release_time;
    bit reset_seen_due;             // CORE_RESET_SEEN must read 1 once the flag has crossed
-@@ -422,6 +429,7 @@
+@@ -423,6 +430,7 @@
      log_head0_model.delete();
      log_head1_model.delete();
      log_overflow_model = 0;
@@ -123,7 +123,7 @@
      enable_written = 0;
    endfunction
  
-@@ -453,6 +461,8 @@
+@@ -454,6 +462,8 @@
            bench_env::fail("command accepted with none on the port");
          end else begin
            accepted.accepted = 1;
@@ -132,7 +132,7 @@
            media_queue.push_back(accepted);
            cpl_queue.push_back(accepted);
          end
-@@ -1197,6 +1207,67 @@
+@@ -1248,6 +1258,67 @@
          hol_probes.delete(i);
    endfunction
  
@@ -200,7 +200,7 @@
    // One data beat of the current line: disjoint from the bytes already sent, above them, and
    // below `limit` bytes into the block. Returns 1 when the line is complete.
    function automatic bit data_piece(bench_command c, int limit, string where);
-@@ -1229,6 +1300,10 @@
+@@ -1280,6 +1351,10 @@
          break;
        end
      end
@@ -211,7 +211,7 @@
      c.media_covered = c.media_covered | media_be;
      if (c.media_covered == 32'hFFFF_FFFF) begin
        c.media_line++;
-@@ -1263,6 +1338,7 @@
+@@ -1314,6 +1389,7 @@
      block_end_r_idle.push_back(r_idle_cycles);
      c.media_block++;
      c.media_line = 0;
@@ -219,7 +219,7 @@
      if (c.media_block == c.nblocks)
        finish_media(c);
    endfunction
-@@ -1346,8 +1422,8 @@
+@@ -1405,8 +1481,8 @@
          hol_probes.delete(i);
        end
  
@@ -230,7 +230,7 @@
        if (media_be == 0) begin
          void'(check_flags(c, {where, " closing beat"}, 1, 1, 1));
          finish_media(c);
-@@ -1370,18 +1446,17 @@
+@@ -1429,18 +1505,17 @@
      end
  
      // metadata beat
@@ -254,7 +254,7 @@
    endfunction
  
    function automatic void completion();
-@@ -1401,21 +1476,30 @@
+@@ -1460,21 +1535,30 @@
        short_data_status++;
      end
      if (cpl_data !== c.completion_word()) begin
@@ -289,7 +289,7 @@
        if (c.data_next_low > c.data_needed() || c.data_next_high < c.data_needed())
          bench_env::fail($sformatf("command %0d: data reads reach stream byte %0d to %0d, the command needs %0d", c.serial,
                         c.data_next_low, c.data_next_high, c.data_needed()));
-@@ -1510,9 +1594,9 @@
+@@ -1569,9 +1653,9 @@
      run_done = 1;
      total = bench_env::errors + port_violations;
      $display("stimulus digest %016h, test stream at %016h", bench_env::stimulus_digest, rng::main.state);
@@ -302,7 +302,7 @@
      if (total == 0) begin
        $display("BENCH PASS");
        $finish;
-@@ -1641,6 +1725,7 @@
+@@ -1700,6 +1784,7 @@
          apb_result_aborted = 1;
        end else begin
          apb_setup_time = $realtime;
@@ -310,7 +310,7 @@
          #(DRIVE_DELAY);
          apb_psel = 1;
          apb_penable = 0;
-@@ -1843,8 +1928,9 @@
+@@ -1902,8 +1987,9 @@
      if (count !== 32'(log_head0_model.size()))
        bench_env::fail($sformatf("%s: ERRLOG_COUNT %0d, expected %0d", what, count, log_head0_model.size()));
      reg_read(REG_STATUS, status);
@@ -322,7 +322,7 @@
      if (log_head0_model.size() == 0) begin
        reg_expect(REG_HEAD0, 32'h0, {what, ", empty log head"});
        reg_expect(REG_HEAD1, 32'h0, {what, ", empty log head"});
-@@ -1877,16 +1963,21 @@
+@@ -1936,16 +2022,21 @@
        reg_read(REG_COUNT, count);
      end
      if (log_overflow_model) begin
@@ -347,7 +347,7 @@
  
    task automatic bench_start();
      logic [31:0] status;
-@@ -2693,10 +2784,10 @@
+@@ -2792,10 +2883,10 @@
      if (c.guard[0][15:0] !== GUARD16_DATA_AHEAD)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0][15:0], GUARD16_DATA_AHEAD));
      c = bench_env::vector_command(0, 1, {48'h0, GUARD16_DATA_AHEAD});
@@ -360,7 +360,7 @@
        bench_env::fail("reference model: a guard over the data alone checks");
  
      // 16-byte PI last in 32 bytes of metadata
-@@ -2704,10 +2795,10 @@
+@@ -2803,10 +2894,10 @@
      if (c.guard[0] !== GUARD64_DATA_AHEAD)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0], GUARD64_DATA_AHEAD));
      c = bench_env::vector_command(1, 1, GUARD64_DATA_AHEAD);
@@ -373,7 +373,7 @@
        bench_env::fail("reference model: a 64-bit guard over the data alone checks");
  
      // PI first: the guard covers the data alone
-@@ -2715,7 +2806,7 @@
+@@ -2814,7 +2905,7 @@
      if (c.guard[0][15:0] !== GUARD16_DATA)
        bench_env::fail($sformatf("reference model: guard %h, independent value %h", c.guard[0][15:0], GUARD16_DATA));
      c = bench_env::vector_command(3, 1, GUARD64_DATA);
@@ -382,7 +382,7 @@
        bench_env::fail("reference model: the independent 64-bit guard with PI first does not check");
    endtask
  
-@@ -3630,6 +3721,47 @@
+@@ -3729,6 +3820,47 @@
        void'(bench_env::quick_command(i % 4, 3, rng::below(3)));
      wait_idle("after reset under media back-pressure");
      reg_write(REG_BRIDGE, 32'h1);
@@ -430,7 +430,7 @@
    endtask
  
    // TEST: APB RESET
-@@ -3687,6 +3819,35 @@
+@@ -3786,6 +3918,35 @@
      end
      wait_idle("traffic across pclk resets");
  
@@ -466,7 +466,7 @@
      // an access in the first cycle after a pclk reset waits, and is done once
      for (int i = 0; i < 8; i++) begin
        logic [31:0] value;
-@@ -4133,6 +4294,455 @@
+@@ -4232,6 +4393,455 @@
      random_fault_summary();
    endtask
  
@@ -922,7 +922,7 @@
    // RUN
  
    initial begin
-@@ -4146,6 +4756,9 @@
+@@ -4245,6 +4855,9 @@
      bench_env::command_serial = 0;
      commands_completed = 0;
      commands_stopped = 0;
@@ -932,7 +932,7 @@
      short_data_status = 0;
      short_meta_status = 0;
      core_reset_count = 0;
-@@ -4172,6 +4785,7 @@
+@@ -4271,6 +4884,7 @@
      r_idle_cycles = 0;
      enable_written = 0;
      log_overflow_model = 0;
@@ -940,7 +940,7 @@
      r_on_bus = null;
      r_last_chosen = null;
      for (int i = 0; i < 4; i++)
-@@ -4244,6 +4858,12 @@
+@@ -4343,6 +4957,12 @@
        "core_reset":   run_core_reset();
        "apb_reset":    run_apb_reset();
        "random":       run_random();
