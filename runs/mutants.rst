@@ -214,3 +214,8 @@ The RTL of release 1.8 (reseq's carried lines and request queue, read_return's `
 - A copy of the RTL that prints every cycle in which a command's last record ends inside a line printed nothing in the ten sign-off runs of the time and in two more random seeds.
 
 The reason is worked out from the RTL, not proved. The review draw (seed 7) was not run on the release 1.8 RTL.
+
+Release 1.9
+-----------
+
+The RTL of release 1.9 (reseq's rule for holding a read's last bytes of a line, read_return's ``soon_valid`` and ``soon_rec`` in place of ``beat_busy``) moves the sign-off's draw again. On the release RTL, the draw of every level caught 30 of 30 mutants and 20 of 20 control mutants (the function checks of the base on the RTL and testbench of commit bb8bc7c, and the release run), so no survivor needs a reason. The review draw (seed 7) was not run on the release 1.9 RTL.
