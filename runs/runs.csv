@@ -82,3 +82,11 @@ release-1.8 base respin,routed ECO (respin),62.3,0.0,9.6,0,0,9038,56109,release 
 release-1.8 fast respin,routed ECO (respin),26.4,0.0,9.7,0,0,9064,56023,release run of release 1.8; SIGNOFF OPEN on its cells_added tool row alone
 release-1.8 compact respin,routed ECO (respin),24.8,0.0,9.7,0,0,9125.4,57080,release run of release 1.8; SIGNOFF OPEN on its cells_added tool row alone
 release-1.8 lp respin,routed ECO (respin),57.2,0.0,9.4,0,0,9042.5,55959,release run of release 1.8; SIGNOFF OPEN on its cells_added tool row alone
+release-1.9 base,final,46.8,0.0,9.3,0,0,9149.1,57253,release run of release 1.9; SIGNOFF PASS pembroke_sgl (127.23 mW; mutants 30/30 and 20/20)
+release-1.9 fast,final,35.0,0.0,7.6,0,0,9264.7,58398,release run of release 1.9; SIGNOFF PASS pembroke_sgl_fast (139.19 mW; mutants 30/30 and 20/20)
+release-1.9 compact,final,42.0,0.0,9.6,0,0,9018.3,56616,release run of release 1.9; SIGNOFF PASS pembroke_sgl_compact (127.08 mW; mutants 30/30 and 20/20)
+release-1.9 lp,final,60.2,0.0,9.2,0,0,9050.7,55740,release run of release 1.9; SIGNOFF PASS pembroke_sgl_lp (85.51 mW; mutants 30/30 and 20/20)
+release-1.9 base respin,routed ECO (respin),46.9,0.0,9.3,0,0,9149.1,57253,release run of release 1.9; SIGNOFF OPEN on its cells_added tool row alone
+release-1.9 fast respin,routed ECO (respin),35.0,0.0,7.6,0,0,9264.7,58398,release run of release 1.9; SIGNOFF OPEN on its cells_added tool row alone
+release-1.9 compact respin,routed ECO (respin),42.4,0.0,9.6,0,0,9018.3,56616,release run of release 1.9; SIGNOFF OPEN on its cells_added tool row alone
+release-1.9 lp respin,routed ECO (respin),59.7,0.0,7.1,0,0,9050.7,55740,release run of release 1.9; SIGNOFF OPEN on its cells_added tool row alone
