@@ -138,7 +138,7 @@ The oldest record drains a line at a time. For each line reseq queues a read req
 - When the record's last beat has come, it ends inside a line and the next record has written the rest of that line, the next record's bytes are joined into the same item. We join in one step only when the next record is a read that is not its command's last.
 - Otherwise, when the next record is a read of the same command, the record can retire without an item. Its bytes of the line are carried, and the line's item starts at the first carried byte and leaves with the next records' bytes, so a line shared by several reads leaves as one item. Bytes are carried only where the head of line loses nothing by it: a beat of the next record is written within two cycles of the record's last beat (``soon_rec``), which the budget counts as contention, two or more read requests are queued ahead, or the next record's last beat has come and the record's own last beat was written two or more cycles before. Beats of other records never hold the line.
 - Bytes of a line leave as a partial item when the record's last beat has come and none of these holds, when carried bytes wait while the oldest record has no beat written in the next two cycles and fewer than two requests are queued, and before the stop item of a failed read.
-- The record retires in the cycle in which its last item is queued, or when its last beat comes if all its bytes have gone or are carried. ``stg_head`` then moves past its bytes, and past the rest of the line at the command's last record. A queued line may lie behind the oldest record, and carried bytes always do, so ``stg_head`` stays at the start of the oldest queued read's line, or else at the first carried byte, and no new read can overwrite them.
+- The record retires in the cycle in which its last item is queued, or when its last beat comes if all its bytes have gone or are carried. ``stg_head`` then moves past its bytes, and past the rest of the line at the command's last record. A queued line may lie behind the oldest record, and carried bytes always do, so ``stg_head`` stays at the start of the oldest queued read's line, or else at the first carried byte, and no new read can overwrite them. After a stop, or behind a long media stall, the oldest record can run up to the whole ring past a queued line, so each request keeps its line's wrap bit.
 
 The head of line path takes four cycles. A ``rec_update`` in cycle n queues the read request at the end of n, staging is read in n+1 when the queue was empty, the line is in the item register in n+3 and on the media port in n+4. The read request register, the macro read, the item register and the media register are the last four head-of-line stages of the specification (section Budgets), and the item register stands for its engine register. A beat that completes two lines gives the second line one cycle later.
 

@@ -229,7 +229,7 @@ module reseq
 
   // DRAIN POSITION
   logic [STG_OFF_W:0]   drain_head;              // start of the oldest record, with wrap bit
-  logic [STG_OFF_W-1:0] drain_pos;               // staging offset of the next byte to drain
+  logic [STG_OFF_W:0]   drain_pos;               // staging offset of the next byte to drain, with wrap bit
   logic [8:0]           drained;                 // bytes of the oldest record drained
   logic [9:0]           need;                    // bytes of the oldest record that complete the line at drain_pos
   logic                 discard;                 // the command has stopped, so its later records pass no bytes
@@ -389,16 +389,16 @@ module reseq
           drained <= '0;
           need <= {5'b00000, join_need};
         end else if (joined) begin
-          drain_pos <= head_end_line[STG_OFF_W-1:0];
+          drain_pos <= head_end_line;
           drained <= {3'b000, join_need};
           need <= {4'b0000, join_need} + 10'd32;
         end else begin
-          drain_pos <= retire_start[STG_OFF_W-1:0];
+          drain_pos <= retire_start;
           drained <= '0;
           need <= 10'd32 - {5'b00000, retire_start[4:0]};
         end
       end else if (item_read && !partial_error && !flush) begin
-        drain_pos <= {drain_pos[STG_OFF_W-1:5] + 1'b1, 5'b00000};
+        drain_pos <= {drain_pos[STG_OFF_W:5] + 1'b1, 5'b00000};
         drained <= need[8:0];
         need <= need + 10'd32;
       end else if (partial_error || flush) begin
@@ -423,7 +423,7 @@ module reseq
   localparam int REQ_DEPTH = 4;
 
   logic [REQ_DEPTH-1:0] req_read;
-  logic [7:0]          req_line [REQ_DEPTH];
+  logic [8:0]          req_line [REQ_DEPTH];    // line with wrap bit
   item_fields_t        req_item [REQ_DEPTH];
   logic                req_push;
   logic                dat_valid;
@@ -444,7 +444,7 @@ module reseq
   assign issue_ok = (req_count != 3'(REQ_DEPTH));
   assign req_push = act & want_item;
   assign stg_rd_valid = (req_count != '0) & req_read[0] & room;
-  assign stg_rd_line = req_line[0];
+  assign stg_rd_line = req_line[0][7:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -460,7 +460,7 @@ module reseq
     for (int slot = 0; slot < REQ_DEPTH; slot++) begin
       if (req_push && 3'(slot) == req_count - 3'(req_go)) begin
         req_read[slot] <= item_read;
-        req_line[slot] <= drain_pos[STG_OFF_W-1:5];
+        req_line[slot] <= drain_pos[STG_OFF_W:5];
         req_item[slot] <= choice;
       end else if (req_go && slot < REQ_DEPTH - 1) begin
         req_read[slot] <= req_read[slot + 1];
@@ -482,10 +482,11 @@ module reseq
   // FREED STAGING
   // A record retires when its last item enters the request queue, where the item can wait while
   // the engine stalls. Until the oldest queued read is done, its line stays reserved, so that no
-  // new read overwrites it. Queued lines lie less than 128 lines from drain_head.
+  // new read overwrites it. After a stop or behind a long media stall, drain_head can run up to the
+  // whole ring past that line, so the distance is taken with the wrap bits.
   logic                 pending_found;
-  logic [7:0]           pending_line;
-  logic [7:0]           pending_back;            // lines from the oldest queued read to drain_head's line
+  logic [8:0]           pending_line;
+  logic [8:0]           pending_back;            // lines from the oldest queued read to drain_head's line
   logic                 pending_behind;
 
   always_comb begin
@@ -499,12 +500,12 @@ module reseq
     end
   end
 
-  assign pending_back = drain_head[STG_OFF_W-1:5] - pending_line;
-  assign pending_behind = pending_found & !pending_back[7];
+  assign pending_back = drain_head[STG_OFF_W:5] - pending_line;
+  assign pending_behind = pending_found & (pending_back <= 9'd256);
 
   always_comb begin
     if (pending_behind) begin
-      stg_head = {drain_head[STG_OFF_W:5] - {1'b0, pending_back}, 5'b00000};
+      stg_head = {pending_line, 5'b00000};
     end else if (carried) begin
       stg_head = {drain_head[STG_OFF_W:5], drain_pos[4:0]};
     end else begin
