@@ -161,7 +161,7 @@ power-split-bad:
 
 # RELEASED BUILDS
 # A rebuild must leave the released builds as they were: their synthesized netlists and final
-# DEFs against flow/released.sha256, which holds those of release 1.9 (the four builds and their
+# DEFs against flow/released.sha256, which holds those of release 1.10 (the four builds and their
 # respins, built on a clean checkout of the release's RTL) and is written by make
 # released-hashes from a build at the release's commit. The check must fail on a changed hash.
 RELEASED_FILES = build/synth/pembroke_sgl.v build/fast/synth/pembroke_sgl.v build/lp/synth/pembroke_sgl.v \
