@@ -219,3 +219,13 @@ Release 1.9
 -----------
 
 The RTL of release 1.9 (reseq's rule for holding a read's last bytes of a line, read_return's ``soon_valid`` and ``soon_rec`` in place of ``beat_busy``) moves the sign-off's draw again. On the release RTL, the draw of every level caught 30 of 30 mutants and 20 of 20 control mutants (the function checks of the base on the RTL and testbench of commit bb8bc7c, and the release run), so no survivor needs a reason. The review draw (seed 7) was not run on the release 1.9 RTL.
+
+Release 1.10
+------------
+
+The RTL of release 1.10 (reseq's drain position and queued lines with their wrap bits) moves the sign-off's draw again. On the release RTL, the draw of every level caught 30 of 30 mutants and 20 of 20 control mutants (a whole run of the base on the RTL and testbench of commit 0151260, and the release run), so no survivor needs a reason.
+
+The review draw (``signoff run signoff/pembroke_sgl.toml --only mutants --seed 7``) ran on the release 1.10 RTL and testbench (commit 0151260). It caught 29 of 30 mutants, with 3 more proved equivalent, and 16 of 20 control mutants, both above the limits of 85% and 70%. Survivors 18 and 93 are those of release 1.6, with the reasons above. Three survivors are new to the review draw, which last ran on the RTL of release 1.5:
+
+- Mutant 105 (``walker``, ``!rd_stop`` held at 1 in ``data_update``). A stop record has ``rd_len`` 0, so every count and address that ``data_update`` moves changes by 0, and ``data_bound`` is never 0, so its reload does not fire. The mutant looks equivalent on every input. The reason is worked out from the RTL and not proved.
+- Mutant 104 (``reseq``, ``update_valid`` inverted in ``last_update_valid``) and mutant 109 (``reseq``, ``soon_rec[0] == head_index`` inverted in ``head_soon``). Both change only when a read's last bytes of a line are carried or when carried bytes leave, so every byte still leaves in order and whole, and only the split of a line into beats and its time at the media port change. The latency run did not see either within its measured reads. No run has a head-of-line case whose outcome depends on these two terms, and both are listed in the README as gaps of the testbench.
