@@ -90,3 +90,11 @@ release-1.9 base respin,routed ECO (respin),46.9,0.0,9.3,0,0,9149.1,57253,releas
 release-1.9 fast respin,routed ECO (respin),35.0,0.0,7.6,0,0,9264.7,58398,release run of release 1.9; SIGNOFF OPEN on its cells_added tool row alone
 release-1.9 compact respin,routed ECO (respin),42.4,0.0,9.6,0,0,9018.3,56616,release run of release 1.9; SIGNOFF OPEN on its cells_added tool row alone
 release-1.9 lp respin,routed ECO (respin),59.7,0.0,7.1,0,0,9050.7,55740,release run of release 1.9; SIGNOFF OPEN on its cells_added tool row alone
+release-1.10 base,final,70.5,0.0,8.4,0,0,9097.5,56943,release run of release 1.10; SIGNOFF PASS pembroke_sgl (127.87 mW; mutants 30/30 and 20/20)
+release-1.10 fast,final,41.7,0.0,9.7,0,0,9215.4,57624,release run of release 1.10; SIGNOFF PASS pembroke_sgl_fast (139.24 mW; mutants 30/30 and 20/20)
+release-1.10 compact,final,28.3,0.0,8.4,0,0,8965.5,55748,release run of release 1.10; SIGNOFF PASS pembroke_sgl_compact (126.72 mW; mutants 30/30 and 20/20)
+release-1.10 lp,final,86.8,0.0,10.1,0,0,9094.1,56517,release run of release 1.10; SIGNOFF PASS pembroke_sgl_lp (86.18 mW; mutants 30/30 and 20/20)
+release-1.10 base respin,routed ECO (respin),70.5,0.0,8.4,0,0,9097.5,56943,release run of release 1.10; SIGNOFF OPEN on its cells_added tool row alone
+release-1.10 fast respin,routed ECO (respin),41.7,0.0,9.7,0,0,9215.4,57624,release run of release 1.10; SIGNOFF OPEN on its cells_added tool row alone
+release-1.10 compact respin,routed ECO (respin),28.3,0.0,8.5,0,0,8965.5,55748,release run of release 1.10; SIGNOFF OPEN on its cells_added tool row alone
+release-1.10 lp respin,routed ECO (respin),85.3,0.0,10.1,0,0,9094.1,56517,release run of release 1.10; SIGNOFF OPEN on its cells_added tool row alone
