@@ -1,5 +1,5 @@
 Release 1.10: a data read error stop no longer frees staging lines that wait for a held media port
-================================================================================================
+==================================================================================================
 
 Release 1.10 changes reseq's RTL, so the four builds and their respins are laid out and signed off again. In release 1.9 a block before a failing block, or a clean command ahead of a stopped one, could leave with bytes that were not the host's when its last lines waited behind a media port held low while a data read failed. The interface note (Stops) asks that blocks before the failing block leave whole and good, and the valid/ready rule puts no bound on how long ``media_ready`` stays low.
 
